@@ -304,7 +304,8 @@ Registers shift least significant bit first, from ``tdi`` towards ``tdo``.
 
 MBIST_CTRL captures the current start request. At Update-DR a shifted 1
 raises the start request, provided that no request is pending and the
-synchronized done from the core is low; otherwise it is ignored. A shifted 0
+synchronized acknowledgement from the core is low; otherwise it is ignored.
+A finished run's done bit does not block a new request. A shifted 0
 does nothing. The request drops by itself once the TAP sees the core's
 synchronized acknowledgement, which the core gives when the run has ended.
 

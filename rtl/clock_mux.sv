@@ -1,0 +1,11 @@
+// TAP clock select, tck in operation and core_clk in scan.
+module clock_mux (
+  input  logic clk_func,
+  input  logic clk_test,
+  input  logic select_test,
+  output logic clk_out
+);
+
+  assign clk_out = select_test ? clk_test : clk_func;
+
+endmodule

@@ -1,0 +1,192 @@
+// Overflow store in flops. Entries are searched in groups of eight, each group with its own
+// S2 key copy and an S3 register of hit, next hop and the one-hot hit vector that the engine
+// uses. The engine writes one entry per cycle through one write port and reads drain
+// candidates through a plain index mux.
+module stash
+  import host_lookup_pkg::*;
+#(
+  parameter int ENTRIES = STASH_ENTRIES_DEFAULT
+) (
+  input  logic                                   clk,
+  input  logic                                   rst,
+  input  logic                                   scan_en,
+  input  logic                                   flush,
+
+  input  logic                                   key_load,
+  input  logic [KEY_BITS-1:0]                    key,
+  input  logic                                   compare_load,
+  output logic [ENTRIES/STASH_GROUP_SIZE-1:0]    group_hit,
+  output logic [ENTRIES/STASH_GROUP_SIZE-1:0][NEXT_HOP_BITS-1:0] group_next_hop,
+  output logic [ENTRIES-1:0]                     hit_vector,
+
+  input  logic                                   write_enable,
+  input  logic [STASH_INDEX_BITS-1:0]            write_index,
+  input  logic                                   write_valid,
+  input  logic [KEY_BITS-1:0]                    write_key,
+  input  logic [NEXT_HOP_BITS-1:0]               write_next_hop,
+
+  input  logic [STASH_INDEX_BITS-1:0]            read_index,
+  output logic                                   read_valid,
+  output logic [KEY_BITS-1:0]                    read_key,
+  output logic [NEXT_HOP_BITS-1:0]               read_next_hop,
+
+  output logic                                   has_free,
+  output logic [STASH_INDEX_BITS-1:0]            free_index,
+  output logic                                   occupied
+);
+
+  localparam int GROUPS = ENTRIES / STASH_GROUP_SIZE;
+
+  logic [ENTRIES-1:0]                     entry_valid;
+  logic [ENTRIES-1:0][KEY_BITS-1:0]       entry_key;
+  logic [ENTRIES-1:0][NEXT_HOP_BITS-1:0]  entry_next_hop;
+
+  // entries
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic                     load;
+    logic                     entry_clk;
+    logic                     valid_q;
+    logic [KEY_BITS-1:0]      key_q;
+    logic [NEXT_HOP_BITS-1:0] next_hop_q;
+
+    assign load = write_enable && write_index == STASH_INDEX_BITS'(i);
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(load | flush | rst),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (rst || flush) begin
+        valid_q <= 1'b0;
+        key_q <= '0;
+        next_hop_q <= '0;
+      end else begin
+        valid_q <= write_valid;
+        key_q <= write_key;
+        next_hop_q <= write_next_hop;
+      end
+    end
+
+    assign entry_valid[i] = valid_q;
+    assign entry_key[i] = key_q;
+    assign entry_next_hop[i] = next_hop_q;
+  end
+
+  // group search
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [KEY_BITS-1:0]              key_copy;
+    logic                             key_clk;
+    logic                             compare_clk;
+    logic [STASH_GROUP_SIZE-1:0]      match;
+    logic [NEXT_HOP_BITS-1:0]         match_next_hop;
+    logic                             hit_q;
+    logic [NEXT_HOP_BITS-1:0]         next_hop_q;
+    logic [STASH_GROUP_SIZE-1:0]      match_q;
+
+    clock_gate u_key_gate (
+      .clk(clk),
+      .enable(key_load | rst),
+      .test_enable(scan_en),
+      .gated_clk(key_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      if (rst) begin
+        key_copy <= '0;
+      end else begin
+        key_copy <= key;
+      end
+    end
+
+    always_comb begin
+      match_next_hop = '0;
+      for (int e = 0; e < STASH_GROUP_SIZE; e++) begin
+        match[e] = entry_valid[g * STASH_GROUP_SIZE + e] && entry_key[g * STASH_GROUP_SIZE + e] == key_copy;
+        match_next_hop = match_next_hop | ({NEXT_HOP_BITS{match[e]}} & entry_next_hop[g * STASH_GROUP_SIZE + e]);
+      end
+    end
+
+    clock_gate u_compare_gate (
+      .clk(clk),
+      .enable(compare_load | rst),
+      .test_enable(scan_en),
+      .gated_clk(compare_clk)
+    );
+
+    always_ff @(posedge compare_clk) begin
+      if (rst) begin
+        hit_q <= 1'b0;
+        next_hop_q <= '0;
+        match_q <= '0;
+      end else begin
+        hit_q <= |match;
+        next_hop_q <= match_next_hop;
+        match_q <= match;
+      end
+    end
+
+    assign group_hit[g] = hit_q;
+    assign group_next_hop[g] = next_hop_q;
+    assign hit_vector[g * STASH_GROUP_SIZE +: STASH_GROUP_SIZE] = match_q;
+  end
+
+  // drain read
+  logic [ENTRIES-1:0] read_select;
+
+  always_comb begin
+    read_valid = 1'b0;
+    read_key = '0;
+    read_next_hop = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      read_select[i] = read_index == STASH_INDEX_BITS'(i);
+      read_valid = read_valid | (read_select[i] & entry_valid[i]);
+      read_key = read_key | ({KEY_BITS{read_select[i]}} & entry_key[i]);
+      read_next_hop = read_next_hop | ({NEXT_HOP_BITS{read_select[i]}} & entry_next_hop[i]);
+    end
+  end
+
+  // free entry, first within the first group that has one
+  logic [GROUPS-1:0]         group_free;
+  logic [GROUPS-1:0][2:0]    group_free_entry;
+  logic                      any_free;
+  logic [STASH_INDEX_BITS-1:0] first_free;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_free[g] = 1'b0;
+      group_free_entry[g] = 3'd0;
+      for (int e = STASH_GROUP_SIZE - 1; e >= 0; e--) begin
+        if (!entry_valid[g * STASH_GROUP_SIZE + e]) begin
+          group_free[g] = 1'b1;
+          group_free_entry[g] = 3'(e);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    any_free = |group_free;
+    first_free = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_free[g]) begin
+        first_free = STASH_INDEX_BITS'(g * STASH_GROUP_SIZE) | STASH_INDEX_BITS'(group_free_entry[g]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      has_free <= 1'b1;
+      free_index <= '0;
+      occupied <= 1'b0;
+    end else begin
+      has_free <= any_free;
+      free_index <= first_free;
+      occupied <= |entry_valid;
+    end
+  end
+
+endmodule
