@@ -33,7 +33,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=load", "+test=core_reset", "+test=tap_reset",
+                 "+test=reset_min", "+test=mbist", "+test=mbist +stuck=5:9c:37:1",
+                 "+test=mbist +stuck=2:3:0:0", "+test=r1_burst", "+test=r2_stash",
+                 "+test=seed_enable", "+test=mbist_reset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/host_lookup_model.py",

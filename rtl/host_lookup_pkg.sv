@@ -2,7 +2,7 @@
 package host_lookup_pkg;
 
   // sizes
-  localparam int STASH_ENTRIES_DEFAULT = 64;
+  localparam int STASH_ENTRIES_DEFAULT = 96;
   localparam int STASH_GROUP_SIZE = 8;
   localparam int STASH_INDEX_BITS = 7;
   localparam int KEY_BITS = 44;

@@ -1,0 +1,14 @@
+// Synthesis view of clock_gate: the kit's integrated clock gate in place of the RTL's latch model.
+module clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gated_clk)
+  );
+endmodule

@@ -1,0 +1,38 @@
+# Taps and timing-driven global placement
+
+read_db $::env(BUILD)/3_pdn.odb
+source flow/kit.tcl
+read_sdc constraints/func.sdc
+
+# taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x 1 -halo_width_y 1
+global_connect
+
+# global placement
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Port buffers go back beside their pins, just inside the core, before legalisation
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set inset [ord::microns_to_dbu 0.6]
+dict for {port inst} [port_buffers] {
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  if {$x <= [$die xMin]} { set x [expr {[$core xMin] + $inset}] }
+  if {$x >= [$die xMax]} { set x [expr {[$core xMax] - $inset - [[$inst getMaster] getWidth]}] }
+  if {$y <= [$die yMin]} { set y [expr {[$core yMin] + $inset}] }
+  if {$y >= [$die yMax]} { set y [expr {[$core yMax] - $inset}] }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_design_area
+write_db $::env(BUILD)/4_place.odb
