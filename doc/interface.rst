@@ -141,6 +141,10 @@ b    M[0][b]              M[1][b]
 
 Both seeds reset to 0 and both tables reset to enabled.
 
+Note that the hash is linear in the key, so a seed only renames the buckets
+of a table. Keys that share both buckets at one seed share them at every
+seed, and a seed change cannot break up such a set; the stash absorbs it.
+
 Each table has four ways, so a key has eight candidate places, four in bucket
 ``h0(key)`` of table 0 and four in bucket ``h1(key)`` of table 1. An entry is
 held in exactly one place: one way of one of its two buckets, the stash
@@ -256,7 +260,8 @@ Reset                   Effect
                         selected, withdraws a pending start request and
                         clears the TAP's copy of the status. The core is not
                         affected: a run in progress completes.
-both                    Both of the above.
+both                    Both of the above. The start request is withdrawn,
+                        so no MBIST run follows the post-reset clear.
 ======================  ===================================================
 
 Minimum lengths: ``rst_n`` low for at least 4 cycles of ``core_clk``, and
@@ -322,7 +327,8 @@ Bits       Field
 
 The fail flags and addresses are the TAP's copy, loaded when the TAP first
 sees the synchronized done of a run. After a TAP reset they read 0 until
-done is seen again. Macro *i* is way *i* mod 4 of table *i* / 4.
+done is seen again. If the core's done is still set when the TAP reset
+ends, the copy is loaded again within three ``tck`` cycles. Macro *i* is way *i* mod 4 of table *i* / 4.
 
 The first failing address of a macro is the address of its first read, in
 March C- order, that did not return the expected word.

@@ -18,12 +18,12 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 
 # outline
-if {abs($die_width - 164) > 0.001 || abs($die_height - 155) > 0.001} {
-  fail outline "die is $die_width x $die_height um, not 164 x 155"
+if {abs($die_width - 151) > 0.001 || abs($die_height - 152) > 0.001} {
+  fail outline "die is $die_width x $die_height um, not 151 x 152"
 }
 
-# Utilization is (standard cells + macros) / core. The outline is fixed again at RTL freeze from
-# the measured area, and we allow 2 points either side of 52%: about 500 um2, which is what
+# Utilization is (standard cells + macros) / core. The outline was fixed at RTL freeze from the
+# measured area, and we allow 2 points either side of 52%: about 500 um2, which is what
 # timing-driven placement and small RTL changes move between runs. One micron more or less of
 # width moves it by only 0.3 points, so a miss larger than that is the outline's to correct.
 set cell_area 0

@@ -4,7 +4,7 @@ read_db $::env(BUILD)/1_synth.odb
 source flow/kit.tcl
 
 # outline
-initialize_floorplan -die_area {0 0 164 155} -core_area {1.08 1.08 162.92 153.92} -site asap7sc7p5t
+initialize_floorplan -die_area {0 0 151 152} -core_area {1.08 1.08 149.92 150.92} -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M2-M7
 
