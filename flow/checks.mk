@@ -1,0 +1,21 @@
+# Project checks: four-state reset simulation, clock insertion delay and SLVT share
+
+CHECKS ?= build/checks
+SIM ?= build/sim
+CHECK_OPENROAD = openroad -no_init -no_splash -exit -threads 2
+
+.PHONY: reset-sim insertion-delay slvt-share
+
+reset-sim: $(BUILD)/1_synth.odb cell-models
+	scripts/reset_sim.sh rtl $(CHECKS)/reset_sim/rtl
+	scripts/reset_sim.sh netlist $(CHECKS)/reset_sim/synth $(BUILD)/1_synth.v $(SIM)/asap7_cells.v
+
+# The routed database when there is one, else the clock tree
+insertion-delay:
+	scripts/insertion_delay.sh $(CHECKS)/insertion_delay
+
+SLVT_ODB ?= $(BUILD)/final.odb
+
+slvt-share:
+	@mkdir -p $(CHECKS)
+	DATABASE=$(SLVT_ODB) $(CHECK_OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(CHECKS)/slvt_share.log | grep -v '^\['
