@@ -270,6 +270,7 @@ module host_lookup
   logic                                  stash_write_valid;
   logic [KEY_BITS-1:0]                   stash_write_key;
   logic [NEXT_HOP_BITS-1:0]              stash_write_next_hop;
+  logic                                  stash_read_next;
   logic [STASH_INDEX_BITS-1:0]           stash_read_index;
   logic                                  stash_read_valid;
   logic [KEY_BITS-1:0]                   stash_read_key;
@@ -296,6 +297,7 @@ module host_lookup
     .write_valid(stash_write_valid),
     .write_key(stash_write_key),
     .write_next_hop(stash_write_next_hop),
+    .read_next(stash_read_next),
     .read_index(stash_read_index),
     .read_valid(stash_read_valid),
     .read_key(stash_read_key),
@@ -354,6 +356,7 @@ module host_lookup
     .stash_write_valid(stash_write_valid),
     .stash_write_key(stash_write_key),
     .stash_write_next_hop(stash_write_next_hop),
+    .stash_read_next(stash_read_next),
     .stash_read_index(stash_read_index),
     .stash_read_valid(stash_read_valid),
     .stash_read_key(stash_read_key),

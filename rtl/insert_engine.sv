@@ -54,7 +54,8 @@ module insert_engine
   output logic                             stash_write_valid,
   output logic [KEY_BITS-1:0]              stash_write_key,
   output logic [NEXT_HOP_BITS-1:0]         stash_write_next_hop,
-  output logic [STASH_INDEX_BITS-1:0]      stash_read_index,
+  output logic                             stash_read_next,
+  input  logic [STASH_INDEX_BITS-1:0]      stash_read_index,
   input  logic                             stash_read_valid,
   input  logic [KEY_BITS-1:0]              stash_read_key,
   input  logic [NEXT_HOP_BITS-1:0]         stash_read_next_hop,
@@ -132,7 +133,6 @@ module insert_engine
   logic [ENTRY_COUNT_BITS-1:0] entry_count;
   logic [4:0]                  slot_gap;
   logic [7:0]                  lfsr;
-  logic [STASH_INDEX_BITS-1:0] drain_pointer;
   logic [STASH_INDEX_BITS-1:0] drain_index;
 
   // slot request
@@ -649,20 +649,14 @@ module insert_engine
   assign stash_write_key = pending.stash_source == SOURCE_CARRY ? carry_word[ENTRY_KEY_LSB +: KEY_BITS] : request_key;
   assign stash_write_next_hop = pending.stash_source == SOURCE_CARRY ? carry_word[ENTRY_NEXT_HOP_LSB +: NEXT_HOP_BITS] : request_next_hop;
 
-  // drain pointer
-  assign stash_read_index = drain_pointer;
+  // drain position
+  assign stash_read_next = drain_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      drain_pointer <= '0;
       drain_index <= '0;
     end else if (drain_step) begin
-      drain_index <= drain_pointer;
-      if (drain_pointer == STASH_INDEX_BITS'(ENTRIES - 1)) begin
-        drain_pointer <= '0;
-      end else begin
-        drain_pointer <= drain_pointer + 1'b1;
-      end
+      drain_index <= stash_read_index;
     end
   end
 

@@ -1,7 +1,7 @@
 // Overflow store in flops. Entries are searched in groups of eight, each group with its own
 // S2 key copy and an S3 register of hit, next hop and the one-hot hit vector that the engine
-// uses. The engine writes one entry per cycle through one write port and reads drain
-// candidates through a plain index mux.
+// uses. The engine writes one entry per cycle through one write port and steps through the
+// entries for drain candidates with a read pointer that the stash keeps.
 module stash
   import host_lookup_pkg::*;
 #(
@@ -25,7 +25,8 @@ module stash
   input  logic [KEY_BITS-1:0]                    write_key,
   input  logic [NEXT_HOP_BITS-1:0]               write_next_hop,
 
-  input  logic [STASH_INDEX_BITS-1:0]            read_index,
+  input  logic                                   read_next,
+  output logic [STASH_INDEX_BITS-1:0]            read_index,
   output logic                                   read_valid,
   output logic [KEY_BITS-1:0]                    read_key,
   output logic [NEXT_HOP_BITS-1:0]               read_next_hop,
@@ -133,15 +134,39 @@ module stash
     assign hit_vector[g * STASH_GROUP_SIZE +: STASH_GROUP_SIZE] = match_q;
   end
 
-  // drain read
+  // drain read pointer
+  // The pointer is kept one-hot beside its binary copy, so the read mux starts straight from
+  // flops instead of behind an index decode. Both copies step on read_next.
   logic [ENTRIES-1:0] read_select;
+  logic               read_clk;
 
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_next | rst),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_select <= ENTRIES'(1);
+      read_index <= '0;
+    end else begin
+      read_select <= {read_select[ENTRIES-2:0], read_select[ENTRIES-1]};
+      if (read_index == STASH_INDEX_BITS'(ENTRIES - 1)) begin
+        read_index <= '0;
+      end else begin
+        read_index <= read_index + 1'b1;
+      end
+    end
+  end
+
+  // drain read
   always_comb begin
     read_valid = 1'b0;
     read_key = '0;
     read_next_hop = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      read_select[i] = read_index == STASH_INDEX_BITS'(i);
       read_valid = read_valid | (read_select[i] & entry_valid[i]);
       read_key = read_key | ({KEY_BITS{read_select[i]}} & entry_key[i]);
       read_next_hop = read_next_hop | ({NEXT_HOP_BITS{read_select[i]}} & entry_next_hop[i]);
