@@ -145,6 +145,10 @@ Note that the hash is linear in the key, so a seed only renames the buckets
 of a table. Keys that share both buckets at one seed share them at every
 seed, and a seed change cannot break up such a set; the stash absorbs it.
 
+Way *w* of table *t* is held in macro 4\ *t* + *w*, and bucket *b* of a table
+is word *b* of each of its four macros, which is the address that MBIST
+reports.
+
 Each table has four ways, so a key has eight candidate places, four in bucket
 ``h0(key)`` of table 0 and four in bucket ``h1(key)`` of table 1. An entry is
 held in exactly one place: one way of one of its two buckets, the stash

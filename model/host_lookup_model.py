@@ -351,14 +351,14 @@ def collide_keys(rng, count, used, base=None):
     return keys
 
 
-def shared_bucket_keys(rng, groups, count, used):
+def shared_bucket_keys(rng, groups, count, used, avoid=()):
     """Groups of keys that share their table 0 bucket, a different bucket for each group."""
     keys = []
     buckets = set()
     while len(buckets) < groups:
         base = rng.getrandbits(KEY_BITS)
         index = bucket(0, 0, base)
-        if index in buckets:
+        if index in buckets or index in avoid:
             continue
         buckets.add(index)
         group = [base]
@@ -386,6 +386,22 @@ def bucket_offset(table, difference):
                 _offsets[(table, difference)] = candidate
                 break
     return _offsets[(table, difference)]
+
+
+def bucket_fill_keys(rng, used):
+    """WAYS keys for every bucket of table 0, then the same for table 1, bucket by bucket."""
+    keys = []
+    for table in range(2):
+        for index in range(BUCKETS):
+            found = 0
+            while found < WAYS:
+                key = rng.getrandbits(KEY_BITS)
+                key ^= bucket_offset(table, bucket(table, 0, key) ^ index)
+                if key not in used:
+                    used.add(key)
+                    keys.append(key)
+                    found += 1
+    return keys
 
 
 def random_keys(rng, count, used):
@@ -435,7 +451,8 @@ def generate(out, load, max_stash_peak):
     used.add(0)
     corner = (collide_keys(rng, 8, used, 0) +
               collide_keys(rng, 8, used, key_in_buckets(rng, (BUCKETS - 1, BUCKETS - 1))))
-    shared = shared_bucket_keys(rng, 24, 16, used)
+    # the drain test refills the colliding set's table 0 bucket, so no group may use it
+    shared = shared_bucket_keys(rng, 24, 16, used, avoid={bucket(0, 0, collide[0])})
 
     # colliding set
     collide_hops = [0x1000 + i for i in range(len(collide))]
@@ -499,6 +516,16 @@ def generate(out, load, max_stash_peak):
                % "/".join(str(p) for p in peaks),
                "record: expected status[63:60], next hop[59:44], key[43:0]"],
               [record(INSERTED, h, k) for k, h in zip(load_keys, load_hops)])
+
+    # every bucket of each table filled, generated last so that the sets above keep their keys
+    fill = bucket_fill_keys(rng, used)
+    fill_hops = [rng.randrange(1, 0x10000) for _ in fill]
+    write_hex(out / "buckets.hex",
+              ["%d keys for each bucket of table 0 at seed 0, buckets 0 to 255, then the same for "
+               "table 1" % WAYS,
+               "record: table[63:60], next hop[59:44], key[43:0]"],
+              [record(i // (BUCKETS * WAYS), h, k)
+               for i, (k, h) in enumerate(zip(fill, fill_hops))])
 
     # stuck cells for the memory test
     faults = [(5, 0x9C, 37, 1), (2, 0x03, 0, 0), (0, 0x00, 63, 1), (7, 0xFF, 12, 0)]
@@ -587,8 +614,21 @@ def check(out):
     results["shared.hex buckets"] = (None if all(len(g) == 1 for g in groups) and distinct
                                      else "a group does not share one bucket")
 
+    results["shared.hex avoids the colliding set's table 0 bucket"] = (
+        None if bucket(0, 0, keys[0]) not in {min(g) for g in groups} else "a group uses it")
+
+    fill = read_hex(out / "buckets.hex")
+    problem = None if len(fill) == 2 * BUCKETS * WAYS else "%d records" % len(fill)
+    for i, word in enumerate(fill):
+        table, index = divmod(i // WAYS, BUCKETS)
+        if word >> 60 != table or bucket(table, 0, word & KEY_MASK) != index:
+            problem = "record %d is not in bucket %d of table %d" % (i, index, table)
+            break
+    results["buckets.hex buckets"] = problem
+
     spread = [w & KEY_MASK for w in read_hex(out / "spread.hex")]
     all_keys = keys + spread + [w & KEY_MASK for w in load] + corner + shared
+    all_keys += [w & KEY_MASK for w in fill]
     results["no key in two sets"] = None if len(set(all_keys)) == len(all_keys) else "a key repeats"
 
     results["request sequence"] = sequence_problem(spread[0])

@@ -32,6 +32,7 @@ module host_lookup_tb;
 
   localparam int STASH = STASH_ENTRIES_DEFAULT;
   localparam int QUEUE_DEPTH = 4;
+  localparam int WAYS = 4;
   localparam int LATENCY_LIMIT = 8;
   localparam int CLEAR_CYCLES = 256;
   localparam int MARCH_CYCLES = 10 * 256;
@@ -117,6 +118,7 @@ module host_lookup_tb;
   logic [63:0] capacity_cases [9];
   logic [63:0] capacity_row = '0;
   logic [63:0] stuck_cases [16];
+  logic [63:0] bucket_cases [2048];
   int          load_count;
 
   function automatic logic [43:0] collide_key(int i);
@@ -142,6 +144,15 @@ module host_lookup_tb;
 
   function automatic logic [15:0] shared_hop(int g, int j);
     return shared_cases[16 * g + j][59:44];
+  endfunction
+
+  // key w of bucket b of table t at seed 0
+  function automatic logic [43:0] bucket_key(int t, int b, int w);
+    return bucket_cases[1024 * t + 4 * b + w][43:0];
+  endfunction
+
+  function automatic logic [15:0] bucket_hop(int t, int b, int w);
+    return bucket_cases[1024 * t + 4 * b + w][59:44];
   endfunction
 
   // colliding keys accepted with table enables 0 to 3
@@ -217,6 +228,7 @@ module host_lookup_tb;
   int          mbist_runs = 0;
   int          mbist_runs_since_reset = 0;
   longint      ready_fall_edge = 0;
+  longint      last_result_edge = 0;
 
   function automatic logic [7:0] next_tag();
     tag_counter = tag_counter + 8'd1;
@@ -434,6 +446,7 @@ module host_lookup_tb;
   function automatic void take_result(logic [31:0] word, longint at_edge);
     if (!results_allowed)
       fail($sformatf("result word %h after reset before the first request", word));
+    last_result_edge = at_edge;
     if (word[31])
       check_ack(word);
     else
@@ -515,6 +528,11 @@ module host_lookup_tb;
           ready_rise_edge = next_edge;
         end
         else if (ready_low >= RUN_THRESHOLD) begin
+          // Every result of the run's requests must be out before the March begins, and a
+          // March C- pass makes ten accesses to each of the 256 words.
+          if (next_edge - last_result_edge < MARCH_CYCLES)
+            fail($sformatf("result word %0d cycles before req_ready rose after an MBIST run",
+                           next_edge - last_result_edge));
           mbist_run_seen(ready_low);
         end
         if (ready_low > ready_low_max)
@@ -661,9 +679,11 @@ module host_lookup_tb;
   // Scan from Run-Test/Idle. pause_at splits the shift through Pause and Exit2, and park stops
   // in Pause-DR so that the caller can time Update-DR. A composite operation passes the epoch
   // it started in, so that all of it stops if trst_n overtakes it.
+  // With chain set the scan ends in its Update state, and the caller must start the next scan
+  // in the very next tck cycle: its first tms of 1 then goes straight to Select-DR-Scan.
   task automatic tap_scan(bit instruction, int length, logic [127:0] data_in,
                           output logic [127:0] data_out, input int pause_at = 0,
-                          input bit park = 0, input int epoch = -1);
+                          input bit park = 0, input int epoch = -1, input bit chain = 0);
     bit leave;
     bit bit_out;
 
@@ -695,7 +715,8 @@ module host_lookup_tb;
       update_time = $realtime;
       -> dr_updated;
     end
-    tap_clock(epoch, 0, 0, bit_out);
+    if (!chain)
+      tap_clock(epoch, 0, 0, bit_out);
   endtask
 
   task automatic tap_update_from_pause(int epoch = -1);
@@ -709,11 +730,11 @@ module host_lookup_tb;
     tap_clock(epoch, 0, 0, bit_out);
   endtask
 
-  task automatic tap_ir(logic [3:0] code, int pause_at = 0, int epoch = -1);
+  task automatic tap_ir(logic [3:0] code, int pause_at = 0, int epoch = -1, bit chain = 0);
     logic [127:0] captured;
     if (epoch < 0)
       epoch = tap_epoch;
-    tap_scan(1, 4, 128'(code), captured, pause_at, 0, epoch);
+    tap_scan(1, 4, 128'(code), captured, pause_at, 0, epoch, chain);
     if (epoch != tap_epoch)
       return;
     if (captured[3:0] !== 4'b0001)
@@ -788,7 +809,7 @@ module host_lookup_tb;
     logic [127:0] captured;
     int           epoch = tap_epoch;
     if (current_ir != IR_MBIST_STAT)
-      tap_ir(IR_MBIST_STAT, 0, epoch);
+      tap_ir(IR_MBIST_STAT, 0, epoch, 1);
     tap_dr(STAT_BITS, {$urandom, $urandom, $urandom, $urandom}, captured, 0, 0, epoch);
     status.done = captured[0];
     status.failed = captured[8:1];
@@ -1089,7 +1110,7 @@ module host_lookup_tb;
       data_in = {$urandom, $urandom, $urandom, $urandom};
       if (code == IR_MBIST_CTRL)
         data_in[length + 7] = 1'b0;
-      tap_ir(4'(code), code % 3 == 1 ? 2 : 0);
+      tap_ir(4'(code), code % 3 == 1 ? 2 : 0, -1, code % 2);
       tap_dr(length + 8, data_in, captured, code % 4 == 2 ? 3 : 0);
       for (int i = 0; i < 8; i++)
         if (captured[length + i] !== data_in[i])
@@ -1420,6 +1441,30 @@ module host_lookup_tb;
     check("resets across the MBIST handshake", "no hang, at most one run, done as seen");
   endtask
 
+  // With one table enabled, fill every bucket of it but the failing address. The table is
+  // indexed by the bucket number, so none of these entries sits in the failing word and all
+  // must be found. Each entry is written with its next hop and then with the complement.
+  task automatic fill_around(int table_index, int failing_address);
+    send_enable(table_index == 0 ? 2'b01 : 2'b10);
+    for (int b = 0; b < 256; b++)
+      if (b != failing_address)
+        for (int w = 0; w < WAYS; w++)
+          send_insert(bucket_key(table_index, b, w), bucket_hop(table_index, b, w), INSERTED);
+    wait_idle(100000, "bucket fill");
+    lookup_all();
+
+    for (int b = 0; b < 256; b++)
+      if (b != failing_address)
+        for (int w = 0; w < WAYS; w++)
+          send_insert(bucket_key(table_index, b, w), ~bucket_hop(table_index, b, w));
+    wait_idle(100000, "bucket rewrite");
+    lookup_all();
+
+    delete_everything();
+    send_enable(2'b11);
+    wait_idle();
+  endtask
+
   task automatic test_mbist();
     mbist_status_t status;
     mbist_status_t again;
@@ -1460,12 +1505,18 @@ module host_lookup_tb;
         fail("second run on the same stuck cell reported differently");
       mbist_wait_dropped();
       check("MBIST status copy", "kept by rst_n, cleared by trst_n, reloaded by the next run");
+
+      fill_around(stuck_macro / WAYS, stuck_address);
+      check("around the failing word",
+            $sformatf("table %0d alone, every other bucket full, found with both next hops",
+                      stuck_macro / WAYS));
       return;
     end
 
     // three runs, each started at another point of the engine's work
     for (int round = 0; round < 3; round++) begin
       int aborted_before = aborted_count;
+      int done_before;
 
       if (round > 0) begin
         core_reset(4);
@@ -1512,13 +1563,24 @@ module host_lookup_tb;
         send_lookup(corner_cases[i][43:0]);
       for (int i = 0; i < 32; i++)
         send_lookup(collide_key(i));
+      send_lookup('0);
+      send_lookup('1);
       wait_idle();
       delete_everything();
+
+      // an empty slice takes seed and enable writes
+      done_before = status_seen[DONE];
+      send_seed(16'h0, 16'h0);
+      send_enable(2'b11);
+      wait_idle();
+      if (status_seen[DONE] != done_before + 2)
+        fail("seed and enable writes after an MBIST run were not both DONE");
+
       capacity_fill(2'b11);
       delete_everything();
     end
     check("MBIST status", "done, eight macros pass, first failing addresses 0, request dropped");
-    check("after MBIST", "every key misses, the colliding set fits exactly again");
+    check("after MBIST", "every key misses, seed and enable writes DONE, colliding set fits again");
   endtask
 
   // R1, a burst of deletes each followed by four lookups, with the drain active
@@ -1660,10 +1722,12 @@ module host_lookup_tb;
 
     // With table 0 alone a full bucket sends a key straight to the stash, so we know where every
     // key is: four per group in the table, four in the stash. Deleting the table's four must let
-    // the drain empty every stash entry. The two rounds move opposite next hops, so every bit of
-    // every entry is copied both ways.
+    // the drain empty every stash entry. The refill goes to the colliding set's bucket, which
+    // stays full throughout, so the stash takes all of it only if every entry was drained. The
+    // two rounds move opposite next hops, so every bit of every entry is copied both ways.
     for (int round = 0; round < 2; round++) begin
       send_enable(2'b01);
+      insert_collide(WAYS);
       for (int g = 0; g < STASH / 4; g++)
         for (int j = 0; j < 8; j++)
           send_insert(shared_key(g, j), shared_hop(g, j), INSERTED);
@@ -1686,18 +1750,16 @@ module host_lookup_tb;
       wait_idle();
       cycles(2000);
       lookup_all();
-      for (int g = 0; g < STASH / 4; g++)
-        for (int j = 8; j < 12; j++)
-          send_insert(shared_key(g, j), shared_hop(g, j), INSERTED);
-      send_insert(shared_key(0, 12), 16'h0, TABLE_FULL);
+      insert_collide(STASH + 1, WAYS, WAYS + STASH);
       wait_idle();
       lookup_all();
       delete_everything();
       send_enable(2'b11);
       wait_idle();
     end
-    check("every stash entry drained", $sformatf("%0d entries moved to table 0 with their next hops",
-                                                 STASH));
+    check("every stash entry drained",
+          $sformatf("%0d entries moved to table 0 with their next hops, %0d refilled", STASH,
+                    STASH));
 
     // R5: a lookup right after the second beat
     for (int i = 0; i < 8; i++) begin
@@ -1924,6 +1986,7 @@ module host_lookup_tb;
     $readmemh("tests/cases/corner.hex", corner_cases);
     $readmemh("tests/cases/shared.hex", shared_cases);
     $readmemh("tests/cases/capacity.hex", capacity_cases);
+    $readmemh("tests/cases/buckets.hex", bucket_cases);
     for (int i = 0; i < 2048; i++)
       load_cases[i] = '0;
     $readmemh("tests/cases/load.hex", load_cases);
@@ -1935,7 +1998,8 @@ module host_lookup_tb;
         capacity_row = capacity_cases[i];
     if (capacity_row == '0)
       fail($sformatf("tests/cases/capacity.hex has no record for %0d stash entries", STASH));
-    if (collide_cases[105] == '0 || spread_cases[511] == '0 || corner_cases[15] == '0 || shared_cases[383] == '0 || load_count < 1900)
+    if (collide_cases[105] == '0 || spread_cases[511] == '0 || corner_cases[15] == '0 ||
+        shared_cases[383] == '0 || bucket_cases[2047] == '0 || load_count < 1900)
       fail("tests/cases incomplete");
 
     $display("run %s, core_clk %0.3f ns, tck %0.1f ns, %0d stash entries", test_name, period_ns,
