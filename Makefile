@@ -117,3 +117,14 @@ check-floorplan: $(BUILD)/5_scan_swap.odb
 	$(OPENROAD) -log $(BUILD)/check_floorplan.log flow/check_floorplan.tcl
 
 flow-ci: check-place early check-floorplan
+
+# The test command: function checks with mutants and coverage, then the flow through placement
+.PHONY: ci function-ci
+function-ci:
+	signoff run signoff/host_lookup.toml -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/ci/function
+
+ci: function-ci flow-ci
+
+include flow/scan.mk
+include flow/back_end.mk
+include flow/checks.mk

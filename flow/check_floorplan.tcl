@@ -219,7 +219,7 @@ proc on_scan_enable {net} {
   return 0
 }
 
-# Flops from scan_in[i] to scan_out[i], through SI pins and DLLx1 lockup latches
+# Flops from scan_in[i] to scan_out[i], through SI pins, DLLx1 lockup latches and repair buffers
 proc chain_length {i} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$i\]"] getNet]
@@ -229,6 +229,7 @@ proc chain_length {i} {
       if {[$bterm getName] eq "scan_out\[$i\]"} { return $length }
     }
     set next "NULL"
+    set buffered {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
@@ -238,8 +239,13 @@ proc chain_length {i} {
         set next [[$inst findITerm QN] getNet]
       } elseif {$pin eq "D" && [string match DLL* $master]} {
         set next [[$inst findITerm Q] getNet]
+      } elseif {$pin eq "A" && ([string match BUF* $master] || [string match HB* $master])} {
+        lappend buffered [[$inst findITerm Y] getNet]
       }
     }
+
+    # A repair buffer is followed only where the net has no scan input of its own
+    if {$next eq "NULL" && [llength $buffered] == 1} { set next [lindex $buffered 0] }
     set net $next
   }
   return 0

@@ -7,13 +7,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
 
-# Clock branch of a flop: the net at its clock pin, traced back through buffers to the clock
-# gate, mux or port that drives it
+# Clock branch of a flop: the net at its clock pin, traced back through buffers and inverters to
+# the clock gate, mux or port that drives it
 proc clock_branch {inst} {
   set net [[$inst findITerm CLK] getNet]
   while {true} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$driver getInst] getMaster] getName]]} break
     set net [[[$driver getInst] findITerm A] getNet]
   }
   return [$net getName]
@@ -300,7 +300,7 @@ for {set i 0} {$i < $chain_count} {incr i} {
       $latch setPlacementStatus PLACED
       [$latch findITerm CLK] connect [[[$block findInst $previous] findITerm CLK] getNet]
       [$latch findITerm D] connect $link
-      set link [odb::dbNet_create $block $latch_name]
+      set link [odb::dbNet_create $block ${latch_name}_out]
       [$latch findITerm Q] connect $link
     }
 
