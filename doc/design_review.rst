@@ -4,14 +4,24 @@ Host-table lookup slice: design review
 The plan in *Host-table lookup slice: specification* was reviewed before
 design work by working concrete cases through it: ordinary operation,
 limits and mode changes, and the budgets. The plan was corrected for all the
-findings below. Each row names the bench run (by its plusarg) or the flow
-run that shows the fix. The status is filled in from real runs, and a
-finding stays open until its run passes. A later change to the architecture
-is reviewed in the same way and added here.
+findings below. Each row names the testbench run (by its plusargs) with the
+``CHECK`` lines that it prints for the finding, or the make target or
+sign-off check that shows the fix. A finding stays open until that run
+passes.
+
+The status column gives what has been run. All twelve testbench runs passed
+in ``signoff run --only lock,design,bench,coverage,mutants`` on commit
+d5925a9, where coverage reached 98.7% of lines and 98.2% of branches and the
+mutant checks caught 27 of 30 mutants over all modules and 17 of 20 in the
+control logic. ``make scan-sim`` and ``make chain-lengths`` passed on the
+stitched database (``7_scan_stitch``) at the frozen outline, ``make
+reset-sim`` passed on the RTL and on the synthesized netlist, and ``make
+check-floorplan`` passed at 51.0% utilization. The rows still open wait for
+the clock tree and routing runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 27 23 7
+   :widths: 5 27 8 25 27 8
 
    * - ID
      - Failing case
@@ -27,27 +37,30 @@ is reviewed in the same way and added here.
      - The engine takes all slots while no lookup waits at the head,
        which includes a stream held by a full queue or by a configuration
        word. Queued work goes before a new drain step.
-     - ``+test=delete_burst``
+     - ``+test=r1_burst``, line ``R1 delete burst``
 
-       A burst of deletes longer than twice the queue depth, each followed
-       by four lookups, with the drain active. Lookups per 100 cycles and
-       the longest ``req_ready``-low run are checked against the
-       interface's bounds.
-     - open
+       Twelve deletes (three times the queue depth), each followed by four
+       lookups, with the drain active, once of missing and once of present
+       keys. The lookups per 100 cycles and the longest ``req_ready``-low
+       run are held to the bounds in the interface.
+     - passed
    * - R2
      - A delete of a key held in the stash needs no macro write. Its only
        slot carries the acknowledgement, and the entry is cleared a cycle
        later. A lookup accepted one cycle after the delete still hits, and
        its result follows the acknowledgement.
      - Serious
-     - Visibility is defined in result order, and the acknowledgement's
-       slot comes after the last table or stash change.
-     - ``+test=stash_visibility``
+     - Visibility is defined in result order, and the slot of the
+       acknowledgement comes after the last table or stash change.
+     - ``+test=r2_stash``, lines ``R2 stash delete and update`` and
+       ``R2 drain under lookups``
 
-       A key forced into the stash is deleted and updated, each time
-       followed by back-to-back lookups of that key. All results after the
-       acknowledgement miss or carry the new next hop.
-     - open
+       With both tables disabled, keys in the stash are deleted and updated,
+       each time followed by back-to-back lookups of that key. Then
+       colliding keys overflow into the stash and are updated, deleted and
+       drained under lookups. No result after an acknowledgement shows the
+       old entry.
+     - passed
    * - R3
      - A new seed moves the bucket of each stored key. Lookups miss,
        deletes report a missing key, a re-insert makes a second copy, and
@@ -57,43 +70,45 @@ is reviewed in the same way and added here.
        order and are accepted only while the slice holds no entry
        (tables, stash and carry register). Otherwise they are refused
        with NOT_EMPTY.
-     - ``+test=seed_enable``
+     - ``+test=seed_enable``, lines ``R3 and L1 refused`` and
+       ``R3 queue order``
 
-       After the table is populated, a seed write is refused and each
-       entry still hits. The same is checked for each table enable. A
-       seed write queued behind an insert takes effect and is
-       acknowledged in order.
-     - open
+       After the table is populated, seed and enable writes are refused
+       and each entry still hits. Seed and enable writes queued behind
+       inserts and deletes see the tables as those left them.
+     - passed
    * - R4
-     - S3 kept only hit and next hop. The victim's key and the valid bits
-       that displacement needs were lost after the read cycle.
+     - S3 kept only hit and next hop. The key of the victim and the valid
+       bits that displacement needs were lost after the read cycle.
      - Minor
      - The engine captures the eight valid bits and one victim word per
        table at S3, and the path is budgeted (macro read to S3).
-     - ``+test=displace``
+     - ``+test=load``, lines ``R4 load`` and ``R4 delete and re-insert``
 
-       Inserts with displacement up to 95% load. Each acknowledged key
-       still hits, and an assertion checks that the carry register equals
-       the victim word read.
-     - open
+       Inserts with displacement to 95% load, every key then hits. One
+       key in five is deleted and inserted again. An assertion in the
+       engine checks that the carry register equals the victim word read.
+     - passed
    * - R5
      - An insert with its tag does not fit one 64-bit request word.
      - Minor
      - Two-beat insert, defined in the interface. Configuration beats
        count in the slot accounting.
-     - ``+test=two_beat_insert``
+     - ``+test=r2_stash``, line ``R5 two-beat insert``
 
-       A two-beat insert followed at once by a lookup gives one
-       acknowledgement, no result for the second beat and a correct lookup
-       result.
-     - open
+       Two-beat inserts with any opcode field in the second beat give one
+       acknowledgement each and no result for the second beat.
+     - passed
    * - L1
      - Seed or table-enable write while entries exist. This is R3 with the
        table-enable case, in which a disabled table hides its entries.
      - Serious
      - As R3.
-     - ``+test=seed_enable``
-     - open
+     - ``+test=seed_enable``, lines ``R3 and L1 refused`` and
+       ``L1 table enables``
+
+       Capacity with each of the four enable settings.
+     - passed
    * - L2
      - MBIST start taken as the edge of a held level. Because the start bit
        stays 1 after a run, a later ``rst_n`` alone restarts MBIST after
@@ -102,17 +117,14 @@ is reviewed in the same way and added here.
      - Serious
      - Four-phase handshake. A core reset aborts a run, and a request
        pending across a core reset runs once after the clear.
-     - ``+test=mbist_reset``
+     - ``+test=mbist_reset``, lines ``L2 reset after a run``,
+       ``L2 start during rst_n`` and ``L2 start inside the clear``
 
-       After a run and a status read, ``rst_n`` is pulsed alone at its
-       minimum length, and ``req_ready`` must rise after the clear with no
-       further macro write. A start loaded with ``rst_n`` low, and at each
-       cycle offset inside the clear, gives one run and a reported done.
+       ``+test=reset_min``, line ``resets across the MBIST handshake``
 
-       Also ``+test=reset_core``, ``+test=reset_tap``,
-       ``+test=reset_both``, ``+test=mbist_pass`` and
-       ``+test=mbist_stuck``.
-     - open
+       Also ``+test=core_reset``, ``+test=tap_reset``, ``+test=mbist``,
+       ``+test=mbist +stuck=5:9c:37:1`` and ``+test=mbist +stuck=2:3:0:0``.
+     - passed
    * - L3
      - With chip enable held off in the whole shift mode and the macros as
        black boxes, the lookup leg of the arbiter and the way compares are
@@ -123,78 +135,87 @@ is reviewed in the same way and added here.
        specification (Scan, coverage limit around the macros).
      - ``make scan-sim``
 
-       Chip enable stays low in all shift cycles.
-     - open
+       Every macro chip enable stays low in all shift cycles.
+     - passed on ``7_scan_stitch``
    * - L4
      - ``tdo`` and ``tdo_en`` change on the falling edge of ``tck`` and do
        not fit the rule that all flops become ``SDFHx``. A falling-edge
        flop after a rising-edge flop in a chain shifts one stage short.
      - Serious
-     - Those flops become ``SDFLx`` and stand at the head of their chain.
-     - ``make scan-sim``
+     - Those flops become ``SDFLx1`` and stand at the head of chain 0.
+     - ``make scan-sim`` and ``make chain-lengths``
 
-       A 0011 pattern is flushed through each chain of the final netlist,
-       and the delay is compared with the pin map.
+       A 0011 pattern is flushed through each chain, and the delay is
+       compared with the pin map.
 
-       ``+test=tap``
+       ``+test=tap_reset``, line ``TAP state machine``
 
-       ``tdo`` changes only on the falling edge.
-     - open
+       ``tdo`` and ``tdo_en`` are right in every TAP state.
+     - passed on ``7_scan_stitch`` and in the testbench
    * - L5
      - Because no group enable is high during reset, gated flops keep
        random state (stash valid bits, engine state, BIST status).
      - Serious
-     - Each clock gate's enable is ORed with its domain's synchronous
-       reset.
-     - Sign-off ``gatesim``
+     - Each clock gate enable is ORed with the synchronous reset of its
+       domain.
+     - ``make reset-sim``
 
-       From random and all-ones starts the stash is empty, no word leaves
-       on ``res_*`` before the first request, and the first insert is
-       normal.
+       Four-state simulation in Icarus from an all-unknown start. Outputs,
+       stash valid bits, carry register, engine state and MBIST status are
+       known after resets of minimum length.
 
-       ``make reset-sim``
+       ``+test=reset_min``, lines ``rst_n 4 cycles``, ``trst_n 4 cycles``
+       and ``both resets at minimum length``
 
-       The four-state reset simulation in Icarus includes the stash valid
-       bits and the engine state.
-     - open
+       Sign-off ``gatesim``
+
+       The testbench on the synthesized and the final netlist, from random
+       starts and from all ones.
+     - ``reset-sim`` passed on RTL and synthesized netlist, testbench
+       passed, ``gatesim`` not run
    * - L6
-     - In ``shift`` the TAP's sinks behind ``clock_mux`` arrive late or
+     - In ``shift`` the TAP sinks behind ``clock_mux`` arrive late or
        early against the core tree, and the crossing exceptions would
        remove hold checks that are real in that mode.
      - Minor
-     - The core leg of the mux comes from the trunk and is padded. The
-       crossing exceptions apply in ``func`` and ``mbist`` only.
-     - Sign-off ``slack``
+     - The core leg of the mux is taken from the core tree and padded.
+       The crossing exceptions apply in ``func`` and ``mbist`` only.
+     - ``make insertion-delay``
 
-       Setup and hold in ``shift`` at both corners, with the latency at the
-       TAP's clock pins and hold on the TAP-to-core paths.
-     - open
+       Latency of the TAP sinks against the register mean in ``shift``.
+
+       Sign-off ``slack``
+
+       Setup and hold in ``shift`` at both corners, with hold on the
+       paths between the TAP and the core.
+     - open, flow run pending
    * - B1
      - VDD and VSS alternating on one 50 um grid left four or five bumps
        per rail, and the static drop came to 3.3 to 5.6% at the estimated
        power density.
      - Serious
      - Each rail has a separate 50 um bump grid, offset by 25 um, with wide
-       M8 and M9 straps and dense M5 and M6 straps. The specification
-       derives the drop (2.1% on VSS, estimate).
+       M8 and M9 straps. The specification derives the drop (Static IR
+       drop, estimate).
      - ``make ir``
 
-       IR estimate on each trial floorplan after placement.
+       IR estimate on the repaired placement of each run.
 
        Sign-off ``ir``
 
-       Static drop on each full run, at the activity of
-       ``+test=workload``.
-     - open
+       Static drop on the final layout at the power of the workload.
+     - open, flow run pending
    * - B2
      - The trial outline was at 48.6% utilization, not 52%.
      - Minor
-     - 164 x 155 um from 13,218 um2 of cells and macros, halos not
-       counted, utilization measured after the scan swap.
+     - Utilization is measured on the placed and scan-swapped database,
+       halos not counted, and the outline was fixed at RTL freeze from that
+       figure (151 x 152 um).
      - ``make check-floorplan``
 
-       Utilization is read from the placed and swapped database.
-     - open
+       Utilization within 52 +- 2%, together with the keep-outs, pin sides,
+       macro orientation, chains and routing layers.
+     - passed
    * - B3
      - The macro clock lead of about 50 ps at SS shrinks to about 29 ps at
        FF, which leaves the shortest macro input paths at about -9 to +9 ps
@@ -202,8 +223,12 @@ is reviewed in the same way and added here.
      - Minor
      - One or two delay cells on those paths, and the lead stated at both
        corners.
-     - ``make cts-hold``
+     - ``make insertion-delay``
 
-       Hold report at FF in all modes on the post-CTS database, listing
-       each endpoint on a macro pin.
-     - open
+       Lead of the macro clock pins against the register mean in each mode
+       at SS and FF.
+
+       Sign-off ``slack``
+
+       Hold at FF in every mode, macro input pins included.
+     - open, flow run pending

@@ -152,7 +152,7 @@ reports.
 Each table has four ways, so a key has eight candidate places, four in bucket
 ``h0(key)`` of table 0 and four in bucket ``h1(key)`` of table 1. An entry is
 held in exactly one place: one way of one of its two buckets, the stash
-(``STASH_ENTRIES`` entries, 64 by default), or, for the few cycles of a move,
+(``STASH_ENTRIES`` entries, 96 as built), or, for the few cycles of a move,
 the engine's carry register. Which free place an insert or a drain step picks,
 and which entry a displacement moves, is internal and is not specified; a test
 must not depend on it.

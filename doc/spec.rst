@@ -3,19 +3,21 @@ Host-table lookup slice: specification
 
 ``host_lookup`` is the host-table lookup of one router pipeline. It keeps up
 to 2,048 routes in a bucketized cuckoo hash of two tables with four ways
-each, one ``fakeram_256x64`` macro per way, and an overflow stash of
-``STASH_ENTRIES`` entries (64 by default) in flops. Each cycle it can take
-one lookup from the parser on the west edge, read all eight ways and search
-the stash at once, and hand one 32-bit result to the action stage on the
-east edge. Inserts and deletes come in the same request stream and are
-carried out by the insert engine in slots that it borrows from the lookups.
+each, one ``fakeram_256x64`` macro per way, and up to 96 more in an overflow
+stash of flops. Each cycle it can take one lookup from the parser on the
+west edge, read all eight ways and search the stash at once, and hand one
+32-bit result to the action stage on the east edge. Inserts and deletes come
+in the same request stream and are carried out by the insert engine in slots
+that it borrows from the lookups.
 
 The block is built in ASAP7 for 1.25 GHz at the slow corner (SS, 0.63 V,
-100 C). It has about 48,000 cells and eight macros, full scan, a memory BIST
-that tests the macros through their functional ports, and a TAP. What is
-seen at the pins (formats, statuses, hashing, ordering, reset and the TAP
-registers) is specified in *Host-table lookup slice: interface* and is not
-repeated here.
+100 C). It has full scan, a memory BIST that tests the macros through their
+functional ports, and a TAP. The frozen RTL synthesizes to about 29,000
+standard cells besides the eight macros, fewer than the 48,000 first
+planned, because the ASAP7 mapping of this RTL is smaller than the estimate
+(*Stash sizing from the first synthesis*). What is seen at the pins
+(formats, statuses, hashing, ordering, reset and the TAP registers) is
+specified in *Host-table lookup slice: interface* and is not repeated here.
 
 Data flow
 ---------
@@ -25,13 +27,13 @@ skid buffer behind the registered ``req_ready``. In S1 the hash unit turns
 the 44-bit key {VRF, address} into one 8-bit bucket index per table. In S2
 the port arbiter puts the table 0 index on the address pins of the four
 table 0 macros and the table 1 index on the other four, and the key is
-copied into one register beside each way and one beside each group of eight
-stash entries (sixteen copies with the default stash). In S3 each macro
-returns one word and the way compare next to it gives a hit bit and a 16-bit
-next hop, while each stash group does the same for its eight entries. In S4
-the merge picks one result from the eight ways, the stash groups and the
-engine's carry register, and the result register drives ``res_valid`` and
-``res_data`` straight from flops.
+copied into a register beside each way, one for each group of eight stash
+entries and one beside the carry register (21 copies). In S3 each
+macro returns one word and the way compare next to it gives a hit bit and a
+16-bit next hop, while each stash group does the same for its eight entries.
+In S4 the merge picks one result from the eight ways, the twelve stash
+groups and the carry register, and the result register drives ``res_valid``
+and ``res_data`` straight from flops.
 
 Two choices keep the wide data local. The key fans out once, at S2, into
 copies placed where they are used, and no single net has to drive all the
@@ -40,12 +42,12 @@ macros to the merge, instead of the 512 bits of read data.
 
 Configuration requests are decoded in S0 and wait in a four-entry queue for
 the insert engine. The engine uses the same stages as a lookup. It takes a
-slot by holding ``req_ready`` low for one cycle, addresses the macros in S2,
-and in S3 captures the eight valid bits and one candidate victim word per
-table. Writes go to the macros in later slots through the arbiter's write
-leg. An entry that is being displaced sits in the carry register, which
-lookups search like a stash entry. A key therefore stays visible while it
-moves.
+slot by holding the lookup at the head of the skid buffer for one cycle,
+addresses the macros in S2, and in S3 captures the eight valid bits and one
+candidate victim word per table. Writes go to the macros in later slots
+through the write leg of the arbiter. An entry that is being displaced sits
+in the carry register, which lookups search like a stash entry, and a key
+therefore stays visible while it moves.
 
 Units
 -----
@@ -62,11 +64,12 @@ the synchronizers are reached only through the wrappers ``sram_256x64``,
      - Job
      - Placed
    * - ``req_frontend``
-     - Intake and skid buffer, request decode, seed and table-enable
-       registers, configuration queue
+     - Intake and skid buffer, request decode, insert beat register,
+       configuration queue
      - West of the band
    * - ``hash_unit``
-     - Two seeded 8-bit hashes of the key
+     - Two seeded 8-bit hashes of the key, and the share of each seed in
+       the bucket index
      - West of the band
    * - ``port_arbiter``
      - Shares each macro port between the MBIST bus (BIST and post-reset
@@ -78,17 +81,19 @@ the synchronizers are reached only through the wrappers ``sram_256x64``,
        MBIST comparator
      - Macro and its channel
    * - ``way_compare`` (8)
-     - Hit and next hop of one way
+     - Hit, next hop and valid bit of one way
      - Macro channel
    * - ``stash``
-     - ``STASH_ENTRIES`` entries in flops, searched in groups of eight
+     - 96 entries in flops, searched in twelve groups of eight, the drain
+       read pointer and the free-entry search
      - Middle of the band
    * - ``insert_engine``
      - Insert with displacement, delete, update in place, stash drain,
-       carry register
+       carry register, table enables and entry count
      - Middle of the band
    * - ``result_merge``
-     - One result or acknowledgement word per slot
+     - Slot flags and tags of S2 and S3, one result or acknowledgement
+       word per slot
      - East of the band
    * - ``mbist_ctrl``
      - Post-reset clear and March C- on all eight macros
@@ -115,12 +120,13 @@ Pipeline
      - Both bucket indices, key, tag and opcode
    * - S2
      - Address the macros and copy the key
-     - Macro address (inside the macro), key copies per way and per stash
-       group
+     - Macro address (inside the macro), key copies per way, per stash
+       group and for the carry register
    * - S3
      - Read and compare
-     - Hit and next hop per way and per stash group, and for the engine the
-       eight valid bits and one victim word per table
+     - Hit and next hop per way, per stash group and for the carry
+       register, and for the engine the eight valid bits, the stash hit
+       vector and one victim word per table
    * - S4
      - Merge
      - Result word on ``res_*``
@@ -131,20 +137,73 @@ the specification's bound of 8. The spare cycles leave room for one more
 stage if a path cannot close. Lookups never stall after S0, because the
 result port has no backpressure.
 
-The engine takes at most one slot in 32 while a lookup waits, and lookups
+While a lookup waits, the engine takes at most one slot in 32, and lookups
 keep the other 31. At 1.25 GHz that is 1.25 x 31/32 = 1.21 G lookups/s,
 against 1.19 G packets/s for minimum-size frames at 800 Gb/s (84 bytes on
 the wire per frame, 800 / (84 x 8) = 1.19). The testbench measures the rate
-on its ``+test=workload`` run, which offers only lookups while the stash is
-full and the drain is active. The limit is met when at least 95.2 lookups
-are accepted per 100 cycles (1.19 x 0.8 x 100). The measured rate is
-recorded in the runs table in ``runs/``.
+on its ``+test=workload`` run, which offers a lookup in every cycle while
+the stash is full, the drain is active and an insert arrives every 800
+cycles. The limit is met when at least 95.2 lookups are accepted per 100
+cycles (1.19 x 0.8 x 100). The measured rate is recorded in the runs table.
+
+Insert engine and stash
+-----------------------
+
+The stash holds 96 entries (``STASH_ENTRIES`` in ``host_lookup_pkg``) in
+twelve groups of eight. An entry is a valid bit, a 44-bit key and a 16-bit
+next hop, 61 flops behind a clock gate of its own, and the engine writes one
+entry per cycle through a single write port. Each group has its S2 key copy
+and an S3 register that holds the hit of the group, its next hop and its eight
+match bits. The 96 match bits form the hit vector with which the engine finds
+the entry of a key that it deletes or updates. The stash also registers
+whether it has a free entry, the index of the first free one (the lowest
+entry of the lowest group that has one) and whether any entry is valid.
+
+The engine executes one queued request at a time. A request that needs the
+tables starts with a probe, which takes a slot and runs through S1 to S3
+like a lookup. In S3 the engine sees the way hits, the valid bits of both
+buckets, the stash hit vector and one victim word per table, whose way was
+drawn from an 8-bit LFSR before the read. It then updates the entry in
+place, writes a free way, stores the key in the stash, starts a displacement
+or refuses the insert. Each macro write takes one more slot, and the
+acknowledgement leaves in the slot of the last write, or in a slot of its
+own when there is no write. Changes to the
+carry register, the stash, the seeds, the enables and the entry count are
+applied at the edge after the engine slot. A lookup granted in the next
+slot compares against them one cycle later and sees the same state in the
+flops as in the macros.
+
+When both buckets of a new key are full, both tables are enabled and the
+stash has a free entry, the key is written over the victim of one table and
+the victim moves to the carry register. The key in the carry register is
+then probed and written into a free way of its other table, or over the
+victim there, for up to 16 moves. An entry still in the carry after 16 moves
+goes to the stash. With one table enabled a full bucket sends the key
+straight to the stash. A 12-bit entry count decides whether a seed or enable
+write is refused with NOT_EMPTY. The table enables are kept in the engine,
+and the seeds only as their share of the bucket index in the hash unit (the
+hash is linear, and that share is a constant for a given seed).
+
+While a lookup waits at the head of the skid buffer, a 5-bit counter keeps
+engine slots at least 32 cycles apart. While none waits, the engine takes
+every slot.
+
+The drain runs only while the engine is idle with an empty queue, and queued
+work always goes first. The engine then steps the drain read pointer once
+per idle cycle. The pointer is a one-hot register of 96 bits inside the
+stash, stepped together with a 7-bit binary copy that the engine uses as the
+entry index. The 96:1 read mux then starts from flops instead of behind an
+index decode. When the entry under the pointer is valid, the engine loads it
+and probes its two buckets. If an enabled table has a free way there, the
+entry is written into it and cleared from the stash at the edge after the
+write slot.
+Otherwise the engine returns to idle and the pointer moves on.
 
 Timing budgets
 --------------
 
 A register-to-register path has one 800 ps cycle at SS. We take the fixed
-costs from the kit's Liberty files:
+costs from the Liberty files of the kit:
 
 * ``SDFHx1_ASAP7_75t_L`` in ``asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib`` has a
   clock-to-output delay of 73 ps into 2.9 fF and 90 ps into 5.8 fF (20 ps
@@ -193,19 +252,19 @@ costs, divided by 1.05 for the 5% late derate on cells and nets.
      - 310
      - 50
 
-Port budgets count from the mean clock arrival at the registers. The S0 and
-S4 registers must therefore sit close to that mean.
+Port budgets count from the mean clock arrival at the registers, and the S0
+and S4 registers must sit close to that mean.
 
 The planned figures come from these counts. The hash has at most 25 key bits
-in one parity (the densest row of the interface's mask table), which is five
-XOR levels after the skid mux and the key fan-out buffers. Because parity is
-linear, the seed's share of each index bit is a constant for a given seed
-and can be registered when the seed is written. That keeps the seed out of
-the S1 path. A way compare is a 45-bit equality (valid bit and key), about
-six levels. The stash search adds a one-hot select of eight next hops to the
-same compare. The merge ORs 17 hits, selects one of 17 next hops, formats
-the word and crosses up to 130 um to the east edge. S2 is a three-way select
-in the arbiter followed by up to 120 um of buffered wire along a macro row.
+in one parity (the densest row of the mask table in the interface), which is
+five XOR levels after the skid mux and the key fan-out buffers. The share of
+the seed in each index bit is registered when the seed is written, which
+keeps the seed out of the S1 path. A way compare is a 45-bit equality (valid
+bit and key), about six levels. The stash search adds a one-hot select of
+eight next hops to the same compare. The merge ORs 21 hits, selects one of
+21 next hops, formats the word and crosses up to about 115 um to the east
+edge. S2 is a three-way select in the arbiter followed by the buffered wire
+to the far end of a channel, where the north row has its address pins.
 
 Flops, clock buffers and logic are LVT. SLVT is kept for the paths that miss
 after placement and stays within 25% of the cells. RVT goes where slack
@@ -213,15 +272,14 @@ allows.
 
 At the fast corner the concern is hold at the macro inputs. The macro needs
 50 ps of hold and the hold uncertainty is 8 ps, while the macro clock leads
-by only 27 ps there. The data must therefore arrive at least
-50 + 8 - 27 = 31 ps after the register clock, plus about 3 ps of clock OCV.
+by only 23 ps there. The data must therefore arrive at least
+50 + 8 - 23 = 35 ps after the register clock, plus about 3 ps of clock OCV.
 A lightly loaded flop at FF (``SDFHx1`` in the SEQ LVT FF Liberty, 0.7 to
 1.4 fF) takes 29 to 34 ps, or 27 to 33 ps after the 5% early derate, and one
 gate adds 8 to 12 ps. The shortest macro input paths therefore land between
-about -7 and +11 ps, and hold repair puts one or two delay cells on the
-direct ones. Without the lead the requirement would be 61 ps on all 592
-macro inputs (74 per macro), and most of them would need several delay
-cells.
+about -11 and +7 ps, and hold repair puts one or two delay cells on them.
+Without the lead the requirement would be 61 ps on all 592 macro inputs (74
+per macro), and most of them would need several delay cells.
 
 Floorplan
 ---------
@@ -229,77 +287,101 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
+The outline was fixed at RTL freeze from the area of the placed design after
+the scan swap, which is the database that the floorplan check reads
+(``make check-floorplan``).
+
 .. list-table::
    :header-rows: 1
-   :widths: 44 40 16
+   :widths: 54 20 26
 
    * - Part
-     - Source
+     - Count
      - Area (um2)
-   * - 6,000 scan flops at 0.3645 um2
-     - ``SDFHx1``, SEQ LVT Liberty
-     - 2,187
-   * - 40,000 logic cells at about 0.12 um2
-     - Mix of NAND2x1 (0.087), XOR2xp5 (0.131) and AO cells, estimate
-     - 4,800
-   * - About 2,000 buffers, clock gates and lockup latches at about 0.3 um2
-     - BUFx12f 0.262, ICGx4 0.306, DLLx1 0.219, estimate
-     - 600
+   * - Scan flops (8,772 ``SDFHx1``, 2 ``SDFHx2``, 2 ``SDFLx1``)
+     - 8,776
+     - 3,198.9
+   * - Logic cells
+     - 17,526
+     - 2,164.9
+   * - Buffers, port buffers included
+     - 2,244
+     - 210.7
+   * - Clock gates (``ICGx1``)
+     - 166
+     - 43.6
+   * - Tap cells and tie cells
+     - 4,314
+     - 125.8
    * - Standard cells
      -
-     - 7,600
-   * - 8 macros of 16.72 x 42 um
-     - ``fakeram_256x64.lef``
-     - 5,618
+     - 5,743.9
+   * - Macros of 16.72 x 42 um (``fakeram_256x64.lef``)
+     - 8
+     - 5,617.9
    * - Total
      -
-     - 13,218
+     - 11,361.8
 
-At 52% utilization the core needs 13,218 / 0.52 = 25,420 um2, which is the
-164 x 155 um outline (aspect 1.06). The core is the whole outline. Halos are
-not counted. Utilization is measured on the placed database after the scan
-swap. Because the flops above are already counted as ``SDFHx1``, the same
-design reads about 1.7 points lower before the swap (``DFFHQNx1``,
-0.2916 um2). The kit's tap cells add about 0.7 points (one 0.029 um2 cell
-per 25 um of row and one at each row end). The outline is fixed again from
-the measured cell area at RTL freeze.
+At 52% utilization the core needs 11,362 / 0.52 = 21,850 um2, a square of
+147.8 um, and with the core 1.08 um (four rows) inside the die on all sides
+that is a die of about 150 x 150 um. Such a die would put the VSS bump sites
+of the east column and the top row (x = 150 um and y = 150 um, see Bumps) on
+its edge, so both sides must be longer than 150 um. We took 151 x 152 um
+(aspect 1.01). The core snaps to the site and row grid at 148.82 x 149.58 um
+(554 rows), which is 22,261 um2, and the design measures 51.0%. The
+floorplan check accepts 52 +- 2%. Halos are not counted as used area. The
+run that fixed the outline is recorded in *Outline at RTL freeze*.
 
-Without the macros and their 1 um halos, 18,830 um2 is left for 7,600 um2 of
-standard cells, a local density of about 40%.
+Utilization is read after the scan swap because the swap grows each flop
+from ``DFFHQNx1`` (0.2916 um2) to ``SDFHx1`` (0.3645 um2), which is 2.9
+points here. Later stages add repair and hold buffers, the clock tree and
+the lockup latches, and the runs table records the area after each stage.
+
+Without the macros and their 1 um halos, 15,672 um2 is left for the
+standard cells, a local density of about 37%.
 
 Macro rows
 ~~~~~~~~~~
 
 Table 0 fills a row along the north edge and table 1 a row along the south
-edge, each 2 um inside the core edge. Each row is two facing pairs. In a
-pair one macro is mirrored so that both pin edges face a 20 um channel
-between them, which holds the two ways' key copies, way compares, MBIST
-comparators and arbiter legs. The north row is also flipped top to bottom so
-that the address, control and clock pins (the top 4 um of the macro's pin
-edge) face the band in both rows. Macro *i* is way *i* mod 4 of table
+edge, each about 2 um inside the core edge. Each row is two facing pairs. In
+a pair the left macro is mirrored (MY) and both pin edges face the 20 um
+channel between them, which holds the two ways' key copies, way compares,
+MBIST comparators and arbiter legs. Neither row is flipped top to bottom. The
+pin edge carries the read data in its lower 18 um, the write data above it,
+and the address, write enable, chip enable and clock in the top 4 um. In the
+south row those control pins are therefore at the band end of the channel,
+and in the north row the read data is. Macro *i* is way *i* mod 4 of table
 *i* / 4.
 
-=====  ==========  ================  ===========  ================
-Macro  Table, way  Lower left (um)   Orientation  Pins face
-=====  ==========  ================  ===========  ================
-0      0, 0        (12.00, 111.00)   R180         east, channel A
-1      0, 1        (48.72, 111.00)   MX           west, channel A
-2      0, 2        (98.56, 111.00)   R180         east, channel B
-3      0, 3        (135.28, 111.00)  MX           west, channel B
-4      1, 0        (12.00, 2.00)     MY           east, channel A
-5      1, 1        (48.72, 2.00)     R0           west, channel A
-6      1, 2        (98.56, 2.00)     MY           east, channel B
-7      1, 3        (135.28, 2.00)    R0           west, channel B
-=====  ==========  ================  ===========  ================
+The floorplan script spreads the two pairs and three gaps over the core
+width, snaps each macro to the site grid and the rows to the row grid, and
+``place_macro`` moves it onto the M4 track grid. For the 151 x 152 um die
+that gives these lower-left corners.
 
-The floorplan script snaps these positions to the placement grid. Channel A
-runs from x = 28.72 to 48.72 um and channel B from 115.28 to 135.28 um, each
-18 um wide inside the halos. Between the pairs is a 33 um middle gap
-(x = 65.44 to 98.56 um), and a 12 um margin is left at the west and east
-ends of each row. The band between the rows runs from y = 44 to 111 um,
-67 um tall. It holds the front end and hash at the west, the engine, stash
-and MBIST controller in the middle, and the merge and result registers at
-the east. The macros have 1 um halos.
+=====  ==========  ==================  ===========  ================
+Macro  Table, way  Lower left (um)     Orientation  Pins face
+=====  ==========  ==================  ===========  ================
+0      0, 0        (11.556, 106.416)   MY           east, channel A
+1      0, 1        (48.330, 106.416)   R0           west, channel A
+2      0, 2        (85.968, 106.416)   MY           east, channel B
+3      0, 3        (122.742, 106.416)  R0           west, channel B
+4      1, 0        (11.556, 3.264)     MY           east, channel A
+5      1, 1        (48.330, 3.264)     R0           west, channel A
+6      1, 2        (85.968, 3.264)     MY           east, channel B
+7      1, 3        (122.742, 3.264)    R0           west, channel B
+=====  ==========  ==================  ===========  ================
+
+Channel A runs from x = 28.28 to 48.33 um and channel B from 102.69 to
+122.74 um, each 18 um wide inside the halos. Between the pairs is a 20.9 um
+middle gap (x = 65.05 to 85.97 um), and about 10.5 um is left between each
+row end and the core edge. The south row stands 2.18 um above the core edge
+and the north row 2.24 um below it. The band between the rows runs from
+y = 45.26 to 106.42 um, 61.2 um tall. It holds the front end and hash at the
+west, the engine, stash and MBIST controller in the middle, and the merge and
+result registers at the east. The macros have 1 um halos, in which no row is
+left.
 
 Pins
 ~~~~
@@ -315,23 +397,27 @@ Pins
    * - West
      - M4
      - ``rst_n``, ``req_valid``, ``req_data``, ``req_ready``
-     - Inside the band, y = 45 to 110 um
+     - Inside the band, y = 47.24 to 104.38 um
    * - East
      - M4
      - ``res_valid``, ``res_data``
-     - Inside the band
+     - Inside the band, y = 47.24 to 104.38 um
    * - South
      - M5
      - ``core_clk``
-     - x = 82 um, centre of the middle gap
+     - Middle of the edge
    * - South
      - M5
      - ``tck``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``, ``trst_n``,
-       ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - Middle gap on both sides of ``core_clk``, with the TAP pins next to
-       the TAP
+       ``test_mode``, ``scan_en``
+     - Middle gap, on both sides of ``core_clk``
+   * - South
+     - M5
+     - ``scan_in[i]`` and ``scan_out[i]``
+     - Chains 0 to 7 in channel A, 8 to 15 in channel B
 
-Each port has a buffer next to its pin.
+The placed test pin positions are listed in *Test pins and scan chains*.
+Each port that reaches logic has a ``BUFx4`` buffer within 5 um of its pin.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -344,48 +430,51 @@ Power grid
 ~~~~~~~~~~
 
 Both rails have straps on each layer in the table. The M1 and M2 rails stop
-at the macro halos. Over the macros the M5 and M6 straps pick up the macro's
-M4 supply stripes.
+at the macro halos. Over the macros the M5 straps pick up the M4 supply bars
+of the macro. Each crossing of two strap layers of one rail has a via array.
 
 =========  ==========  ==========  ===================  ====================
 Layer      Direction   Width (um)  Pitch per rail (um)  Role
 =========  ==========  ==========  ===================  ====================
 M1 and M2  horizontal  0.018       0.54                 Stacked cell rails
-M5         vertical    0.12        2.16                 Straps over cells
-M6         horizontal  0.288       4.32                 Straps over cells
+M5         vertical    0.12        2.7                  Straps over cells
+M6         horizontal  0.288       5.4                  Straps over cells
 M7         vertical    0.544       10.8                 Mesh
-M8         horizontal  2.0         6.0                  Mesh
-M9         vertical    2.0         6.0                  Mesh and bump pads
+M8         horizontal  1.6         10                   Mesh
+M9         vertical    1.6         10                   Mesh and bump pads
 =========  ==========  ==========  ===================  ====================
 
-M8 and M9 straps alternate between the rails with 1 um spacing, which is the
-kit's minimum for 2 um wide metal, and each rail covers one third of those
-layers. The straps take 11% of M5, 13% of M6 and 10% of M7 away from
-signals.
+On M8 and M9 the VDD straps are centred on multiples of 10 um and the VSS
+straps 5 um further on, with 3.4 um between neighbours. Two straps of a rail
+therefore run under each full bump pad of that rail. The straps take 9% of
+M5, 11% of M6 and 10% of M7 away from signals.
 
 Bumps
 ~~~~~
 
 Each rail has a separate bump grid at a 50 um pitch, VDD at (25 + 50i,
 25 + 50j) and VSS at (50 + 50i, 50 + 50j) um from the block's lower-left
-corner. All sites whose centre lies inside the outline are used.
+corner. All sites whose centre lies inside the die are used.
 
-====  ============================  =====
-Rail  Bump centres, x and y (um)    Count
-====  ============================  =====
-VDD   each of 25, 75 and 125        9
-VSS   each of 50, 100 and 150       9
-====  ============================  =====
+====  ============================  =====  =============
+Rail  Bump centres, x and y (um)    Count  Source points
+====  ============================  =====  =============
+VDD   each of 25, 75 and 125        9      72
+VSS   each of 50, 100 and 150       9      50
+====  ============================  =====  =============
 
-Each bump is a set of source points on the M9 straps of its rail under a
-16 um pad. The top row of VSS pads (y = 150 um) reaches 3 um past the north
-edge. Only the strap points inside the outline are used there.
+A bump is a set of source points on the M9 straps of its rail under a 16 um
+pad, four on each strap (2 and 6 um either side of the bump centre). The
+VSS pads at x = 150 um reach 7 um past the east edge and keep only the strap
+at x = 145 um, and those at y = 150 um reach 6 um past the north edge and
+keep the two points below the centre on each strap.
 
 Power
 ~~~~~
 
 The power estimate is for the full-rate workload at the typical corner
-(0.7 V, 25 C), where the static IR drop is checked.
+(0.7 V, 25 C), where sign-off checks the static IR drop. The cell counts are
+those of the area table.
 
 .. list-table::
    :header-rows: 1
@@ -400,85 +489,94 @@ The power estimate is for the full-rate workload at the typical corner
        8 x (2 x 1.345 pJ x 1.25 GHz + 0.129 mW). Typical-only model, estimate.
      - 27.9
    * - Clock
-     - 6,000 flops at about 1.0 fJ per cycle (``SDFHx1`` CLK in the SEQ LVT
+     - 8,776 flops at about 1.0 fJ per cycle (``SDFHx1`` CLK in the SEQ LVT
        TT Liberty has 0.8 fJ of internal energy per cycle and a 0.49 fF
-       pin) give 7.5 mW. About 2.3 pF of tree wire (0.145 fF/um from the
-       platform's ``setRC.tcl``) and buffer inputs give 1.4 mW, and the
-       buffers' internal energy about 1 mW. No credit is taken for
-       gating. Estimate.
-     - 10
+       pin) give 11.0 mW. About 0.38 fF of tree wire (0.145 fF/um from the
+       ``setRC.tcl`` of the platform) and buffer input per sink, 3.4 pF in all,
+       gives 2.1 mW, and the buffers' internal energy about 1.5 mW. No
+       credit is taken for gating. Estimate.
+     - 14.6
    * - Logic
-     - 40,000 cells with 0.2 output transitions per cycle on average, at
-       0.8 fJ per transition (0.6 fJ for 2.5 fF switched at 0.7 V, and
-       the cell's internal energy, 0.3 fJ per rising output for
+     - 19,770 logic cells and buffers with 0.2 output transitions per cycle
+       on average, at 0.8 fJ per transition (0.6 fJ for 2.5 fF switched at
+       0.7 V, and the internal energy of the cell, 0.3 fJ per rising output for
        ``NAND2x1`` at TT). Estimate.
-     - 8
+     - 4.0
    * - Leakage
      - 0.9 nW for ``NAND2x1`` and 2.6 nW for ``SDFHx1`` at TT, under 0.1 mW
        in all
      - < 0.1
    * - Total
      -
-     - 46
+     - 46.5
 
-Because the activity of the logic is a guess until the workload runs, the IR
-estimate below allows 60 mW for logic and clock, more than three times the
-derived 18 mW, and 88 mW in all. The measured power is recorded in the runs
-table.
+The activity of the logic is a guess until the workload runs on the final
+netlist, so the IR estimate below is worked at this total and then scaled to
+the power at which it reaches the limit. The measured power is recorded in
+the runs table.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-At 88 mW and 0.7 V each rail carries 126 mA, or J = 4.95 uA/um2 over the
-25,420 um2 core (3.5 W/mm2). The limit is 3% of 0.7 V, 21 mV per rail.
+At 46.5 mW and 0.7 V each rail carries 66 mA, or J = 2.98 uA/um2 over the
+22,261 um2 core. The limit is 3% of 0.7 V, 21 mV per rail. Everything in
+this section is an estimate.
 
-We treat M8 and M9 as one sheet. The kit's extraction rules
-(``rcx_patterns.rules``) give 8.9 ohm/um for a 40 nm M9 wire, about
-0.36 ohm/sq, and we assume 0.4 ohm/sq for both layers. With one third of
-each layer on a rail, the sheet is R = 1.2 ohm/sq in both directions. A bump
-that serves a square cell of pitch p is replaced by a disc of the same area
-(radius p/sqrt(pi)) fed from a pad disc of the same area as the 16 um pad
-(radius 16/sqrt(pi)). With the load spread evenly, the drop from the pad to
-the edge of the cell is::
+We treat the upper mesh as one sheet per rail. For M8 and M9 we assume
+0.4 ohm/sq (the IR stage gives them 8.4 and 8.9 ohm/um, which at the 40 nm
+minimum width is 0.34 and 0.36 ohm/sq). A 1.6 um strap every 10 um then
+makes 2.5 ohm/sq in each direction. M7 (0.544 um every 10.8 um, vertical)
+and M6 (0.288 um every 5.4 um, horizontal) add 8.0 and 7.1 ohm/sq in
+parallel, from the ``setRC.tcl`` resistances at their 32 nm minimum width,
+and the sheet comes to R = 1.9 ohm/sq in both directions. A bump that serves
+a square cell of pitch p is replaced by a disc of the same area (radius
+p/sqrt(pi)) fed from a pad disc of the same area as the 16 um pad (radius
+16/sqrt(pi)). With the load spread evenly, the drop from the pad to the edge
+of the cell is::
 
    V = J p^2 R / (2 pi) * (ln(p / 16) - 1/2 + 128 / p^2)
 
-In the interior p = 50 um, which gives 12.4 mA per bump and 1.6 mV. No
-current crosses the edges of the outline, which means that near an edge a
-bump acts together with its mirror image. At the lower-left corner the
-nearest VSS bump is at (50, 50) and its mirrors put the corner at the centre
-of a 100 um cell. With p = 100 um that bump carries 49.5 mA and drops
-12.7 mV, the worst case of either rail. The worst VDD corner is the
-north-east one, 39 and 30 um from the bump at (125, 125), which acts as a
-78 x 60 um cell (p = 68 um) and drops 4.3 mV.
+In the interior p = 50 um, which gives 7.5 mA per bump and 1.6 mV. No
+current crosses the edges of the die, and near an edge a bump acts together
+with its mirror image. At the lower-left corner the nearest VSS bump is at
+(50, 50), and its mirrors put the corner at the centre of a 100 um cell.
+With p = 100 um that bump carries 29.8 mA and drops 12.1 mV, the worst case
+of either rail. The other three VSS corners lie within 2 um of a bump row or
+column and are much lighter. The worst VDD corner is the north-east one, 26
+and 27 um from the bump at (125, 125), which acts as a 52 x 54 um cell
+(p = 53 um) and drops 1.9 mV.
 
-Below M8 the current passes through the M7 mesh, the M6 and M5 straps, the
-via stacks and the cell rails. We take the wire resistances from the
-extraction rules and the via resistances from ``setRC.tcl``, scaled to the
-widths and cut counts of the grid.
+Below the sheet the current passes through the via stacks, the M5 straps,
+the cell rails and the parts of M6 and M7 between crossings. We take the
+wire resistances from ``setRC.tcl`` at the strap widths and the via
+resistances from the same file, times the cut counts of the grid.
 
-==================================  =================  =========
-Segment                             Current            Drop (mV)
-==================================  =================  =========
-M1 and M2 rails between M5 straps   2.7 uA/um          0.02
-V2 to V4, one cut each (46 ohm)     5.8 uA per stack   0.27
-M5 strap between M6 straps          10.7 uA/um         0.10
-V5, two cuts                        46 uA              0.27
-M6 strap between M7 straps          21.4 uA/um         0.41
-V6, four cuts                       231 uA             0.47
-M7 strap between M8 straps          53.4 uA/um         0.18
-V7, eight cuts                      320 uA             0.33
-V8, sixteen cuts                    178 uA             0.07
-Total                                                  2.1
-==================================  =================  =========
+============================================  =================  =========
+Segment                                       Current            Drop (mV)
+============================================  =================  =========
+M1 and M2 rails between M5 straps             1.6 uA/um          0.04
+V2 to V4, three, two and two cuts (20 ohm)    4.4 uA per stack   0.09
+M5 strap between M6 straps                    8.1 uA/um          0.11
+V5, two cuts                                  43 uA              0.26
+M6 strap between M7 straps                    16.1 uA/um         0.31
+V6, 28 cuts                                   174 uA             0.05
+M7 strap between M8 straps                    32.2 uA/um         0.30
+V7, 147 cuts                                  322 uA             0.02
+V8, 196 cuts                                  298 uA             0.01
+Total                                                            1.2
+============================================  =================  =========
 
-The estimate is therefore 12.7 + 2.1 = 14.8 mV (2.1%) on VSS and
-4.3 + 2.1 = 6.4 mV (0.9%) on VDD, both within 21 mV. At the derived 46 mW
-the VSS figure would be about 1.1%. The macros draw 7.1 uA/um2 over their
-area, more than the average, and macro 4 sits in the south-west VSS corner,
-which is one more reason to keep the 60 mW allowance. The drop is estimated
-on the placed design of each trial run (``make ir``) and checked by sign-off
-on the final layout, and both results are recorded in the runs table.
+The estimate is therefore 12.1 + 1.2 = 13.3 mV (1.9%) on VSS and
+1.9 + 1.2 = 3.1 mV (0.4%) on VDD. Each term scales with the power, and the
+VSS corner reaches 21 mV at about 73 mW. That leaves room for 45 mW of logic
+and clock against the derived 19 mW. Two things are not in the model and
+eat into that margin. Each macro draws 5 mA over 702 um2 (7.1 uA/um2), more
+than twice the average, and macro 4 sits in the south-west VSS corner. And
+the VSS pads of the east column and top row have fewer source points than a
+full pad. The drop is estimated on the repaired placement of each run
+(``make ir``, at SS with a vectorless activity) and checked by sign-off on
+the final layout at the power of the workload, and both results are recorded in
+the runs table.
 
 Clocking
 --------
@@ -488,58 +586,59 @@ core_clk tree
 
 ``core_clk`` has one tree for all three modes, and the insertion delay is
 the same in each. The pin is in the middle of the south edge, and the trunk
-runs 77.5 um north to the root at the centre of the die. From there a
-balanced tree feeds the clock gates and, through them, the leaf buffers and
-flops. The macro clock pins hang on a separate branch that has no clock
-gate.
+runs 76 um north to the root at the centre of the die. From there a balanced
+tree feeds the clock gates and, through them, the leaf buffers and flops.
+The macro clock pins hang on separate branches that have no clock gate.
 
 The insertion delay must be at most 350 ps at each sink at SS, macro pins
 included, because the parser and the action stage balance their trees to the
 same figure. The stages below use ``BUFx12f_ASAP7_75t_L`` (29 to 44 ps for
-20 to 40 ps input slew into 23 to 46 fF in the INVBUF LVT SS Liberty) and
-``ICGx4_ASAP7_75t_L`` (47 ps into 23 fF in the SEQ LVT SS Liberty). Wire
-delay on the double-width clock layers is a few picoseconds per stage.
+20 to 40 ps input slew into 23 to 46 fF in the INVBUF LVT SS Liberty), the
+port buffer ``BUFx4_ASAP7_75t_L`` and the clock gate ``ICGx1_ASAP7_75t_L``
+that the synthesis view of ``clock_gate`` instantiates. Wire delay on the
+double-width clock layers is a few picoseconds per stage.
 
 ======================================  ===========  ===================
 Stage                                   Cell         Delay at SS (ps,
                                                      estimate)
 ======================================  ===========  ===================
-Port buffer at the pin                  BUFx12f      35
+Port buffer at the pin, into the trunk  BUFx4        38
 Trunk repeater halfway to the centre    BUFx12f      35
 Root at the centre                      BUFx12f      35
 Two branch levels                       BUFx12f      70
-Clock gate                              ICGx4        47
+Clock gate, into about 6.5 fF           ICGx1        47
 Leaf buffer                             BUFx8        40
-To a register                                        262
-To a macro (no clock gate)                           215
+To a register                                        265
+To a macro (no clock gate)                           218
 ======================================  ===========  ===================
 
-That leaves 88 ps of the 350 ps for the balancing buffers and extra levels
+That leaves 85 ps of the 350 ps for the balancing buffers and extra levels
 that clock tree synthesis adds. The measured insertion delay is recorded in
-the runs table.
+the runs table (``make insertion-delay`` measures all clock sinks in each
+mode at SS, TT and FF).
 
 Macro branch lead
 ~~~~~~~~~~~~~~~~~
 
-Because the macro branch skips the clock gate level, it arrives one gate
-delay ahead of the registers. That is 47 ps at SS and 27 ps at FF (the same
-``ICGx4`` load in the SEQ LVT FF Liberty). The lead takes that time from the
-S2 address path and gives it to the S3 read, which has the tighter budget.
-At FF it covers about half of the macro hold time (see Timing budgets). The
-clock tree script builds the macro branch with one stage fewer instead of
-balancing it to the registers, and the lead is checked on the post-CTS
-database at both corners.
+Because the macro branches skip the clock gate level, they arrive about one
+gate delay ahead of the registers. That is 47 ps at SS and 23 ps at FF (the
+same ``ICGx1`` stage in the SEQ LVT FF Liberty). The lead takes that time
+from the S2 address path and gives it to the S3 read, which has the tighter
+budget. At FF it covers part of the macro hold time (see Timing budgets).
+The clock tree script keeps the macro clock pins out of the balancing and
+builds their branches to this lead instead of balancing them to the
+registers. The lead is measured on the clock tree database at both corners.
 
 Clock gates
 ~~~~~~~~~~~
 
 Each register group with a common enable of eight bits or more is clocked
-through a ``clock_gate`` (an ``ICGx*`` cell after synthesis). That covers
-the stash entries, the pipeline stages, the seeds, the engine state and the
-BIST status, about 90 gates in all. Each gate's enable is ORed with its
-domain's synchronous reset, which lets the reset clear the gated flops.
-``scan_en`` drives the gate's test enable, which holds all gates open during
-scan shift.
+through a ``clock_gate``, which becomes an ``ICGx1`` at synthesis. That
+covers the stash entries, groups and read pointer, the pipeline stages, the
+key copies, the seed shares, the engine registers and the BIST status, 166
+gates in all. The enable of each gate is ORed with the synchronous reset of
+its domain, which lets the reset clear the gated flops. ``scan_en`` drives
+the test enable of the gates, which holds all gates open during scan shift.
 
 TAP clock
 ~~~~~~~~~
@@ -548,12 +647,11 @@ TAP clock
 tree, with a port buffer, ``clock_mux`` and two or three leaf buffers for
 the TAP's flops. ``clock_mux`` passes ``tck`` while ``test_mode`` is 0 and
 ``core_clk`` while it is 1. In scan the TAP therefore runs on the core tree.
-The core leg of the mux is taken from the trunk right after the port buffer
-(about 35 ps) and padded with delay cells, about 150 ps at SS, so that the
-TAP's sinks arrive near the register mean and within the insertion limit.
-Without the padding they would arrive some 150 ps early, and each chain and
-handshake path between the TAP and the core would need hold repair in
-``shift``.
+The core leg of the mux is taken from the core tree near the root and
+padded with buffers, so that the TAP's sinks arrive at the register mean and
+within the insertion limit. Without the padding they would arrive early, and
+each chain and handshake path between the TAP and the core would need hold
+repair in ``shift``.
 
 The mux is a plain select, and a change of ``test_mode`` can give the TAP a
 short clock pulse. ``test_mode`` is therefore set before a test and held,
@@ -616,14 +714,15 @@ following.
 
 ``rst_n`` alone clears all pipeline valid bits (S0 to S4 and the skid
 buffer), the configuration queue, the engine state and carry register, the
-stash valid bits, the seeds and enables, the MBIST controller state and
-results, and the core side of the MBIST handshake. It does not touch the
-macros. When the synchronized reset ends, the MBIST controller writes zero
-to all 256 words of each macro over the BIST bus (the first March C-
-element, 256 cycles), and only then is ``req_ready`` raised. A first request
-can be taken about 260 cycles after ``rst_n`` rises (two or three in the
-synchronizer, 256 for the clear and one to register ``req_ready``). The
-testbench waits for ``req_ready`` and does not count on this figure.
+stash valid bits and read pointer, the seed shares and enables, the MBIST
+controller state and results, and the core side of the MBIST handshake. It
+does not touch the macros. When the synchronized reset ends, the MBIST
+controller writes zero to all 256 words of each macro over the BIST bus (the
+first March C- element, 256 cycles), and only then is ``req_ready`` raised.
+A first request can be taken about 260 cycles after ``rst_n`` rises (two or
+three in the synchronizer, 256 for the clear and one to register
+``req_ready``). The testbench waits for ``req_ready`` and does not count on
+this figure.
 
 ``trst_n`` alone puts the TAP state machine in Test-Logic-Reset with BYPASS
 selected, drops the start request and clears the TAP's status copy and its
@@ -671,16 +770,16 @@ TAP and the core has four phases.
 The done bit of the status is separate from the acknowledgement. It is
 cleared when a run starts and set when it ends, and stays set until the next
 run starts or the next core reset. The TAP raises no new request while its
-own request or the synchronized acknowledgement is high, so a second run can
+request or the synchronized acknowledgement is high, so a second run can
 follow as soon as the first handshake has closed.
 
 On entry the front end lowers ``req_ready``. The MBIST controller waits
 three cycles for the last accepted word to enter the pipeline, and then for
-the lookups in flight and the engine's current request to complete. Requests
-still queued are acknowledged ABORTED. The stash and carry register are
-flushed, the arbiter switches all macros to the BIST bus, and March C- runs
-on all eight macros at once. On exit the bus is released, done is set and
-``req_ready`` rises again. A core reset during the run aborts it.
+the lookups in flight and the current request of the engine to complete.
+Requests still queued are acknowledged ABORTED. The stash and carry register
+are flushed, the arbiter switches all macros to the BIST bus, and March C-
+runs on all eight macros at once. On exit the bus is released, done is set
+and ``req_ready`` rises again. A core reset during the run aborts it.
 
 Scan shift and capture
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -756,18 +855,22 @@ Chains
 ~~~~~~
 
 All flops, the TAP's included, are replaced after placement by their scan
-equivalents (the flow swaps masters, because ``scan_replace`` does not work
-on ASAP7). Rising-edge flops become ``SDFHx*`` of the same drive. The TAP's
-``tdo`` and ``tdo_en`` flops become ``SDFLx*`` and stand at the head of
-their chain, next to ``scan_in``. A falling-edge flop placed after a
-rising-edge one would take the bit that the rising-edge flop has just
-loaded, and the chain would shift one stage short.
+equivalents. The flow swaps masters (``DFFHQN`` to ``SDFH``, ``DFFLQN`` to
+``SDFL``) and ties all scan inputs low until the chains are stitched after
+repair. The plain ``DFFHQx4`` and ``DFFLQx4`` have no scan twin and are kept
+out of synthesis. The TAP's ``tdo`` and ``tdo_en`` flops become ``SDFLx1``
+and stand at the head of chain 0, next to ``scan_in[0]``. A falling-edge
+flop placed after a rising-edge one would take the bit that the rising-edge
+flop has just loaded, and the chain would shift one stage short.
 
-There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, of about
-6,000 / 16 = 375 flops each. Their lengths must be within 2% of each other,
-which for 375 flops is a difference of at most 7. The scan shift simulation
-flushes a 0011 pattern through each chain of the final netlist and compares
-the delay with the pin map.
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, which hold the 8,776
+flops at 548 or 549 each. The longest and the shortest chain may differ by
+at most 2% of the longest, and both ``make chain-lengths`` and the floorplan
+check hold them to that. *Test pins and scan chains* gives each chain's
+length, polarity, latches and end flops. ``make scan-sim`` flushes a 0011
+pattern through each chain of the stitched netlist (the final one once the
+flow has a final stage), compares the delay with the pin map and fails if a
+macro chip enable is high in any shift cycle.
 
 Lockup latches and grouping
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -777,9 +880,12 @@ to another gets a ``DLLx1`` lockup latch at that point. The latch is
 transparent while the clock is low and holds the bit through the high phase,
 and a flop on a later branch cannot take the new bit at the same edge. To
 keep the number of latches low, each chain is built from whole branches
-first and then ordered by placement inside each branch. With about 90 gated
-branches and 16 chains that gives on the order of 100 latches, where pure
-placement order would cross branches at most links.
+first and then ordered by placement inside each branch. Chains 0 to 7 take
+the branches whose flops lie mostly in the west half and chains 8 to 15 those
+in the east half, next to their pins. The 8,776 flops sit on 168 branches,
+and the chains need 167 latches, where pure placement order would cross
+branches at most links. The two flops of a synchronizer stay next to each
+other, and no chain ends on a first stage.
 
 Coverage limit around the macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -797,8 +903,9 @@ scan only through such capture cycles.
   the macros. They can be set only by a capture that reads a word written
   earlier.
 
-This is about 2,600 cells, some 5% of the design (estimate). Single-capture
-patterns do not cover them. They need patterns that pass through the
-memories, and the BIST covers the nets after the arbiter's select and the
-macros themselves. Fault coverage is not measured here, because no ATPG tool
-is part of this flow.
+This is about 2,600 cells, some 9% of the placed cells other than tap cells
+(estimate).
+Single-capture patterns do not cover them. They need patterns that pass
+through the memories, and the BIST covers the nets after the arbiter's
+select and the macros themselves. Fault coverage is not measured here,
+because no ATPG tool is part of this flow.
