@@ -1,0 +1,23 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS unless a column says
+otherwise; before the clock tree it uses ideal clocks, after it propagated
+clocks, always with 5% derates, the macro's 10% typical-view derate and the
+specification's uncertainties. WNS and TNS are setup in ``func`` (``mbist``
+reads the same); hold is the worst of the three modes.
+
+==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
+run                 commit   stage        WNS (ps)  TNS      hold (ps)  overflow  DRC    area        record
+==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
+synth-64            72f295f  synthesis    n/a       n/a      n/a        n/a       n/a    23,384 c.   Stash sizing
+synth-96            42d12dd  synthesis    n/a       n/a      n/a        n/a       n/a    30,107 c.   Stash sizing
+trial-164x155       42d12dd  placement    +24.8     0        +39.7      n/a       n/a    46.4%       Trial placement
+outline-151x152     48ff049  placement    +7.0      0        +47.0      n/a       n/a    52%         Outline at RTL freeze
+freeze              8f6b13a  placement    +62.2     0        +21.4      n/a       n/a    51.0%       Outline at RTL freeze
+freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a       n/a    n/a         Clock tree and routing
+==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
+
+Area is the cell count (c.) after synthesis, or utilization after the scan
+swap, as the floorplan check measures it. ``n/a`` means the stage does not
+give the figure.
