@@ -15,9 +15,17 @@ synth-96            42d12dd  synthesis    n/a       n/a      n/a        n/a     
 trial-164x155       42d12dd  placement    +24.8     0        +39.7      n/a       n/a    46.4%       Trial placement
 outline-151x152     48ff049  placement    +7.0      0        +47.0      n/a       n/a    52%         Outline at RTL freeze
 freeze              8f6b13a  placement    +62.2     0        +21.4      n/a       n/a    51.0%       Outline at RTL freeze
-freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a       n/a    n/a         Clock tree and routing
+freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a       n/a    n/a         (table note)
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
 swap, as the floorplan check measures it. ``n/a`` means the stage does not
 give the figure.
+
+The clock-tree run (freeze-cts) has no record of its own yet. On its
+database ``make insertion-delay`` reads 357.6 ps at SS (limit 350 ps; mean
+316.8 ps, macro lead 50 to 64 ps at SS and 38 to 40 ps at FF), with
+placement parasitics. Global routing of that database has not converged:
+trial runs with three congestion iterations end with 150 to 1,235 gcells of
+overflow depending on the clock layers, mostly horizontal over and beside
+macro 2, and setup of about -58 ps on global-route parasitics before repair.

@@ -31,7 +31,7 @@ too.
 | die aspect | at most 1.3 | 1.007 | freeze, 8f6b13a |
 | setup at 0.8 ns, SS | no negative slack | +62.2 ps placed; -4.1 ps after the clock tree | freeze, freeze-cts, 8f6b13a |
 | hold at SS and FF | no negative slack | +17.4 ps SS, +5.0 ps FF after the clock tree | freeze-cts, 8f6b13a |
-| insertion delay | at most 350 ps at SS | 338 ps latest register, mean 311 ps, macro lead 53 to 63 ps (38 ps at FF) | freeze-cts, 8f6b13a |
+| insertion delay | at most 350 ps at SS | 357.6 ps at the latest sink (a lockup latch), 350.8 ps at the latest register, mean 316.8 ps; macro lead 50 to 64 ps at SS, 38 to 40 ps at FF (`make insertion-delay` fails) | freeze-cts, placement parasitics, 8f6b13a |
 | scan chains | 16, within 2% | 16 of 548 to 549 flops, 167 lockup latches | `make chain-lengths`, d5925a9 |
 | SLVT share | at most 25% | 14.1% of cells after the clock tree | `make slvt-share` on 8_cts.odb, 8f6b13a |
 | static IR drop | at most 3% per rail | 2.94% VSS at bank 4 before the clock tree (estimate, SS, vectorless) | freeze, 8f6b13a |
@@ -90,6 +90,9 @@ The design is not signed off. What stands:
   views and a whole `make signoff` have not run yet, so the layout, decks,
   power, IR and timing checks of `signoff` have no result. The scripts for
   those stages are in `flow/` but have not completed on this design.
+- Open: insertion delay. On the clock-tree database with placement
+  parasitics `make insertion-delay` reads 357.6 ps at SS, 7.6 ps over the
+  limit, at a lockup latch and at the result register in the east.
 - Open: the static IR margin. Before the tree the worst node away from the
   port buffers reads 2.94% on VSS, at bank 4 in the south-west corner, 40 um
   from the nearest VSS bump. Sign-off `ir` on the routed design decides it.
