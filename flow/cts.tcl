@@ -1,0 +1,310 @@
+# Clock tree, macro and TAP branches, then timing repair in func at both corners
+
+read_db $::env(CTS_INPUT)
+source flow/kit.tcl
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Clock wires are estimated on M5, whose 19 ohm/um is far from the platform's 51 ohm/um
+# average, so the tree is not oversized for wires it will never have.
+set_wire_rc -clock -layer M5
+
+# All clock-tree arrivals in ps at the pin's latest corner
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Nets of a clock network from the given nets forward, and the clock pins where it ends
+proc trace_clock {nets} {
+  set found {}
+  set sinks {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net in $found} continue
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        lappend sinks $iterm
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return [list $found $sinks]
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms { set sum [expr {$sum + [arrival [$iterm getName]]}] }
+  return [expr {$sum / [llength $iterms]}]
+}
+
+proc mean_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# Clock sinks that the tree builder must not see
+# The SRAM clock pins and the core_clk leg of the TAP clock mux hang on the tree after it is
+# built, at taps chosen for their arrival. Left on, the builder gives the SRAMs a tree of their
+# own and balances the mux leg like a register.
+set clock_port_net [[$block findBTerm core_clk] getNet]
+set port_buffer [[lindex [$clock_port_net getITerms] 0] getInst]
+set core_clock_net [[$port_buffer findITerm Y] getNet]
+
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+set tap_leg_pins {}
+foreach iterm [$core_clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {![$iterm isInputSignal] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+  lappend tap_leg_pins $iterm
+  $iterm disconnect
+}
+if {[llength $sram_clock_pins] != 8 || [llength $tap_leg_pins] != 1} {
+  error "expected 8 SRAM clock pins and one mux leg, found [llength $sram_clock_pins] and [llength $tap_leg_pins]"
+}
+
+# The builder leaves a net alone once a buffer drives it (CTS-0105), so the port buffer goes
+# before the tree is built and comes back after it.
+remove_buffers [$port_buffer getName]
+
+# tree
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -repair_clock_nets \
+  -apply_ndr none -dont_use_dummy_load
+
+# port buffer back beside the pin
+set pin_box [[$block findBTerm core_clk] getBBox]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set tree_loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets core_clk] -load_pins $tree_loads \
+  -location [list $pin_x [expr {$core_bottom + 0.6}]] -buffer_name clock_input -net_name clock_input
+set input_buffer [[lindex [$clock_port_net getITerms] 0] getInst]
+
+# Root buffer
+# The builder centres the root on the sinks of the first level, so it is moved to the middle of
+# the buffers that it drives, which lies near the die centre.
+set root [$block findInst clkbuf_0_core_clk]
+set x_sum 0
+set y_sum 0
+set loads 0
+foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  incr x_sum $x
+  incr y_sum $y
+  incr loads
+}
+$root setLocation [expr {$x_sum / $loads}] [expr {$y_sum / $loads}]
+puts "clock root at [ord::dbu_to_microns [expr {$x_sum / $loads}]] [ord::dbu_to_microns [expr {$y_sum / $loads}]] um"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Taps of the ungated core_clk tree, with their place and arrival
+set taps {}
+set nets [list [[$input_buffer findITerm Y] getNet]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [$inst findITerm Y]
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [arrival [$output getName]]]
+    lappend nets [$output getNet]
+  }
+}
+puts "ungated tree: [llength $taps] buffers"
+
+# SRAM branch
+# Each table's row of SRAMs gets a branch buffer in the middle gap of the row, and each SRAM a
+# buffer beside its clock pin. The branch is fed from the root through a feeder beside the root
+# and padded until the row's pins are 50 ps ahead of the register mean at SS. The lead gives the
+# SRAM read path the same time and covers part of the SRAMs' 50 ps hold.
+set register_mean [mean_register_arrival]
+set sram_target [expr {$register_mean - 50.0}]
+set root_net [[$root findITerm Y] getNet]
+set die_middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set die_middle_y [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+set rows {}
+foreach iterm $sram_clock_pins {
+  dict lappend rows [expr {[lindex [[$iterm getInst] getLocation] 1] > $die_middle_y ? "north" : "south"}] $iterm
+}
+
+set pads 0
+dict for {row iterms} $rows {
+  set branch_net [odb::dbNet_create $block sram_clock_$row]
+  set y_sum 0
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    incr y_sum $y
+    set macro_box [$inst getBBox]
+    set side [ord::microns_to_dbu [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -2.0 : 0.5}]]
+    set net [odb::dbNet_create $block sram_clock_[regsub -all {\W+} [$inst getName] _]]
+    $iterm connect $net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] sram_clock_buffer_[regsub -all {\W+} [$inst getName] _]]
+    [$buffer findITerm A] connect $branch_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x + $side}] $y
+    $buffer setPlacementStatus PLACED
+  }
+  set branch [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] sram_clock_branch_$row]
+  [$branch findITerm Y] connect $branch_net
+  $branch setLocation $die_middle_x [expr {$y_sum / [llength $iterms]}]
+  $branch setPlacementStatus PLACED
+  set feeder_net [odb::dbNet_create $block sram_clock_feeder_$row]
+  [$branch findITerm A] connect $feeder_net
+  set feeder [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] sram_clock_feeder_$row]
+  [$feeder findITerm A] connect $root_net
+  [$feeder findITerm Y] connect $feeder_net
+  $feeder setLocation {*}[$root getLocation]
+  $feeder setPlacementStatus PLACED
+  estimate_parasitics -placement
+
+  set branch_input [[$branch findITerm A] getName]
+  lassign [$branch getLocation] branch_x branch_y
+  # A pad that overshoots the target by more than the row fell short of it is taken out again
+  while {$pads < 24} {
+    set before [mean_arrival $iterms]
+    if {$before >= $sram_target} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins $branch_input]] \
+      -load_pins [get_pins $branch_input] -location [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]] \
+      -buffer_name sram_clock_pad -net_name sram_clock_pad
+    estimate_parasitics -placement
+    set after [mean_arrival $iterms]
+    if {$after - $sram_target > $sram_target - $before} {
+      set pad [[[[[$branch findITerm A] getNet] getFirstOutput] getInst] getName]
+      if {![string match sram_clock_pad* $pad]} { error "expected a pad before [$branch getName], found $pad" }
+      remove_buffers $pad
+      estimate_parasitics -placement
+      break
+    }
+    incr pads
+  }
+}
+foreach iterm $sram_clock_pins {
+  puts [format "%s arrives %.1f ps, register mean %.1f ps, lead %.1f ps" [$iterm getName] \
+    [arrival [$iterm getName]] $register_mean [expr {$register_mean - [arrival [$iterm getName]]}]]
+}
+puts "SRAM branch: $pads pad buffers"
+global_connect
+
+# TAP branch
+# In shift the TAP runs on core_clk through the mux, whose two gates and the TAP's own tree put
+# it well behind the core. Its leg is taken from the trunk right after the port buffer, which
+# sits beside the TAP in the south, and padded until the TAP's registers arrive at the core mean,
+# so the TAP-to-core paths in shift see no more skew than any other pair.
+set mux_pin [lindex $tap_leg_pins 0]
+set mux_name [[$mux_pin getInst] getName]/[[$mux_pin getMTerm] getName]
+$mux_pin connect [[$input_buffer findITerm Y] getNet]
+estimate_parasitics -placement
+
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set tap_sinks [lindex [trace_clock [list [[[$mux_pin getInst] findITerm Y] getNet]]] 1]
+set tap_mean [mean_arrival $tap_sinks]
+puts [format "TAP registers: %d, mean %.1f ps before padding" [llength $tap_sinks] $tap_mean]
+
+set pads 0
+while {$tap_mean < $register_mean && $pads < 12} {
+  set net [get_nets -of_objects [get_pins $mux_name]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [get_pins $mux_name] \
+    -buffer_name tap_clock_pad -net_name tap_clock_pad
+  estimate_parasitics -placement
+  set before $tap_mean
+  set tap_mean [mean_arrival $tap_sinks]
+  if {$tap_mean - $register_mean > $register_mean - $before} {
+    set pad [[[[$mux_pin getNet] getFirstOutput] getInst] getName]
+    if {![string match tap_clock_pad* $pad]} { error "expected a pad before $mux_name, found $pad" }
+    remove_buffers $pad
+    estimate_parasitics -placement
+    set tap_mean [mean_arrival $tap_sinks]
+    break
+  }
+  incr pads
+}
+puts [format "TAP leg: %d pad buffers, TAP mean %.1f ps against core mean %.1f ps" $pads $tap_mean $register_mean]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+
+# Clock nets above the leaves: M5 and M6 at double width and spacing
+# The leaf nets keep the default rule. With all 1,720 clock nets under the rule, global routing
+# overflowed M5 and M6 over the stash and kept dropping the rule net by net without converging.
+create_ndr -name clock_double -width {M5 *2 M6 *2} -spacing {M5 *2 M6 *2}
+set clock_nets [lindex [trace_clock [list $clock_port_net [[$block findBTerm tck] getNet]]] 0]
+set ruled 0
+foreach net $clock_nets {
+  $net setSigType CLOCK
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    $net setNonDefaultRule [$block findNonDefaultRule clock_double]
+    incr ruled
+  }
+}
+puts "clock nets: [llength $clock_nets], $ruled of them under the double rule"
+
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# timing after the tree
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+report_clock_skew
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# repair
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 70
+repair_timing -hold -hold_margin 5 -max_utilization 70
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+write_db $::env(BUILD)/8_cts_func.odb

@@ -1,0 +1,34 @@
+# Antennas, fill and the final database with its DEF, netlist, SDC and parasitics
+
+read_db $::env(BUILD)/9_route.odb
+source flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# The ASAP7 technology LEF has no antenna rules, so this check has nothing to find and no diode
+# cell exists to repair with. It stays to catch a change of LEF.
+check_antennas -report_file $::env(BUILD)/10_antenna.rpt
+
+# Fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+# The taps stay where placement put them.
+filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement
+global_connect
+
+# The database and DEF go out before extraction, which drops the router's patches
+write_db $::env(BUILD)/final.odb
+write_def $::env(BUILD)/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $::env(BUILD)/final.v
+
+# parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(BUILD)/final.spef
+read_spef $::env(BUILD)/final.spef
+write_sdc $::env(BUILD)/final.sdc
+
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area

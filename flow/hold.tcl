@@ -1,0 +1,23 @@
+# Hold repair in shift on the post-CTS database, at both corners
+
+read_db $::env(BUILD)/8_cts_func.odb
+source flow/kit.tcl
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc constraints/shift.sdc
+estimate_parasitics -placement
+
+report_worst_slack -min
+report_tns -min
+
+repair_timing -hold -hold_margin 5 -max_utilization 70
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+write_db $::env(BUILD)/8_cts.odb

@@ -1,0 +1,72 @@
+# Global route, repair on its parasitics, then detailed route
+
+read_db $::env(BUILD)/8_cts.odb
+source flow/kit.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+
+# Signals on M2 to M7, clock nets on M4 to M7
+# Clock nets on M5 and M6 alone overflowed M6 over the stash, where the leaf nets need more
+# horizontal tracks than M6 has between its supply straps. M4 gives them a second horizontal layer.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# The supply straps already take 26 to 32% of every layer, so the platform's further 25% left
+# the stash area short of tracks. 10% leaves the detailed router its margin.
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# global route
+# global_route stops with an error on any overflow, so a congested layout never reaches the
+# detailed router.
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# repair on global-route parasitics
+repair_design
+repair_timing -setup -repair_tns 100 -max_utilization 72
+repair_timing -hold -hold_margin 3 -max_utilization 72
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/9_congestion_repair.rpt
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_design_area
+write_guides $::env(BUILD)/9_route.guide
+write_db $::env(BUILD)/9_global_route.odb
+
+# Detailed route only once setup is nearly met. Beyond 20 ps the cause is in the placement or
+# the tree, and routing would only hide it for an hour.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < -20.0} {
+  error "setup slack $setup_slack ps at global route, detailed route not started"
+}
+
+# detailed route
+detailed_route -output_drc $::env(BUILD)/9_route_drc.rpt -output_maze $::env(BUILD)/9_maze.log \
+  -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
+
+set markers 0
+if {[file exists $::env(BUILD)/9_route_drc.rpt]} {
+  set file [open $::env(BUILD)/9_route_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+puts "detailed route: $markers violations"
+if {$markers > 0} {
+  write_db $::env(BUILD)/9_route_failed.odb
+  error "detailed route ended with $markers violations, see 9_route_drc.rpt"
+}
+
+report_design_area
+write_db $::env(BUILD)/9_route.odb
