@@ -16,6 +16,8 @@ trial-164x155       42d12dd  placement    +24.8     0        +39.7      n/a     
 outline-151x152     48ff049  placement    +7.0      0        +47.0      n/a       n/a    52%         Outline at RTL freeze
 freeze              8f6b13a  placement    +62.2     0        +21.4      n/a       n/a    51.0%       Outline at RTL freeze
 freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a       n/a    n/a         (table note)
+freeze-grt          ce4742b  global rte   -41.9     -368     -15.1      0         n/a    n/a         (table note)
+freeze-grt-repair   ce4742b  global rte   -73.2     -713     -27.8      0         n/a    n/a         (table note)
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -25,7 +27,24 @@ give the figure.
 The clock-tree run (freeze-cts) has no record of its own yet. On its
 database ``make insertion-delay`` reads 357.6 ps at SS (limit 350 ps; mean
 316.8 ps, macro lead 50 to 64 ps at SS and 38 to 40 ps at FF), with
-placement parasitics. Global routing of that database has not converged:
-trial runs with three congestion iterations end with 150 to 1,235 gcells of
-overflow depending on the clock layers, mostly horizontal over and beside
-macro 2, and setup of about -58 ps on global-route parasitics before repair.
+placement parasitics.
+
+Global routing first failed to converge with clock nets on M5 and M6: trial
+runs with three congestion iterations ended with 150 to 1,235 gcells of
+overflow, mostly horizontal on M6 over the stash and over macro 2, where the
+clock leaf nets need more horizontal tracks than M6 has between its supply
+straps. With clock nets on M4 to M7 and a 0.10 layer adjustment the global
+route of the rebuilt tree (commit ce4742b, ``make signoff``) ends with no
+overflow::
+
+    Total          3177289        918535           28.91%             0 /  0 /  0
+
+Setup on global-route parasitics then read -41.9 ps (TNS -368 ps), and the
+repair at global route left it at -73.2 ps (TNS -713 ps), hold -27.8 ps.
+``flow/route.tcl`` refuses to start detailed routing beyond -20 ps::
+
+    Error: route.tcl, 53 setup slack -73.15004187188806 ps at global route, detailed route not started
+
+The cause is not diagnosed yet: the repair step made setup worse, so the
+incremental global route after repair and detailed placement is the first
+suspect.
