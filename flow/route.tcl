@@ -30,17 +30,20 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 72
 repair_timing -hold -hold_margin 3 -max_utilization 72
 
-global_route -start_incremental
+# The repaired placement is routed again from scratch. An incremental route here left the
+# slack 75 ps worse than the repair had reached, on paths that the repair never touched.
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/9_congestion_repair.rpt
 check_placement
 global_connect
+global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 report_design_area
 write_guides $::env(BUILD)/9_route.guide
 write_db $::env(BUILD)/9_global_route.odb

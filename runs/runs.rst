@@ -18,6 +18,7 @@ freeze              8f6b13a  placement    +62.2     0        +21.4      n/a     
 freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a       n/a    n/a         (table note)
 freeze-grt          ce4742b  global rte   -41.9     -368     -15.1      0         n/a    n/a         (table note)
 freeze-grt-repair   ce4742b  global rte   -73.2     -713     -27.8      0         n/a    n/a         (table note)
+freeze-grt-fresh    (next)   global rte   -18.5     -35.5    +2.1       0         n/a    n/a         (table note)
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -45,6 +46,8 @@ repair at global route left it at -73.2 ps (TNS -713 ps), hold -27.8 ps.
 
     Error: route.tcl, 53 setup slack -73.15004187188806 ps at global route, detailed route not started
 
-The cause is not diagnosed yet: the repair step made setup worse, so the
-incremental global route after repair and detailed placement is the first
-suspect.
+The incremental global route after the repair was the cause: it left the
+slack 75 ps worse than the repair had reached, on paths that the repair never
+touched. Routing the repaired placement again from scratch (freeze-grt-fresh)
+gives -18.5 ps (TNS -35.5 ps) and hold +2.1 ps, inside the -20 ps rule, and
+detailed routing starts.
