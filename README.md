@@ -29,7 +29,7 @@ too.
 | cells | about 48,000 (ceiling 96,000) | 30,107 after synthesis at `STASH_ENTRIES` 96 | synth-96, 42d12dd |
 | utilization after scan swap | 52% | 51.0% on 151 x 152 um | freeze, 8f6b13a |
 | die aspect | at most 1.3 | 1.007 | freeze, 8f6b13a |
-| setup at 0.8 ns, SS | no negative slack | +62.2 ps placed; -4.1 ps after the clock tree; -41.9 ps at global route | freeze, freeze-cts (8f6b13a), freeze-grt (ce4742b) |
+| setup at 0.8 ns, SS | no negative slack | +62.2 ps placed; -4.1 ps after the clock tree; -18.5 ps at global route after repair | freeze, freeze-cts (8f6b13a), freeze-grt-fresh (084732f) |
 | hold at SS and FF | no negative slack | +17.4 ps SS, +5.0 ps FF after the clock tree | freeze-cts, 8f6b13a |
 | insertion delay | at most 350 ps at SS | 357.6 ps at the latest sink (a lockup latch), 350.8 ps at the latest register, mean 316.8 ps; macro lead 50 to 64 ps at SS, 38 to 40 ps at FF (`make insertion-delay` fails) | freeze-cts, placement parasitics, 8f6b13a |
 | scan chains | 16, within 2% | 16 of 548 to 549 flops, 167 lockup latches | `make chain-lengths`, d5925a9 |
@@ -83,12 +83,13 @@ The design is not signed off. What stands:
   simulation, four-state reset simulation, insertion delay, SLVT share,
   chain lengths, floorplan), each shown failing on a planted fault.
 - Open: routing. With clock nets on M4 to M7 and a 0.10 layer adjustment,
-  global routing of the clock-tree database ends with no overflow (commit
-  ce4742b), but setup reads -41.9 ps on global-route parasitics and -73.2 ps
-  after the repair there, so the flow stops before detailed routing by its
-  own rule (beyond -20 ps). Detailed routing, antenna repair, fill, GDS, the
-  hand-off views and a whole `make signoff` have therefore not run, and the
-  layout, decks, power, IR and timing checks of `signoff` have no result.
+  global routing of the clock-tree database ends with no overflow, and
+  after repair and a fresh global route setup reads -18.5 ps (TNS -35.5 ps)
+  and hold +2.1 ps on global-route parasitics (commit 084732f). Detailed
+  routing of that database has been started but has no result yet, so
+  antenna repair, fill, GDS, the hand-off views and a whole `make signoff`
+  have not run, and the layout, decks, power, IR and timing checks of
+  `signoff` have no result.
 - Open: insertion delay. On the clock-tree database with placement
   parasitics `make insertion-delay` reads 357.6 ps at SS, 7.6 ps over the
   limit, at a lockup latch and at the result register in the east.
