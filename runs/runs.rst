@@ -19,6 +19,7 @@ freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a     
 freeze-grt          ce4742b  global rte   -41.9     -368     -15.1      0         n/a    n/a         (table note)
 freeze-grt-repair   ce4742b  global rte   -73.2     -713     -27.8      0         n/a    n/a         (table note)
 freeze-grt-fresh    084732f  global rte   -18.5     -35.5    +2.1       0         n/a    n/a         (table note)
+freeze-drt          084732f  det. route   n/a       n/a      n/a        0         72,614 n/a         (table note)
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -51,3 +52,17 @@ slack 75 ps worse than the repair had reached, on paths that the repair never
 touched. Routing the repaired placement again from scratch (freeze-grt-fresh)
 gives -18.5 ps (TNS -35.5 ps) and hold +2.1 ps, inside the -20 ps rule, and
 detailed routing starts.
+
+Detailed routing of that database (``make signoff`` on 084732f, 8 threads)
+ended its first pass after 45 minutes with 72,614 violations::
+
+    [INFO DRT-0199]   Number of violations = 72614.
+    [INFO DRT-0267] cpu time = 05:32:42, elapsed time = 00:45:31, memory = 9979.61 (MB), peak = 10959.25 (MB)
+
+That is far more than a first pass on a routable block of this size
+usually leaves, so the later passes are unlikely to clear it in a useful
+time. The violation types and places were not read before this record was
+written; the global-route guides show no overflow, so the first suspects
+are pin access at the dense stash flops and at the macro pin edges, where
+the global router's 0.10 layer adjustment leaves too little room for the
+detailed router.
