@@ -19,7 +19,7 @@ freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a     
 freeze-grt          ce4742b  global rte   -41.9     -368     -15.1      0         n/a    n/a         (table note)
 freeze-grt-repair   ce4742b  global rte   -73.2     -713     -27.8      0         n/a    n/a         (table note)
 freeze-grt-fresh    084732f  global rte   -18.5     -35.5    +2.1       0         n/a    n/a         (table note)
-freeze-drt          084732f  det. route   n/a       n/a      n/a        0         72,614 n/a         (table note)
+freeze-drt          084732f  det. route   n/a       n/a      n/a        0         72614  n/a         (table note)
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

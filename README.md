@@ -86,7 +86,8 @@ The design is not signed off. What stands:
   global routing of the clock-tree database ends with no overflow, and
   after repair and a fresh global route setup reads -18.5 ps (TNS -35.5 ps)
   and hold +2.1 ps on global-route parasitics (commit 084732f). Detailed
-  routing of that database has been started but has no result yet, so
+  routing of that database ended its first pass with 72,614 violations
+  after 45 minutes and has no finished result, so
   antenna repair, fill, GDS, the hand-off views and a whole `make signoff`
   have not run, and the layout, decks, power, IR and timing checks of
   `signoff` have no result.
