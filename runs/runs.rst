@@ -59,10 +59,23 @@ ended its first pass after 45 minutes with 72,614 violations::
     [INFO DRT-0199]   Number of violations = 72614.
     [INFO DRT-0267] cpu time = 05:32:42, elapsed time = 00:45:31, memory = 9979.61 (MB), peak = 10959.25 (MB)
 
+The router's own breakdown of that pass, by layer (M2 to M5 shown)::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+    CutSpcTbl            0      0      0      0   2146      0   1624      0
+    EOL                  0   1913      0   2036      0   1301      0    238
+    Metal Spacing      328   1523      0   5642      0   1623      0   2816
+    Rect Only            0      0      0      0      0      0      0   1757
+    Short                0   6450    668   5560    174   3727    138   1570
+    eolKeepOut           0   8445      0   6351      0   7834      0   1764
+
 That is far more than a first pass on a routable block of this size
-usually leaves, so the later passes are unlikely to clear it in a useful
-time. The violation types and places were not read before this record was
-written; the global-route guides show no overflow, so the first suspects
-are pin access at the dense stash flops and at the macro pin edges, where
-the global router's 0.10 layer adjustment leaves too little room for the
-detailed router.
+usually leaves, and it is spread over M2 to M5 rather than gathered at a
+few pins. The global route was allowed 90% of every layer (adjustment
+0.10, chosen to clear the clock-net overflow), so it promised the detailed
+router tracks that the cell pins and via spacing rules do not leave. The
+next run keeps the clock nets on M4 to M7 and gives the global route a
+larger reserve on M2 to M4 (0.25 or more) instead, checking the overflow
+and the setup slack at global route before detailed routing starts. The
+M5 "Rect Only" markers are on the double-width clock wires and need a
+look at the clock non-default rule.
