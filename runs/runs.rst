@@ -77,5 +77,5 @@ router tracks that the cell pins and via spacing rules do not leave. The
 next run keeps the clock nets on M4 to M7 and gives the global route a
 larger reserve on M2 to M4 (0.25 or more) instead, checking the overflow
 and the setup slack at global route before detailed routing starts. The
-M5 "Rect Only" markers are on the double-width clock wires and need a
-look at the clock non-default rule.
+M5 "Rect Only" markers were not traced to their nets; the double-width
+clock wires are the first place to look.
