@@ -103,7 +103,7 @@ set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set tree_loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
 insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets core_clk] -load_pins $tree_loads \
-  -location [list $pin_x [expr {$core_bottom + 0.6}]] -buffer_name clock_input -net_name clock_input
+  -location [list $pin_x [expr {$core_bottom + 0.6}]] -buffer_name clock_input_buffer -net_name clock_input
 set input_buffer [[lindex [$clock_port_net getITerms] 0] getInst]
 
 # Root buffer
@@ -182,7 +182,7 @@ dict for {row iterms} $rows {
   [$branch findITerm Y] connect $branch_net
   $branch setLocation $die_middle_x [expr {$y_sum / [llength $iterms]}]
   $branch setPlacementStatus PLACED
-  set feeder_net [odb::dbNet_create $block sram_clock_feeder_$row]
+  set feeder_net [odb::dbNet_create $block sram_clock_trunk_$row]
   [$branch findITerm A] connect $feeder_net
   set feeder [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] sram_clock_feeder_$row]
   [$feeder findITerm A] connect $root_net
@@ -199,7 +199,7 @@ dict for {row iterms} $rows {
     if {$before >= $sram_target} break
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects [get_pins $branch_input]] \
       -load_pins [get_pins $branch_input] -location [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]] \
-      -buffer_name sram_clock_pad -net_name sram_clock_pad
+      -buffer_name sram_clock_pad -net_name sram_clock_delayed
     estimate_parasitics -placement
     set after [mean_arrival $iterms]
     if {$after - $sram_target > $sram_target - $before} {
@@ -239,7 +239,7 @@ set pads 0
 while {$tap_mean < $register_mean && $pads < 12} {
   set net [get_nets -of_objects [get_pins $mux_name]]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net $net -load_pins [get_pins $mux_name] \
-    -buffer_name tap_clock_pad -net_name tap_clock_pad
+    -buffer_name tap_clock_pad -net_name tap_clock_delayed
   estimate_parasitics -placement
   set before $tap_mean
   set tap_mean [mean_arrival $tap_sinks]

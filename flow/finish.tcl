@@ -10,16 +10,21 @@ read_sdc constraints/func.sdc
 check_antennas -report_file $::env(BUILD)/10_antenna.rpt
 
 # Fill
-# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
-# The taps stay where placement put them.
-filler_placement -prefix FILLER_ {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fillers of every Vt flavour. Decap cells placed after routing can break spacing to the
+# wires, and a flavour without fillers of its own leaves its rows open (DPL-0050). The taps stay
+# where placement put them.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement -prefix FILLER_ $fillers
 check_placement
 global_connect
 
 # The database and DEF go out before extraction, which drops the router's patches
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $::env(BUILD)/final.v
+write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $::env(BUILD)/final.v
 
 # parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

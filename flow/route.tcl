@@ -10,8 +10,9 @@ read_sdc constraints/func.sdc
 # horizontal tracks than M6 has between its supply straps. M4 gives them a second horizontal layer.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The supply straps already take 26 to 32% of every layer, so the platform's further 25% left
-# the stash area short of tracks. 10% leaves the detailed router its margin.
+# The supply straps already take 26 to 32% of every layer. With the platform's further 25%,
+# global routing still overflowed over the stash after 36 rounds. At 10% it converges, but the
+# detailed router then meets the shortage itself (72,600 markers after its first pass).
 set_global_routing_layer_adjustment M2-M7 0.10
 
 # global route
@@ -30,8 +31,8 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 72
 repair_timing -hold -hold_margin 3 -max_utilization 72
 
-# The repaired placement is routed again from scratch. An incremental route here left the
-# slack 75 ps worse than the repair had reached, on paths that the repair never touched.
+# The repaired placement is routed again from scratch. An incremental route here left setup at
+# -73 ps where the repair had reached +0.5 ps, and a full route gave -18 ps.
 detailed_placement
 check_placement
 global_connect
