@@ -48,11 +48,12 @@ set_input_delay {*}$tap_mean -min 0 [get_ports {tms tdi}]
 set_output_delay {*}$tap_mean -clock_fall -max [expr {0.4 * $tap_period}] [get_ports {tdo tdo_en}]
 set_output_delay {*}$tap_mean -clock_fall -min 0 [get_ports {tdo tdo_en}]
 
-# Resets. Both pins are asynchronous and enter through reset_sync. The zero input delay only gives
-# the timer a start point, and the exceptions replace the clocked check.
+# Resets. Both pins are asynchronous and enter through reset_sync, rst_n into u_core_reset and
+# trst_n into u_tap_reset on the TAP clock and u_tap_reset_core on core_clk. The zero input delay
+# only gives the timer a start point, and the exceptions replace the clocked check on all three.
 set_input_delay {*}$core_mean 0 [get_ports rst_n]
 set_input_delay {*}$tap_mean 0 [get_ports trst_n]
-# asynchronous reset pins, bounded to one core period into reset_sync
+# asynchronous reset pins, bounded to one core period into each reset_sync
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 # asynchronous reset pins, no hold check
 set_false_path -hold -from [get_ports {rst_n trst_n}]

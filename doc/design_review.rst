@@ -157,11 +157,12 @@ the clock tree and routing runs.
        random state (stash valid bits, engine state, BIST status).
      - Serious
      - Each clock gate enable is ORed with the synchronous reset of its
-       domain.
+       domain. The BIST result flags are left out on purpose (see S3
+       below); done is reset.
      - ``make reset-sim``
 
        Four-state simulation in Icarus from an all-unknown start. Outputs,
-       stash valid bits, carry register, engine state and MBIST status are
+       stash valid bits, carry register, engine state and MBIST done are
        known after resets of minimum length.
 
        ``+test=reset_min``, lines ``rst_n 4 cycles``, ``trst_n 4 cycles``
@@ -232,3 +233,59 @@ the clock tree and routing runs.
 
        Hold at FF in every mode, macro input pins included.
      - open, flow run pending
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, again by working
+cases through it without running anything, found the faults below. Case S2
+concerns the power grid and stands in the budget rows above it as B1's
+successor. Each case has a directed testbench run that fails on the design
+without its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 27 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - In the router ``trst_n`` is held low with ``tck`` stopped. The TAP's
+       reset is synchronous, so its flops are never cleared, and a start
+       request that powers up at 1 runs MBIST after every core reset, with
+       a handshake that the stopped TAP can never close.
+     - Serious
+     - ``trst_n`` also goes through ``u_tap_reset_core`` on ``core_clk``,
+       and the MBIST controller takes the start request as 0 while it is
+       high. The interface states that ``trst_n`` is held low when the TAP
+       is not used.
+     - ``+test=tap_cold``
+     - fixed, run passes
+   * - S3
+     - A core reset just after a run ends clears done and the BIST result
+       flags within a few core cycles. The TAP's synchronizer has already
+       seen done, so it copies the cleared flags and reports a finished run
+       with reset values.
+     - Serious
+     - The fail flags and first failing addresses are kept over a core
+       reset and cleared only when a run starts. Done is still reset, so
+       the TAP either copies the real result or reads done 0.
+     - ``+test=mbist_reset_done``
+     - fixed, run passes
+   * - S4
+     - A core reset between the beats of an insert leaves the sender
+       holding the second beat, which the front end then decodes as a new
+       request. If its bits look like a first beat, the next lookup is
+       stored as a next hop and gets no result. An MBIST start between the
+       beats left the same question open.
+     - Serious
+     - The second beat has its own opcode (5, INSERT_DATA), and one that
+       follows no first beat is discarded. An MBIST start acknowledges the
+       half-received insert ABORTED and discards its second beat.
+     - ``+test=insert_reset``, ``+test=stray_second``,
+       ``+test=mbist_between_beats``
+     - fixed, runs pass

@@ -61,13 +61,21 @@ Code    Request       Fields
 2       DELETE        tag [51:44], VRF [43:32], address [31:0]
 3       SET_SEED      tag [51:44], seed 1 [31:16], seed 0 [15:0]
 4       SET_ENABLE    tag [51:44], table 1 enable [1], table 0 enable [0]
-5-15    (reserved)    tag [51:44]
+5       INSERT_DATA   second beat of an insert: next hop [15:0]
+6-15    (reserved)    tag [51:44]
 ======  ============  ======================================================
 
 The key of an entry is the 44-bit value {VRF, address}, that is request bits
-43 to 0. An insert is two beats. The word transferred after an insert's first
-beat is always its second beat, whatever its opcode field holds, and only its
-bits 15 to 0 are read. The second beat gives no result word of its own.
+43 to 0. An insert is two beats, INSERT and then INSERT_DATA. The word
+transferred after an insert's first beat is always its second beat, whatever
+its opcode field holds, and only its bits 15 to 0 are read. The sender must
+give it opcode 5. The second beat gives no result word of its own.
+
+An INSERT_DATA word that does not follow a first beat is discarded. It gives
+no result word and no acknowledgement, and nothing changes. This keeps the
+stream in step when a core reset cuts an insert between its beats: the
+sender still holds the second beat, and it is discarded when ``req_ready``
+rises after the clear.
 
 Result words
 ------------
@@ -85,7 +93,8 @@ Bits     Lookup result
 =======  ================================================
 
 Every configuration request, reserved codes included, gives exactly one
-acknowledgement, with bit 31 at 1.
+acknowledgement, with bit 31 at 1. An insert is acknowledged once, for both
+beats.
 
 =======  ================================================
 Bits     Acknowledgement
@@ -216,7 +225,13 @@ Full configuration queue           A configuration word at the head of the strea
                                    takes every slot.
 MBIST run started during traffic   See "MBIST from the port's view" below.
 Core reset during a two-beat       The half-received insert is dropped with no result
-insert                             word. After the reset the next word is a first beat.
+insert                             word. The second beat, offered again after the
+                                   clear, is discarded as an INSERT_DATA word without a
+                                   first beat, and the word after it is a new request.
+MBIST run started during a         The insert is acknowledged ABORTED with its first
+two-beat insert                    beat's tag when the run starts. Its second beat,
+                                   transferred after the run, is discarded with no
+                                   result word. Nothing is stored.
 =================================  =====================================================
 
 The configuration queue holds four requests. An insert takes one queue place
@@ -246,8 +261,16 @@ Reset
 -----
 
 ``rst_n`` and ``trst_n`` are each synchronized by two flops into their own
-clock domain and then act as synchronous resets. Each clock must run while
-its reset is low.
+clock domain and then act as synchronous resets. ``trst_n`` is also
+synchronized into ``core_clk``, and while it is low the core ignores the
+TAP's start request. ``core_clk`` must run while either reset is low.
+
+In operation without a TAP, ``trst_n`` is held low and ``tck`` may be
+stopped. The TAP's flops can then hold any value, a start request included,
+but the core ignores them: after ``rst_n`` the post-reset clear runs,
+``req_ready`` rises and no MBIST run follows. To use the TAP, ``tck`` must
+run for the last 4 of its cycles before ``trst_n`` rises, so that the TAP is
+reset before the core listens to it again.
 
 ======================  ===================================================
 Reset                   Effect
@@ -259,11 +282,14 @@ Reset                   Effect
                         eight macros (256 cycles) and ``req_ready`` stays
                         low until that clear is done. An MBIST run in
                         progress is aborted, and the core's MBIST status
-                        reads not done. The TAP is not affected.
+                        reads not done. The per-macro fail flags and first
+                        failing addresses keep the last run's result. The
+                        TAP is not affected.
 ``trst_n`` alone        Puts the TAP in Test-Logic-Reset with BYPASS
                         selected, withdraws a pending start request and
-                        clears the TAP's copy of the status. The core is not
-                        affected: a run in progress completes.
+                        clears the TAP's copy of the status. A run in
+                        progress completes and sets done, but no new run
+                        starts while ``trst_n`` is low.
 both                    Both of the above. The start request is withdrawn,
                         so no MBIST run follows the post-reset clear.
 ======================  ===================================================
@@ -330,7 +356,13 @@ Bits       Field
 =========  =========================================================
 
 The fail flags and addresses are the TAP's copy, loaded when the TAP first
-sees the synchronized done of a run. After a TAP reset they read 0 until
+sees the synchronized done of a run. In the core they are cleared when a run
+starts and kept across a core reset, so a copy loaded just before or after a
+core reset still holds the real result. A core reset that falls within two
+``tck`` cycles of done can keep the TAP from seeing done at all, and
+MBIST_STAT then reads done 0 until the next run. Before the first run after
+power-up the core's fail flags and addresses have no defined value, and done
+is 0. After a TAP reset they read 0 until
 done is seen again. If the core's done is still set when the TAP reset
 ends, the copy is loaded again within three ``tck`` cycles. Macro *i* is way *i* mod 4 of table *i* / 4.
 

@@ -637,7 +637,9 @@ through a ``clock_gate``, which becomes an ``ICGx1`` at synthesis. That
 covers the stash entries, groups and read pointer, the pipeline stages, the
 key copies, the seed shares, the engine registers and the BIST status, 166
 gates in all. The enable of each gate is ORed with the synchronous reset of
-its domain, which lets the reset clear the gated flops. ``scan_en`` drives
+its domain, which lets the reset clear the gated flops. The eight BIST
+result gates are the exception: the fail flags and first failing addresses
+are kept over a core reset and cleared when a run starts. ``scan_en`` drives
 the test enable of the gates, which holds all gates open during scan shift.
 
 TAP clock
@@ -697,7 +699,7 @@ leg of the arbiter, and its paths are timed at speed in both.
      - 800 ps maximum delay from the pin, no hold check
      - As in func
    * - ``trst_n``
-     - ``reset_sync`` on the TAP clock
+     - ``reset_sync`` on the TAP clock, and a second one on ``core_clk``
      - 800 ps maximum delay from the pin, no hold check
      - As in func
 
@@ -715,8 +717,11 @@ following.
 ``rst_n`` alone clears all pipeline valid bits (S0 to S4 and the skid
 buffer), the configuration queue, the engine state and carry register, the
 stash valid bits and read pointer, the seed shares and enables, the MBIST
-controller state and results, and the core side of the MBIST handshake. It
-does not touch the macros. When the synchronized reset ends, the MBIST
+controller state and done bit, and the core side of the MBIST handshake. It
+does not touch the macros, nor the per-macro fail flags and first failing
+addresses. Those are cleared when a run starts, so a core reset that falls
+just after a run ends cannot turn the result that the TAP copies into reset
+values. When the synchronized reset ends, the MBIST
 controller writes zero to all 256 words of each macro over the BIST bus (the
 first March C- element, 256 cycles), and only then is ``req_ready`` raised.
 A first request can be taken about 260 cycles after ``rst_n`` rises (two or
@@ -728,6 +733,16 @@ this figure.
 selected, drops the start request and clears the TAP's status copy and its
 synchronizers. The core carries on. A run in progress completes, and the
 core drops its acknowledgement when it sees the request low.
+
+``trst_n`` also passes through ``u_tap_reset_core``, a ``reset_sync`` on
+``core_clk``. While its output is high the MBIST controller takes the
+synchronized start request as 0, so it starts no run, forgets a request it
+has taken and drops its acknowledgement. This matters in operation without
+a TAP, where ``trst_n`` is held low and ``tck`` is stopped. The TAP's flops
+then power up to any value and are never cleared, since their reset is
+synchronous, and a start request of 1 would otherwise run MBIST after every
+core reset and leave a handshake that the stopped TAP can never close. The
+gate sits behind the request's synchronizer, not in front of it.
 
 With both low, both of the above happen. Since no request is left pending
 when they end, only the post-reset clear runs.

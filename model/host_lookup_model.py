@@ -25,6 +25,7 @@ OP_INSERT = 1
 OP_DELETE = 2
 OP_SET_SEED = 3
 OP_SET_ENABLE = 4
+OP_INSERT_DATA = 5
 
 DONE = 0
 INSERTED = 1
@@ -102,7 +103,7 @@ def lookup_word(tag, key):
 
 def insert_words(tag, key, next_hop):
     return [(OP_INSERT << 60) | ((tag & 0xFF) << 44) | (key & KEY_MASK),
-            next_hop & 0xFFFF]
+            (OP_INSERT_DATA << 60) | (next_hop & 0xFFFF)]
 
 
 def delete_word(tag, key):
@@ -232,6 +233,9 @@ class Slice:
             self.first_beat = None
             return self.configure(first, word & 0xFFFF)
         opcode = (word >> 60) & 0xF
+        # a second beat with no first beat before it is discarded
+        if opcode == OP_INSERT_DATA:
+            return []
         tag = (word >> 44) & 0xFF
         key = word & KEY_MASK
         if opcode == OP_LOOKUP:
@@ -420,8 +424,9 @@ def collide_capacity(collide, collide_hops, stash_entries, enables):
     model.request(enable_word(0, enables))
     accepted = 0
     for tag, (key, next_hop) in enumerate(zip(collide, collide_hops)):
-        model.request(insert_words(tag, key, next_hop)[0])
-        status = (model.request(next_hop)[0] >> 20) & 0xF
+        first, second = insert_words(tag, key, next_hop)
+        model.request(first)
+        status = (model.request(second)[0] >> 20) & 0xF
         if status == INSERTED:
             accepted += 1
         elif status != TABLE_FULL:
@@ -435,8 +440,9 @@ def load_run(keys, next_hops, stash_entries, policy):
     model.victim_way = policy
     statuses = []
     for tag, (key, next_hop) in enumerate(zip(keys, next_hops)):
-        model.request(insert_words(tag, key, next_hop)[0])
-        ack = model.request(insert_words(tag, key, next_hop)[1])[0]
+        first, second = insert_words(tag, key, next_hop)
+        model.request(first)
+        ack = model.request(second)[0]
         statuses.append((ack >> 20) & 0xF)
     return statuses, model.stash_peak
 
@@ -552,7 +558,9 @@ def sequence_problem(key):
         ([seed_word(7, 0x5A3C, 0xC3A5)], [acknowledgement(OP_SET_SEED, DONE, 7)]),
         ([enable_word(8, 0)], [acknowledgement(OP_SET_ENABLE, DONE, 8)]),
         ([(9 << 60) | (9 << 44)], [acknowledgement(9, BAD_OPCODE, 9)]),
-        ([lookup_word(10, key)], [lookup_result(10, False, 0)]),
+        ([(6 << 60) | (10 << 44)], [acknowledgement(6, BAD_OPCODE, 10)]),
+        ([insert_words(11, key, 0x5678)[1]], []),
+        ([lookup_word(12, key)], [lookup_result(12, False, 0)]),
     ]
     for words, expected in steps:
         results = []

@@ -41,6 +41,7 @@ module host_lookup
   logic rst;
   logic tap_clk;
   logic tap_rst;
+  logic tap_reset_core;
 
   reset_sync u_core_reset (
     .clk(core_clk),
@@ -59,6 +60,14 @@ module host_lookup
     .clk(tap_clk),
     .rst_n_async(trst_n),
     .rst(tap_rst)
+  );
+
+  // trst_n also goes to core_clk through its own synchronizer. With tck stopped the TAP reset
+  // never reaches the TAP's flops, so the core ignores their start request while trst_n is low.
+  reset_sync u_tap_reset_core (
+    .clk(core_clk),
+    .rst_n_async(trst_n),
+    .rst(tap_reset_core)
   );
 
   // MBIST and TAP
@@ -97,6 +106,7 @@ module host_lookup
     .clk(core_clk),
     .rst(rst),
     .tap_start_req(bist_start_req),
+    .tap_reset(tap_reset_core),
     .start_ack(start_ack),
     .status_done(status_done),
     .status_fail(status_fail),

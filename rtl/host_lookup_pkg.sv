@@ -28,6 +28,7 @@ package host_lookup_pkg;
   localparam logic [3:0] OP_DELETE = 4'd2;
   localparam logic [3:0] OP_SET_SEED = 4'd3;
   localparam logic [3:0] OP_SET_ENABLE = 4'd4;
+  localparam logic [3:0] OP_INSERT_DATA = 4'd5;
 
   // acknowledgement status
   localparam logic [3:0] STATUS_DONE = 4'd0;

@@ -1,12 +1,14 @@
 // Memory BIST controller. After every core reset it writes zero to all 256 words of the eight
 // macros, then runs March C- on all of them at once whenever the TAP raises a start request,
 // one operation per cycle through the port arbiter's BIST bus. Each macro's pass or fail and
-// first failing address are kept for the TAP, and the four-phase start handshake makes sure a
-// request runs once, even when a core reset falls in between.
+// first failing address are kept for the TAP until the next run starts, also across a core
+// reset. The four-phase start handshake makes sure a request runs once, even when a core reset
+// falls in between.
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst,
   input  logic        tap_start_req,
+  input  logic        tap_reset,
   output logic        start_ack,
   output logic        status_done,
   output logic [7:0]  status_fail,
@@ -37,6 +39,7 @@ module mbist_ctrl (
 
   state_t      state;
   logic        start_seen;
+  logic        start_request;
   logic        run_taken;
   logic        start_pending;
   logic        run_accept;
@@ -69,14 +72,18 @@ module mbist_ctrl (
     .q  (start_seen)
   );
 
-  assign start_pending = start_seen && !run_taken;
+  // With trst_n low and tck stopped the TAP's request flop can hold a 1, so the request counts
+  // as low while the TAP reset is seen here. The gate sits behind the synchronizer, never in
+  // front of it.
+  assign start_request = start_seen && !tap_reset;
+  assign start_pending = start_request && !run_taken;
   assign run_accept = start_pending && ((state == IDLE) || ((state == CLEAR) && sequence_done));
 
   // run_taken has no reset on purpose. It remembers across a core reset that the request still
   // held by the TAP has already been taken, so an aborted run is acknowledged and never repeated.
   // It clears as soon as the request is low, which also settles its power-up value.
   always_ff @(posedge clk) begin
-    if (!start_seen)
+    if (!start_request)
       run_taken <= 1'b0;
     else if (!rst && run_accept)
       run_taken <= 1'b1;
@@ -84,7 +91,7 @@ module mbist_ctrl (
 
   // Acknowledgement
   always_ff @(posedge clk) begin
-    if (rst || !start_seen)
+    if (rst || !start_request)
       start_ack <= 1'b0;
     else if ((state == IDLE) && run_taken)
       start_ack <= 1'b1;
@@ -260,6 +267,8 @@ module mbist_ctrl (
   end
 
   // Per-macro status
+  // These flops have no reset. A core reset just after a run then cannot clear the result while
+  // the TAP is still copying it on the synchronized done. They clear when a run starts.
   assign clear_status = (state == WAIT_IDLE);
 
   for (genvar i = 0; i < 8; i++) begin : g_status
@@ -272,13 +281,13 @@ module mbist_ctrl (
 
     clock_gate u_status_gate (
       .clk        (clk),
-      .enable     (rst || clear_status || capture),
+      .enable     (clear_status || capture),
       .test_enable(scan_en),
       .gated_clk  (status_clk)
     );
 
     always_ff @(posedge status_clk) begin
-      if (rst || clear_status) begin
+      if (clear_status) begin
         failed <= 1'b0;
         first_fail_address <= 8'd0;
       end

@@ -71,6 +71,7 @@ module req_frontend
   logic [3:0]                 incoming_opcode;
   logic                       incoming_lookup;
   logic                       incoming_first_beat;
+  logic                       incoming_second;
   logic                       incoming_needs_place;
 
   assign accept = req_valid && req_ready;
@@ -78,6 +79,7 @@ module req_frontend
   assign incoming_word = {incoming_opcode, req_data[REQ_TAG_LSB +: TAG_BITS], req_data[REQ_KEY_LSB +: KEY_BITS]};
   assign incoming_lookup = !expect_second && incoming_opcode == OP_LOOKUP;
   assign incoming_first_beat = !expect_second && incoming_opcode == OP_INSERT;
+  assign incoming_second = expect_second || incoming_opcode == OP_INSERT_DATA;
   assign incoming_needs_place = expect_second || (incoming_opcode != OP_LOOKUP && incoming_opcode != OP_INSERT);
 
   always_ff @(posedge clk) begin
@@ -104,7 +106,11 @@ module req_frontend
   assign lookup_tag = head_word[KEY_BITS +: TAG_BITS];
 
   assign first_beat_take = head_valid && head_first_beat;
-  assign second_drop = head_valid && head_second && beat_state == BEAT_ABORTED;
+
+  // A second beat is dropped whenever no first beat is pending. That covers the beat of an insert
+  // aborted for MBIST and a stray INSERT_DATA word, such as the one that a core reset between the
+  // beats leaves with the sender.
+  assign second_drop = head_valid && head_second && beat_state != BEAT_PENDING;
   assign head_push = head_valid && head_needs_place && !second_drop && !queue_full;
   assign head_pop = lookup_take || first_beat_take || head_push || second_drop;
 
@@ -159,7 +165,7 @@ module req_frontend
       head_word <= incoming_word;
       head_lookup <= incoming_lookup;
       head_first_beat <= incoming_first_beat;
-      head_second <= expect_second;
+      head_second <= incoming_second;
       head_needs_place <= incoming_needs_place;
     end else begin
       head_word <= back_word;
@@ -188,7 +194,7 @@ module req_frontend
       back_word <= incoming_word;
       back_lookup <= incoming_lookup;
       back_first_beat <= incoming_first_beat;
-      back_second <= expect_second;
+      back_second <= incoming_second;
       back_needs_place <= incoming_needs_place;
     end
   end

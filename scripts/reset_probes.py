@@ -38,7 +38,6 @@ def main():
     stash = {}
     state = {}
     carry = {}
-    fail_flags = {}
     for name, expression in outputs.items():
         if m := re.fullmatch(r"u_stash\.g_entry\[(\d+)\]\.valid_q", name):
             stash[int(m.group(1))] = expression
@@ -46,15 +45,11 @@ def main():
             state[int(m.group(1))] = expression
         elif m := re.fullmatch(r"u_engine\.carry_word\[(\d+)\]", name):
             carry[int(m.group(1))] = expression
-        elif m := re.fullmatch(r"u_mbist\.g_status\[(\d+)\]\.failed", name):
-            fail_flags[int(m.group(1))] = expression
     done = outputs.get("u_mbist.status_done")
 
     problems = []
     if not stash or sorted(stash) != list(range(len(stash))):
         problems.append(f"stash valid flops found: {sorted(stash)}")
-    if sorted(fail_flags) != list(range(8)):
-        problems.append(f"MBIST fail flags found: {sorted(fail_flags)}")
     if done is None:
         problems.append("no u_mbist.status_done flop")
     if sorted(state) not in (list(range(3)), list(range(8))):
@@ -77,18 +72,16 @@ def main():
         "logic [63:0]                     carry_word;",
         "logic [STATE_BITS-1:0]           engine_state;",
         "logic                            bist_done;",
-        "logic [7:0]                      bist_fail;",
         "",
     ]
     lines += [f"assign stash_valid[{i}] = {stash[i]};" for i in sorted(stash)]
     lines += [f"assign carry_word[{i}] = {carry[i]};" for i in sorted(carry)]
     lines += [f"assign engine_state[{i}] = {state[i]};" for i in sorted(state)]
     lines += [f"assign bist_done = {done};"]
-    lines += [f"assign bist_fail[{i}] = {fail_flags[i]};" for i in sorted(fail_flags)]
     with open(output, "w") as file:
         file.write("\n".join(lines) + "\n")
     print(f"reset_probes: {len(stash)} stash entries, {len(carry)} carry bits, "
-          f"{state_bits} engine state flops, MBIST status")
+          f"{state_bits} engine state flops, MBIST done")
 
 
 if __name__ == "__main__":

@@ -74,7 +74,6 @@ module reset_sim_tb;
   logic [63:0]                     carry_word;
   logic [STATE_BITS-1:0]           engine_state;
   logic                            bist_done;
-  logic [7:0]                      bist_fail;
 
   for (genvar i = 0; i < PROBED_STASH_ENTRIES; i++) begin : g_stash_probe
     assign stash_valid[i] = dut.u_stash.g_entry[i].valid_q;
@@ -83,7 +82,6 @@ module reset_sim_tb;
   assign carry_word = dut.u_engine.carry_word;
   assign engine_state = dut.u_engine.state;
   assign bist_done = dut.u_mbist.status_done;
-  assign bist_fail = dut.u_mbist.status_fail;
 `endif
 
   int errors = 0;
@@ -140,8 +138,10 @@ module reset_sim_tb;
         fail("carry", $sformatf("carry register valid is %b", carry_word[ENTRY_VALID_BIT]));
       if ($isunknown(engine_state) || engine_state != STATE_IDLE)
         fail("engine", $sformatf("engine state is %b", engine_state));
-      if ($isunknown(bist_done) || $isunknown(bist_fail) || bist_done || bist_fail != '0)
-        fail("mbist", $sformatf("MBIST done %b, fail flags %b", bist_done, bist_fail));
+      // The fail flags keep their value over a core reset and are undefined until the first run,
+      // so only done is checked here.
+      if ($isunknown(bist_done) || bist_done)
+        fail("mbist", $sformatf("MBIST done %b", bist_done));
 
       if (req_ready === 1'b1 && ready_cycle < 0) begin
         ready_cycle = core_cycle;
