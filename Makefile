@@ -99,8 +99,9 @@ $(BUILD)/6_repair.odb: $(BUILD)/6_repair.key | $(BUILD)/5_scan_swap.odb
 	done
 
 $(BUILD)/7_ir.log: $(BUILD)/7_ir.key | $(BUILD)/6_repair.odb
-	CORNERS=slow $(OPENROAD) -log $@.tmp flow/ir.tcl && mv $@.tmp $@
+	CORNERS=slow $(OPENROAD) -log $@.tmp flow/ir.tcl
 	python3 scripts/power_sources.py $(BUILD) --check
+	mv $@.tmp $@
 
 $(BUILD)/host_lookup.png: $(BUILD)/6_repair.odb flow/picture.py
 	openroad -no_init -no_splash -python -exit flow/picture.py $< $@

@@ -195,9 +195,11 @@ the clock tree and routing runs.
        per rail, and the static drop came to 3.3 to 5.6% at the estimated
        power density.
      - Serious
-     - Each rail has a separate 50 um bump grid, offset by 25 um, with wide
-       M8 and M9 straps. The specification derives the drop (Static IR
-       drop, estimate).
+     - M8 and M9 straps at their 2 um maximum width, alternating VDD and
+       VSS every 3.125 um, so that every pad covers three straps of its own
+       rail. The specification derives the drop (Static IR drop, estimate).
+       The earlier fix, a separate bump lattice for each rail, is withdrawn
+       (S2 below).
      - ``make ir``
 
        IR estimate on the repaired placement of each run.
@@ -205,7 +207,10 @@ the clock tree and routing runs.
        Sign-off ``ir``
 
        Static drop on the final layout at the power of the workload.
-     - open, flow run pending
+     - ``make ir`` on the placed design of the current RTL gives 1.88% on
+       VSS and 1.63% on VDD away from the port buffer and tie cell, which
+       the final layout does not have (Static IR drop). Sign-off ``ir``
+       open, routing pending
    * - B2
      - The trial outline was at 48.6% utilization, not 52%.
      - Minor
@@ -238,10 +243,8 @@ Second review
 -------------
 
 A second reading of the plan against the requirements, again by working
-cases through it without running anything, found the faults below. Case S2
-concerns the power grid and stands in the budget rows above it as B1's
-successor. Each case has a directed testbench run that fails on the design
-without its fix.
+cases through it without running anything, found the faults below. Each functional case has a directed testbench run
+that fails on the design without its fix.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +268,23 @@ without its fix.
        is not used.
      - ``+test=tap_cold``
      - fixed, run passes
+   * - S2
+     - The plan assumed twice the bumps that a 50 um pitch gives. Each
+       rail had a 50 um lattice of its own, so neighbouring bumps were 35 um
+       apart, and both the IR estimate and sign-off were fed at bump sites
+       that the chip does not have.
+     - Serious
+     - One 50 um array in which VDD and VSS alternate like a checkerboard
+       (five VDD and four VSS bumps), with the M8 and M9 grid derived
+       again for it (see B1).
+     - ``make ir``
+
+       IR estimate on the placed design, fed at the checkerboard sites.
+
+       Sign-off ``ir``
+
+       Static drop on the full run, fed at the same source points.
+     - estimate run (see B1), sign-off ``ir`` open, routing pending
    * - S3
      - A core reset just after a run ends clears done and the BIST result
        flags within a few core cycles. The TAP's synchronizer has already

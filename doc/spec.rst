@@ -325,10 +325,10 @@ the scan swap, which is the database that the floorplan check reads
 
 At 52% utilization the core needs 11,362 / 0.52 = 21,850 um2, a square of
 147.8 um, and with the core 1.08 um (four rows) inside the die on all sides
-that is a die of about 150 x 150 um. Such a die would put the VSS bump sites
-of the east column and the top row (x = 150 um and y = 150 um, see Bumps) on
-its edge, so both sides must be longer than 150 um. We took 151 x 152 um
-(aspect 1.01). The core snaps to the site and row grid at 148.82 x 149.58 um
+that is a die of about 150 x 150 um. We took 151 x 152 um (aspect 1.01),
+because the bump plan of that time had VSS sites on the lines x = 150 um and
+y = 150 um. With the present array (see Bumps) every site is 25 um or more
+inside the die. The core snaps to the site and row grid at 148.82 x 149.58 um
 (554 rows), which is 22,261 um2, and the design measures 51.0%. The
 floorplan check accepts 52 +- 2%. Halos are not counted as used area. The
 run that fixed the outline is recorded in *Outline at RTL freeze*.
@@ -440,34 +440,45 @@ M1 and M2  horizontal  0.018       0.54                 Stacked cell rails
 M5         vertical    0.12        2.7                  Straps over cells
 M6         horizontal  0.288       5.4                  Straps over cells
 M7         vertical    0.544       10.8                 Mesh
-M8         horizontal  1.6         10                   Mesh
-M9         vertical    1.6         10                   Mesh and bump pads
+M8         horizontal  2.0         6.25                 Mesh
+M9         vertical    2.0         6.25                 Mesh and bump pads
 =========  ==========  ==========  ===================  ====================
 
-On M8 and M9 the VDD straps are centred on multiples of 10 um and the VSS
-straps 5 um further on, with 3.4 um between neighbours. Two straps of a rail
-therefore run under each full bump pad of that rail. The straps take 9% of
-M5, 11% of M6 and 10% of M7 away from signals.
+Every bump column and row holds pads of both rails, so on M8 and M9 the
+straps alternate VDD and VSS every 3.125 um. The VDD straps are centred
+1.562 um below and to the left of each bump centre (23.438 um for the first
+site), and each 16 um pad then covers three straps of its own rail on each
+layer, about 1.6, 4.7 and 7.8 um from its centre. The straps are 2 um wide,
+the most that the technology LEF allows on M8 (``MAXWIDTH``) and the DRC
+deck on M9, and the 1.125 um between neighbours clears the deck's 1 um
+spacing for long edges. A crossing of M7 and M8 has 182 cuts and one of M8
+and M9 has 306, at the cut pitches that keep V6 and V8 clear of the spacing
+rules (78 and 114 nm). The straps take 9% of M5, 11% of M6 and 10% of M7
+away from signals.
 
 Bumps
 ~~~~~
 
-Each rail has a separate bump grid at a 50 um pitch, VDD at (25 + 50i,
-25 + 50j) and VSS at (50 + 50i, 50 + 50j) um from the block's lower-left
-corner. All sites whose centre lies inside the die are used.
+The block has one bump array at a 50 um pitch, with sites at (25 + 50i,
+25 + 50j) um from its lower-left corner. VDD and VSS alternate like the
+squares of a checkerboard, VDD where i + j is even and VSS where it is odd,
+so the nearest bump of the same rail is 70.7 um away on the diagonal.
 
-====  ============================  =====  =============
-Rail  Bump centres, x and y (um)    Count  Source points
-====  ============================  =====  =============
-VDD   each of 25, 75 and 125        9      72
-VSS   each of 50, 100 and 150       9      50
-====  ============================  =====  =============
+====  ==============================================  =====  =============
+Rail  Bump centres (um)                               Count  Source points
+====  ==============================================  =====  =============
+VDD   (25, 25), (125, 25), (75, 75), (25, 125),       5      60
+      (125, 125)
+VSS   (75, 25), (25, 75), (125, 75), (75, 125)        4      48
+====  ==============================================  =====  =============
 
 A bump is a set of source points on the M9 straps of its rail under a 16 um
-pad, four on each strap (2 and 6 um either side of the bump centre). The
-VSS pads at x = 150 um reach 7 um past the east edge and keep only the strap
-at x = 145 um, and those at y = 150 um reach 6 um past the north edge and
-keep the two points below the centre on each strap.
+pad, four on each of its three straps (2 and 6 um either side of the bump
+centre). Every pad lies wholly inside the die. The IR stage stops with an
+error if a pad covers fewer than two straps of its rail. The sign-off
+sources in ``signoff/host_lookup.toml`` are the same points, written by
+``scripts/power_sources.py`` from the IR stage's files, and ``make ir``
+fails if they differ.
 
 Power
 ~~~~~
@@ -511,40 +522,47 @@ those of the area table.
      - 46.5
 
 The activity of the logic is a guess until the workload runs on the final
-netlist, so the IR estimate below is worked at this total and then scaled to
-the power at which it reaches the limit. The measured power is recorded in
-the runs table.
+netlist. The IR derivation below is therefore worked at the higher power
+that the IR stage estimates. The measured power is recorded in the runs
+table.
 
 Static IR drop
 ~~~~~~~~~~~~~~
 
-At 46.5 mW and 0.7 V each rail carries 66 mA, or J = 2.98 uA/um2 over the
-22,261 um2 core. The limit is 3% of 0.7 V, 21 mV per rail. Everything in
-this section is an estimate.
+The limit is 3% of the supply on each rail, 18.9 mV at SS (0.63 V). We work
+the drop at the power that the IR stage estimates at SS, 66 mW, which over
+the 0.02295 mm2 die is 2.9 W/mm2. Each rail then carries 105 mA, or
+J = 4.56 uA/um2. Everything in this section is an estimate.
 
 We treat the upper mesh as one sheet per rail. For M8 and M9 we assume
-0.4 ohm/sq (the IR stage gives them 8.4 and 8.9 ohm/um, which at the 40 nm
-minimum width is 0.34 and 0.36 ohm/sq). A 1.6 um strap every 10 um then
-makes 2.5 ohm/sq in each direction. M7 (0.544 um every 10.8 um, vertical)
-and M6 (0.288 um every 5.4 um, horizontal) add 8.0 and 7.1 ohm/sq in
-parallel, from the ``setRC.tcl`` resistances at their 32 nm minimum width,
-and the sheet comes to R = 1.9 ohm/sq in both directions. A bump that serves
-a square cell of pitch p is replaced by a disc of the same area (radius
-p/sqrt(pi)) fed from a pad disc of the same area as the 16 um pad (radius
-16/sqrt(pi)). With the load spread evenly, the drop from the pad to the edge
-of the cell is::
+0.4 ohm/sq, the sign-off value (the IR stage gives them 8.4 and 8.9 ohm/um,
+which at the 40 nm minimum width is 0.34 and 0.36 ohm/sq). A 2 um strap
+every 6.25 um then makes 1.25 ohm/sq in each direction. M7 (0.544 um every
+10.8 um, vertical) and M6 (0.288 um every 5.4 um, horizontal) add 8.0 and
+7.1 ohm/sq in parallel, from the ``setRC.tcl`` resistances at their 32 nm
+minimum width, and the sheet comes to R = 1.07 ohm/sq in both directions.
+
+The checkerboard gives each rail about half the bumps of a 50 um array of
+its own (five or four instead of nine), so each bump serves 5,000 um2 and
+carries 22.8 mA. A bump
+that serves a square cell of pitch p is replaced by a disc of the same area
+(radius p/sqrt(pi)) fed from a pad disc of the same area as the 16 um pad
+(radius 16/sqrt(pi)). With the load spread evenly, the drop from the pad to
+the edge of the cell is::
 
    V = J p^2 R / (2 pi) * (ln(p / 16) - 1/2 + 128 / p^2)
 
-In the interior p = 50 um, which gives 7.5 mA per bump and 1.6 mV. No
-current crosses the edges of the die, and near an edge a bump acts together
-with its mirror image. At the lower-left corner the nearest VSS bump is at
-(50, 50), and its mirrors put the corner at the centre of a 100 um cell.
-With p = 100 um that bump carries 29.8 mA and drops 12.1 mV, the worst case
-of either rail. The other three VSS corners lie within 2 um of a bump row or
-column and are much lighter. The worst VDD corner is the north-east one, 26
-and 27 um from the bump at (125, 125), which acts as a 52 x 54 um cell
-(p = 53 um) and drops 1.9 mV.
+In the interior p = 70.7 um, which gives 3.9 mV. No current crosses the
+edges of the die, and near an edge a bump acts together with its mirror
+images. The die corners are the worst places for VSS. The VSS bumps nearest
+to the lower-left corner are at (25, 75) and (75, 25), 79 um away, and with
+their images they form a ring of radius a = 79 um around the corner with no
+VSS bump inside. An evenly loaded disc held at the bump voltage on its rim
+drops J R a^2 / 4 at its centre, here 7.6 mV. For VDD the worst places are
+the middles of the die edges, 56 um from two corner bumps, and the same
+formula gives 3.8 mV. With the straps of the previous grid (1.6 um every
+10 um per rail, R = 1.9 ohm/sq) the VSS corner would drop 13.5 mV in the
+sheet alone.
 
 Below the sheet the current passes through the via stacks, the M5 straps,
 the cell rails and the parts of M6 and M7 between crossings. We take the
@@ -554,29 +572,54 @@ resistances from the same file, times the cut counts of the grid.
 ============================================  =================  =========
 Segment                                       Current            Drop (mV)
 ============================================  =================  =========
-M1 and M2 rails between M5 straps             1.6 uA/um          0.04
-V2 to V4, three, two and two cuts (20 ohm)    4.4 uA per stack   0.09
-M5 strap between M6 straps                    8.1 uA/um          0.11
-V5, two cuts                                  43 uA              0.26
-M6 strap between M7 straps                    16.1 uA/um         0.31
-V6, 28 cuts                                   174 uA             0.05
-M7 strap between M8 straps                    32.2 uA/um         0.30
-V7, 147 cuts                                  322 uA             0.02
-V8, 196 cuts                                  298 uA             0.01
-Total                                                            1.2
+M1 and M2 rails between M5 straps             2.5 uA/um          0.06
+V2 to V4, three, two and two cuts (20 ohm)    6.6 uA per stack   0.13
+M5 strap between M6 straps                    12.3 uA/um         0.17
+V5, two cuts                                  66 uA              0.39
+M6 strap between M7 straps                    24.6 uA/um         0.47
+V6, 28 cuts                                   266 uA             0.08
+M7 strap between M8 straps                    49.2 uA/um         0.18
+V7, 182 cuts                                  308 uA             0.01
+V8, 306 cuts                                  178 uA             < 0.01
+Total                                                            1.5
 ============================================  =================  =========
 
-The estimate is therefore 12.1 + 1.2 = 13.3 mV (1.9%) on VSS and
-1.9 + 1.2 = 3.1 mV (0.4%) on VDD. Each term scales with the power, and the
-VSS corner reaches 21 mV at about 73 mW. That leaves room for 45 mW of logic
-and clock against the derived 19 mW. Two things are not in the model and
-eat into that margin. Each macro draws 5 mA over 702 um2 (7.1 uA/um2), more
-than twice the average, and macro 4 sits in the south-west VSS corner. And
-the VSS pads of the east column and top row have fewer source points than a
-full pad. The drop is estimated on the repaired placement of each run
-(``make ir``, at SS with a vectorless activity) and checked by sign-off on
-the final layout at the power of the workload, and both results are recorded in
-the runs table.
+The estimate is therefore 7.6 + 1.5 = 9.1 mV (1.4%) on VSS and
+3.8 + 1.5 = 5.3 mV (0.8%) on VDD. Two things are not in the model. Each
+macro draws 5.6 mA over 702 um2 (7.9 uA/um2), 1.7 times the average, and
+macros 0, 3, 4 and 7 sit in the four VSS corners. And a bump feeds its pad
+through four points on each of three straps, not over the whole pad.
+
+The drop is estimated on the repaired placement of each run (``make ir``,
+at SS with a vectorless activity) and checked by sign-off on the final
+layout at the power of the workload. Two hot spots in the estimate belong
+to the database before the clock tree and the scan stitching, and neither
+is in the final layout. The ``core_clk`` port buffer (``input1``, in the
+middle of the south edge) still drives every clock pin. The tie cell
+``scan_tie_low`` holds the scan enable of all 8,776 flops low from the die
+centre, and the vectorless activity gives its net 0.31 mW of switching
+power. The estimate on the placed design of the current RTL (65.9 mW) reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 25 35
+
+   * - Rail
+     - Worst node (``7_ir.log``)
+     - At ``scan_tie_low``
+     - Worst elsewhere
+   * - VDD
+     - 21.8 mV (3.46%) at ``input1``
+     - 16.1 mV (2.55%)
+     - 10.3 mV (1.63%) at the west end of the band, (24.5, 72.6)
+   * - VSS
+     - 19.1 mV (3.03%) at ``input1``
+     - 18.3 mV (2.90%)
+     - 11.8 mV (1.88%) at macro 4, in the south-west corner
+
+Away from the hot spots the estimate lies 2.7 mV above the hand figure on
+VSS, at a corner macro, and 5 mV above on VDD, under the front end and hash
+at the west end of the band. Both leave more than 1 point of margin.
 
 Clocking
 --------

@@ -20,12 +20,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Bumps on a 50 um pitch for each rail, VDD at (25 + 50i, 25 + 50j) and VSS at (50 + 50i, 50 + 50j).
+# One 50 um bump array at (25 + 50i, 25 + 50j), VDD where i + j is even and VSS where it is odd.
 # A bump feeds its rail's M9 straps under a 16 um pad, at four points on each strap.
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
-foreach {net_name first voltage} {VDD 25 0.63 VSS 50 0.0} {
+foreach {net_name parity voltage} {VDD 0 0.63 VSS 1 0.0} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
@@ -36,11 +36,14 @@ foreach {net_name first voltage} {VDD 25 0.63 VSS 50 0.0} {
     }
   }
   set points {}
-  for {set x $first} {$x < $width} {incr x 50} {
-    for {set y $first} {$y < $height} {incr y 50} {
+  for {set x 25} {$x < $width} {incr x 50} {
+    for {set y 25} {$y < $height} {incr y 50} {
+      if {($x + $y - 50) / 50 % 2 != $parity} continue
+      set under_pad 0
       foreach strap $straps {
         lassign $strap strap_x bottom top
         if {abs($strap_x - $x) > 8} continue
+        incr under_pad
         foreach offset {-6 -2 2 6} {
           set point_y [expr {$y + $offset}]
           if {$point_y > $bottom && $point_y < $top} {
@@ -48,8 +51,13 @@ foreach {net_name first voltage} {VDD 25 0.63 VSS 50 0.0} {
           }
         }
       }
+      # pdn.tcl sets the strap offsets for this map, so a pad off its straps means the two disagree
+      if {$under_pad < 2} {
+        error "$net_name bump at ($x, $y) covers $under_pad M9 straps of its rail"
+      }
     }
   }
+
   set file [open $build/7_ir_$net_name.vsrc w]
   foreach point $points { puts $file "$point,1.6,$voltage" }
   close $file

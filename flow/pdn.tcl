@@ -16,10 +16,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 
-# M8 and M9 at a 10 um pitch, with VDD centred on multiples of 10 um and VSS 5 um further on, so
-# that two straps of each rail run under every bump pad of that rail.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10 -offset 8.92 -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10 -offset 8.92 -starts_with POWER
+# Bump columns and rows hold pads of both rails, so M8 and M9 alternate rails every 3.125 um at their
+# 2 um maximum width, three straps of each rail under every 16 um pad. The offset counts from the core
+# edge, 1.08 um inside the die, and centres VDD straps 1.562 um short of each bump centre.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.608 -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.125 -pitch 6.25 -offset 3.608 -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
