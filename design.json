@@ -33,10 +33,12 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=load", "+test=core_reset", "+test=tap_reset",
-                 "+test=reset_min", "+test=mbist", "+test=mbist +stuck=5:9c:37:1",
-                 "+test=mbist +stuck=2:3:0:0", "+test=r1_burst", "+test=r2_stash",
-                 "+test=seed_enable", "+test=mbist_reset"]
+    "plusargs": ["+test=workload", "+test=seed_enable+load", "+test=core_reset+insert_reset",
+                 "+test=tap_reset", "+test=reset_min", "+test=mbist+mbist_between_beats",
+                 "+test=mbist+mbist_reset_done +stuck=5:9c:37:1",
+                 "+test=mbist+mbist_reset_done +stuck=2:3:0:0", "+test=r1_burst",
+                 "+test=r2_stash+stray_second", "+test=mbist_reset",
+                 "+test=tap_cold +verilator+rand+reset+2"]
   },
   "spec": "doc/spec.rst",
   "model": "model/host_lookup_model.py",

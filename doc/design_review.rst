@@ -52,7 +52,7 @@ the clock tree and routing runs.
      - Serious
      - Visibility is defined in result order, and the slot of the
        acknowledgement comes after the last table or stash change.
-     - ``+test=r2_stash``, lines ``R2 stash delete and update`` and
+     - ``+test=r2_stash+stray_second``, lines ``R2 stash delete and update`` and
        ``R2 drain under lookups``
 
        With both tables disabled, keys in the stash are deleted and updated,
@@ -70,7 +70,7 @@ the clock tree and routing runs.
        order and are accepted only while the slice holds no entry
        (tables, stash and carry register). Otherwise they are refused
        with NOT_EMPTY.
-     - ``+test=seed_enable``, lines ``R3 and L1 refused`` and
+     - ``+test=seed_enable+load``, lines ``R3 and L1 refused`` and
        ``R3 queue order``
 
        After the table is populated, seed and enable writes are refused
@@ -83,7 +83,7 @@ the clock tree and routing runs.
      - Minor
      - The engine captures the eight valid bits and one victim word per
        table at S3, and the path is budgeted (macro read to S3).
-     - ``+test=load``, lines ``R4 load`` and ``R4 delete and re-insert``
+     - ``+test=seed_enable+load``, lines ``R4 load`` and ``R4 delete and re-insert``
 
        Inserts with displacement to 95% load, every key then hits. One
        key in five is deleted and inserted again. An assertion in the
@@ -94,7 +94,7 @@ the clock tree and routing runs.
      - Minor
      - Two-beat insert, defined in the interface. Configuration beats
        count in the slot accounting.
-     - ``+test=r2_stash``, line ``R5 two-beat insert``
+     - ``+test=r2_stash+stray_second``, line ``R5 two-beat insert``
 
        Two-beat inserts with any opcode field in the second beat give one
        acknowledgement each and no result for the second beat.
@@ -104,7 +104,7 @@ the clock tree and routing runs.
        table-enable case, in which a disabled table hides its entries.
      - Serious
      - As R3.
-     - ``+test=seed_enable``, lines ``R3 and L1 refused`` and
+     - ``+test=seed_enable+load``, lines ``R3 and L1 refused`` and
        ``L1 table enables``
 
        Capacity with each of the four enable settings.
@@ -122,8 +122,9 @@ the clock tree and routing runs.
 
        ``+test=reset_min``, line ``resets across the MBIST handshake``
 
-       Also ``+test=core_reset``, ``+test=tap_reset``, ``+test=mbist``,
-       ``+test=mbist +stuck=5:9c:37:1`` and ``+test=mbist +stuck=2:3:0:0``.
+       Also ``+test=core_reset+insert_reset``, ``+test=tap_reset``,
+       ``+test=mbist+mbist_between_beats`` and the two
+       ``+test=mbist+mbist_reset_done`` runs with ``+stuck``.
      - passed
    * - L3
      - With chip enable held off in the whole shift mode and the macros as
@@ -266,7 +267,9 @@ that fails on the design without its fix.
        and the MBIST controller takes the start request as 0 while it is
        high. The interface states that ``trst_n`` is held low when the TAP
        is not used.
-     - ``+test=tap_cold``
+     - ``+test=tap_cold +verilator+rand+reset+2``, lines ``power-up
+       without a TAP`` (random flop values at power-up, three trials with
+       ``tck`` stopped in different TAP states)
      - fixed, run passes
    * - S2
      - The plan assumed twice the bumps that a 50 um pitch gives. Each
@@ -294,8 +297,10 @@ that fails on the design without its fix.
      - The fail flags and first failing addresses are kept over a core
        reset and cleared only when a run starts. Done is still reset, so
        the TAP either copies the real result or reads done 0.
-     - ``+test=mbist_reset_done``
-     - fixed, run passes
+     - ``+test=mbist+mbist_reset_done`` with each ``+stuck`` setting, line
+       ``rst_n just after an MBIST run`` (16 reset offsets, 0 to 90 core
+       cycles after the run)
+     - fixed, runs pass
    * - S4
      - A core reset between the beats of an insert leaves the sender
        holding the second beat, which the front end then decodes as a new
@@ -306,6 +311,8 @@ that fails on the design without its fix.
      - The second beat has its own opcode (5, INSERT_DATA), and one that
        follows no first beat is discarded. An MBIST start acknowledges the
        half-received insert ABORTED and discards its second beat.
-     - ``+test=insert_reset``, ``+test=stray_second``,
-       ``+test=mbist_between_beats``
+     - ``+test=core_reset+insert_reset``, line ``rst_n between the
+       beats, second beat held``; ``+test=r2_stash+stray_second``, line
+       ``INSERT_DATA with no first beat``; ``+test=mbist+mbist_between_beats``,
+       lines ``MBIST between the beats``
      - fixed, runs pass

@@ -1,4 +1,24 @@
 // Simulation model of the ASAP7 fakeram_256x64 macro, with exact writes and an optional stuck bit.
+
+// Write activity of every macro instance, read by the testbench
+package fakeram_activity;
+
+  int           macros = 0;
+  longint       writes = 0;
+  logic [255:0] zeroed [16] = '{default: '0};
+
+  function automatic int add_macro();
+    macros++;
+    return macros - 1;
+  endfunction
+
+  function automatic void clear_marks();
+    foreach (zeroed[i])
+      zeroed[i] = '0;
+  endfunction
+
+endpackage
+
 module fakeram_256x64 (
   rd_out,
   addr_in,
@@ -16,6 +36,8 @@ module fakeram_256x64 (
   input  logic        ce_in;
 
   logic [63:0] mem [256];
+
+  int          activity_index;
 
   bit          stuck_enable = 1'b0;
   int          stuck_address;
@@ -35,6 +57,8 @@ module fakeram_256x64 (
     end
     return index;
   endfunction
+
+  initial activity_index = fakeram_activity::add_macro();
 
   // +stuck=M:A:B:V, decimal macro M, hex address A, decimal bit B, value V
   initial begin
@@ -79,8 +103,12 @@ module fakeram_256x64 (
     end
     else if (ce_in) begin
       rd_out <= read_word(addr_in);
-      if (we_in)
+      if (we_in) begin
         mem[addr_in] <= wd_in;
+        fakeram_activity::writes++;
+        if (wd_in == '0 && activity_index < 16)
+          fakeram_activity::zeroed[activity_index][addr_in] = 1'b1;
+      end
     end
   end
 

@@ -1,4 +1,4 @@
-// Self-checking testbench of host_lookup, one test per run selected by +test=NAME
+// Self-checking testbench of host_lookup; +test=NAME selects the tests of a run, chained as A+B
 `timescale 1ns/1ps
 
 module host_lookup_tb;
@@ -10,6 +10,7 @@ module host_lookup_tb;
   localparam logic [3:0] OP_DELETE = 4'd2;
   localparam logic [3:0] OP_SET_SEED = 4'd3;
   localparam logic [3:0] OP_SET_ENABLE = 4'd4;
+  localparam logic [3:0] OP_INSERT_DATA = 4'd5;
 
   localparam int DONE = 0;
   localparam int INSERTED = 1;
@@ -39,6 +40,7 @@ module host_lookup_tb;
   localparam int RUN_THRESHOLD = 1000;
   localparam int CONFIG_TIMEOUT = 4000;
   localparam int READY_LOW_LIMIT = 6000;
+  localparam int QUIET_CYCLES = 4000;
 
   localparam real TCK_PERIOD = 20.0;
   localparam real TCK_PHASE = 7.3;
@@ -101,9 +103,12 @@ module host_lookup_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // tck stops low while tck_running is 0
+  bit tck_running = 1'b1;
+
   initial begin
     #(TCK_PHASE);
-    forever #(TCK_PERIOD / 2.0) tck = ~tck;
+    forever #(TCK_PERIOD / 2.0) tck = tck_running ? ~tck : 1'b0;
   end
 
   longint edge_count = 0;
@@ -206,7 +211,7 @@ module host_lookup_tb;
   longint      configs_accepted = 0;
   int          latency_max = 0;
   int          latency_min = 1000;
-  int          status_seen[16];
+  int          status_seen[16] = '{default: 0};
   int          aborted_count = 0;
   bit          aborted_seen = 1'b0;
   bit          results_allowed = 1'b0;
@@ -215,6 +220,9 @@ module host_lookup_tb;
   bit          slot_check = 1'b0;
   longint      last_slot_edge = 0;
   int          slots_taken = 0;
+  int          strays_taken = 0;
+  longint      last_stray_edge = 0;
+  int          halves_aborted = 0;
 
   // reset and req_ready tracking
   int          reset_low = 0;
@@ -229,6 +237,7 @@ module host_lookup_tb;
   int          mbist_runs_since_reset = 0;
   longint      ready_fall_edge = 0;
   longint      last_result_edge = 0;
+  longint      run_end_edge = 0;
 
   function automatic logic [7:0] next_tag();
     tag_counter = tag_counter + 8'd1;
@@ -245,7 +254,12 @@ module host_lookup_tb;
   endfunction
 
   function automatic logic [63:0] second_beat_request(logic [15:0] next_hop);
-    return {32'($urandom), 16'($urandom), next_hop};
+    return {OP_INSERT_DATA, 28'($urandom), 16'($urandom), next_hop};
+  endfunction
+
+  // an INSERT_DATA word that follows no first beat
+  function automatic logic [63:0] stray_request(logic [59:0] body = {$urandom, $urandom});
+    return {OP_INSERT_DATA, body};
   endfunction
 
   function automatic logic [63:0] delete_request(logic [43:0] key);
@@ -320,7 +334,11 @@ module host_lookup_tb;
     request.outcome = item.outcome;
     request.accepted = at_edge;
 
-    if (word[63:60] == OP_LOOKUP) begin
+    if (word[63:60] == OP_INSERT_DATA) begin
+      strays_taken++;
+      last_stray_edge = at_edge;
+    end
+    else if (word[63:60] == OP_LOOKUP) begin
       lookup_t lookup;
       lookup.tag = word[51:44];
       lookup.key = word[43:0];
@@ -403,6 +421,21 @@ module host_lookup_tb;
     int      status;
     int      expected;
 
+    // An MBIST start between the two beats of an insert aborts it after every queued request.
+    // Its second beat then follows no first beat and is discarded.
+    if (configs.size() == 0 && second_beat_due && word[27:24] == OP_INSERT &&
+        word[7:0] == first_beat.tag && word[23:20] == 4'(ABORTED)) begin
+      if (!mbist_armed)
+        fail($sformatf("ABORTED acknowledgement %h with no MBIST start requested", word));
+      if (word[30:28] != 3'd0 || word[19:8] != 12'd0)
+        fail($sformatf("acknowledgement %h has reserved bits set", word));
+      status_seen[ABORTED]++;
+      aborted_seen = 1'b1;
+      aborted_count++;
+      halves_aborted++;
+      second_beat_due = 1'b0;
+      return;
+    end
     if (configs.size() == 0)
       fail($sformatf("acknowledgement %h with no configuration request pending", word));
     request = configs.pop_front();
@@ -470,6 +503,9 @@ module host_lookup_tb;
     if (lookups.size() != 0 || configs.size() != 0)
       fail($sformatf("MBIST run ended with %0d lookups and %0d requests unanswered", lookups.size(),
                      configs.size()));
+    if (second_beat_due)
+      fail($sformatf("MBIST run ended with the insert of key %h (tag %h) between its beats and not ABORTED",
+                     first_beat.key, first_beat.tag));
     $display("MBIST run seen at edge %0d: req_ready low for %0d cycles (%0d run)", edge_count,
              cycles, runs);
     mbist_runs += runs;
@@ -533,6 +569,7 @@ module host_lookup_tb;
           if (next_edge - last_result_edge < MARCH_CYCLES)
             fail($sformatf("result word %0d cycles before req_ready rose after an MBIST run",
                            next_edge - last_result_edge));
+          run_end_edge = next_edge;
           mbist_run_seen(ready_low);
         end
         if (ready_low > ready_low_max)
@@ -872,18 +909,21 @@ module host_lookup_tb;
   bit traffic_on = 1'b0;
   int traffic_keys = 128;
   int traffic_config_percent = 20;
+  int traffic_stray_percent = 2;
 
   function automatic void random_request();
     int choice = $urandom_range(99);
     int index = $urandom_range(traffic_keys - 1);
-    if (choice >= traffic_config_percent)
+    if ($urandom_range(99) < traffic_stray_percent)
+      offer(stray_request());
+    else if (choice >= traffic_config_percent)
       send_lookup(spread_key(index));
     else if (choice < traffic_config_percent * 5 / 10)
       send_insert(spread_key(index), 16'($urandom));
     else if (choice < traffic_config_percent * 8 / 10)
       send_delete(spread_key(index));
     else if (choice < traffic_config_percent * 9 / 10)
-      offer(reserved_request(4'($urandom_range(5, 15))));
+      offer(reserved_request(4'($urandom_range(6, 15))));
     else if ($urandom_range(1))
       send_seed(16'($urandom), 16'($urandom));
     else
@@ -1761,10 +1801,13 @@ module host_lookup_tb;
           $sformatf("%0d entries moved to table 0 with their next hops, %0d refilled", STASH,
                     STASH));
 
-    // R5: a lookup right after the second beat
+    // R5: a lookup right after the second beat. The second beat is taken as such whatever its
+    // opcode field holds, so senders that break the INSERT_DATA rule are tried too.
     for (int i = 0; i < 8; i++) begin
+      logic [3:0]  codes[8] = '{OP_INSERT_DATA, OP_LOOKUP, OP_INSERT, OP_DELETE, OP_SET_ENABLE,
+                                OP_INSERT_DATA, 4'd9, 4'd15};
       logic [63:0] second = second_beat_request(16'($urandom));
-      second[63:60] = 4'(i * 2);
+      second[63:60] = codes[i];
       offer(first_beat_request(spread_key(100 + i)));
       offer(second);
       send_lookup(spread_key(100 + i));
@@ -1778,14 +1821,14 @@ module host_lookup_tb;
     check("R5 two-beat insert", "one acknowledgement each, whatever the second beat's opcode field");
 
     // reserved opcodes
-    for (int code = 5; code < 16; code++) begin
+    for (int code = 6; code < 16; code++) begin
       offer(reserved_request(4'(code)));
       send_lookup(spread_key(code));
     end
     wait_idle();
-    if (status_seen[BAD_OPCODE] < 11)
+    if (status_seen[BAD_OPCODE] < 10)
       fail("reserved opcodes did not all give BAD_OPCODE");
-    check("reserved opcodes", "codes 5 to 15 give BAD_OPCODE and change nothing");
+    check("reserved opcodes", "codes 6 to 15 give BAD_OPCODE and change nothing");
   endtask
 
   // R3 and L1, seed and table-enable writes
@@ -1956,11 +1999,425 @@ module host_lookup_tb;
     check("L2 start inside the clear", "exactly one run for each start, done reported");
   endtask
 
+  // Idle slice: req_ready stays high and no macro is written, so no MBIST run starts
+  task automatic expect_quiet(string where, int length = QUIET_CYCLES);
+    longint writes = fakeram_activity::writes;
+    for (int i = 0; i < length; i++) begin
+      @(negedge core_clk);
+      if (req_ready !== 1'b1)
+        fail($sformatf("%s: req_ready fell %0d cycles into an idle stretch", where, i));
+    end
+    if (fakeram_activity::writes != writes)
+      fail($sformatf("%s: %0d macro writes on an idle slice", where,
+                     fakeram_activity::writes - writes));
+  endtask
+
+  // every word of the eight macros written with zero since clear_marks
+  function automatic void check_cleared(string where);
+    if (fakeram_activity::macros != 8)
+      fail($sformatf("%s: %0d macro models found, expected 8", where, fakeram_activity::macros));
+    for (int i = 0; i < 8; i++)
+      if (fakeram_activity::zeroed[i] != '1)
+        fail($sformatf("%s: %0d words of macro instance %0d not written with zero", where,
+                       256 - $countones(fakeram_activity::zeroed[i]), i));
+  endfunction
+
+  // The TAP pins for operation without a TAP: tck stops low, then trst_n falls
+  task automatic tap_sleep();
+    @(negedge tck);
+    tap_checks_on = 1'b0;
+    tck_running = 1'b0;
+    #(TCK_PERIOD);
+    trst_n = 1'b0;
+  endtask
+
+  // tck running with trst_n low for five cycles, then the TAP to Run-Test/Idle
+  task automatic tap_wake();
+    bit bit_out;
+    tms = 1'b1;
+    trst_n = 1'b0;
+    tck_running = 1'b1;
+    repeat (5) @(negedge tck);
+    #(1.3);
+    trst_n = 1'b1;
+    repeat (6) @(negedge tck);
+    @(posedge tck);
+    tap_state = TEST_LOGIC_RESET;
+    tap_checks_on = 1'b1;
+    current_ir = IR_BYPASS;
+    tap_clock(tap_epoch, 0, 0, bit_out);
+  endtask
+
+  // after rst_n rises: the clear, no MBIST run, then one insert and its lookup
+  task automatic cold_check(string where, int index);
+    wait_ready();
+    check_cleared(where);
+    expect_quiet(where);
+    send_insert(spread_key(index), spread_hop(index), INSERTED);
+    send_lookup(spread_key(index));
+    send_lookup(spread_key(index + 1));
+    wait_idle(2000, where);
+    check(where, $sformatf("clear in %0d cycles, %0d idle cycles with no MBIST run, insert and lookup",
+                           clear_cycles, QUIET_CYCLES));
+  endtask
+
+  // Operation without a TAP. The first part starts from power-up, with the design's flops at
+  // random values when the run has +verilator+rand+reset+2. The later parts leave the TAP's flops
+  // as the TAP pins left them: a start request raised while rst_n was low, tck stopped inside a
+  // scan or after Update-DR, and trst_n low.
+  task automatic test_tap_cold();
+    bit pending;
+    bit bit_out;
+
+    fakeram_activity::clear_marks();
+    repeat (4) @(negedge core_clk);
+    #(period_ns * 0.1);
+    rst_n = 1'b1;
+    cold_check("power-up without a TAP, rst_n 4 cycles", 0);
+
+    for (int trial = 0; trial < 3; trial++) begin
+      string where;
+      int    stop_after = $urandom_range(3, 60);
+      bit    raised = trial != 1;
+
+      @(negedge core_clk);
+      #(period_ns * random_phase());
+      rst_n = 1'b0;
+      tap_wake();
+      if (raised) begin
+        mbist_start();
+        mbist_pending(pending);
+        if (!pending)
+          fail("start request not raised while rst_n was low");
+      end
+      mbist_armed = 1'b0;
+
+      // where tck stops: Shift-DR of MBIST_STAT, a random walk with tdi at 0, or Run-Test/Idle
+      case (trial)
+        0: begin
+          tap_ir(IR_MBIST_STAT);
+          tap_clock(tap_epoch, 1, 0, bit_out);
+          tap_clock(tap_epoch, 0, 0, bit_out);
+          repeat (stop_after) tap_clock(tap_epoch, 0, 1'($urandom_range(1)), bit_out);
+        end
+        1: repeat (stop_after) tap_clock(tap_epoch, 1'($urandom_range(1)), 0, bit_out);
+        default: ;
+      endcase
+      where = $sformatf("trst_n low, tck stopped in %s, start request %0d", tap_state.name(), raised);
+      tap_sleep();
+
+      cycles(20);
+      fakeram_activity::clear_marks();
+      #(period_ns * random_phase());
+      rst_n = 1'b1;
+      cold_check(where, 10 * trial + 2);
+
+      fakeram_activity::clear_marks();
+      core_reset(4, random_phase());
+      cold_check({where, ", then rst_n 4 cycles"}, 10 * trial + 4);
+    end
+  endtask
+
+  // The TAP copy must always hold the real result here: it was loaded by a completed run on the
+  // same stuck cell, and every later load must give the same.
+  function automatic void expect_stuck_result(mbist_status_t status, string where);
+    for (int i = 0; i < 8; i++) begin
+      if (status.failed[i] != (i == stuck_macro))
+        fail($sformatf("%s: done %0d, macro %0d fail flag %b with the stuck cell in macro %0d",
+                       where, status.done, i, status.failed[i], stuck_macro));
+      if (status.address[i] != (i == stuck_macro ? 8'(stuck_first_fail) : 8'h00))
+        fail($sformatf("%s: done %0d, macro %0d first failing address %h, expected %h", where,
+                       status.done, i, status.address[i], i == stuck_macro ? stuck_first_fail : 0));
+    end
+  endfunction
+
+  // rst_n of minimum length at offsets after a run with a stuck cell ends, with a status read
+  // under way across the reset
+  task automatic test_mbist_reset_done();
+    mbist_status_t status;
+    int            runs;
+    int            done_reads = 0;
+    int            trials = 0;
+
+    if (!stuck_run)
+      fail("mbist_reset_done needs +stuck");
+
+    core_reset(4);
+    wait_ready();
+    runs = mbist_runs;
+    mbist_start();
+    wait_runs(runs + 1);
+    mbist_wait_done(status);
+    expect_stuck_result(status, "reference run");
+    mbist_wait_dropped();
+
+    for (int offset = 0; offset <= 90; offset += 6) begin
+      string  where;
+      int     read_delay = trials % 4;
+      longint fall_edge;
+
+      runs = mbist_runs;
+      mbist_start();
+      tap_ir(IR_MBIST_STAT);
+      wait_runs(runs + 1);
+      fork
+        begin
+          cycles(offset);
+          fall_edge = edge_count + 1;
+          core_reset(4, random_phase());
+        end
+        begin
+          repeat (read_delay) @(negedge tck);
+          mbist_read(status);
+        end
+      join
+      where = $sformatf("rst_n %0d cycles after req_ready rose", fall_edge - run_end_edge);
+      $display("%s: read across the reset gives done %0d, fail flags %b", where, status.done,
+               status.failed);
+      expect_stuck_result(status, {where, ", read across the reset"});
+      if (status.done)
+        done_reads++;
+
+      wait_ready();
+      expect_quiet(where);
+      mbist_wait_dropped();
+      mbist_read(status);
+      if (status.done)
+        fail($sformatf("%s: done reads 1 after the reset", where));
+      expect_stuck_result(status, {where, ", read after the clear"});
+      trials++;
+    end
+    check("rst_n just after an MBIST run",
+          $sformatf("%0d trials, %0d reads with done 1, the copy always the real result, no second run",
+                    trials, done_reads));
+  endtask
+
+  // rst_n between the beats of an insert, the second beat held valid across the reset. It is
+  // raised 0 to 6 cycles after rst_n falls. From 4 on req_ready is already low, so the beat must
+  // wait for the clear. Earlier it may also be taken inside the reset, with the first beat.
+  task automatic test_insert_reset();
+    int held = 0;
+
+    for (int trial = 0; trial < 10; trial++) begin
+      logic [43:0] key = spread_key(40 + trial);
+      logic [63:0] second = second_beat_request(spread_hop(40 + trial));
+      int          gap = trial % 3;
+      int          raise = trial < 4 ? trial : 4 + trial % 3;
+      int          strays = strays_taken;
+
+      // next-hop and reserved bits that read as another request if the opcode were misplaced
+      case (trial)
+        5: second = {OP_INSERT_DATA, OP_INSERT, 4'h0, 8'ha5, spread_key(60)};
+        7: second = {OP_INSERT_DATA, 44'h0, OP_INSERT, 12'h0};
+        9: second = {OP_INSERT_DATA, {60{1'b1}}};
+        default: ;
+      endcase
+
+      send_insert(spread_key(30), spread_hop(30));
+      wait_idle();
+      offer(first_beat_request(key));
+      while (!second_beat_due)
+        cycles(1);
+      fork
+        begin
+          cycles(gap);
+          core_reset(4, random_phase());
+        end
+        begin
+          cycles(gap + 1 + raise);
+          offer(second);
+          send_lookup(key);
+          send_lookup(spread_key(30));
+          send_lookup(spread_key(60));
+        end
+      join
+      wait_ready();
+      wait_idle(2000, "lookups after a reset between two beats");
+      if (strays_taken != strays)
+        held++;
+      if (raise >= 4) begin
+        if (strays_taken != strays + 1)
+          fail($sformatf("trial %0d: the held second beat was not taken after the clear", trial));
+        if (last_stray_edge != ready_rise_edge)
+          fail($sformatf("trial %0d: held second beat taken at edge %0d, req_ready rose at %0d",
+                         trial, last_stray_edge, ready_rise_edge));
+      end
+      cycles(100);
+
+      send_insert(key, spread_hop(40 + trial), INSERTED);
+      send_lookup(key);
+      wait_idle();
+    end
+    check("rst_n between the beats, second beat held",
+          $sformatf("%0d of 10 second beats held to the end of the clear and discarded, no result, the next words decoded as requests",
+                    held));
+  endtask
+
+  // INSERT_DATA words that follow no first beat
+  task automatic test_stray_second();
+    int          strays = strays_taken;
+    int          results = lookup_results;
+    logic [63:0] look_alike;
+
+    for (int i = 0; i < 32; i++)
+      send_insert(spread_key(i), spread_hop(i));
+    wait_idle();
+
+    offer(stray_request());
+    send_lookup(spread_key(0));
+    offer(stray_request());
+    offer(stray_request());
+    send_lookup(spread_key(1));
+    send_lookup(spread_key(200));
+    send_insert(spread_key(40), spread_hop(40));
+    offer(stray_request());
+    send_lookup(spread_key(40));
+    send_delete(spread_key(2));
+    offer(stray_request());
+    send_lookup(spread_key(2));
+    offer(reserved_request(4'd9));
+    offer(stray_request());
+    look_alike = first_beat_request(spread_key(41));
+    offer(stray_request(look_alike[59:0]));
+    send_lookup(spread_key(41));
+    look_alike = lookup_request(spread_key(3));
+    offer(stray_request(look_alike[59:0]));
+    send_lookup(spread_key(3));
+    offer(stray_request({8'h00, 8'h5a, spread_key(4)}));
+    send_insert(spread_key(42), spread_hop(42));
+    send_lookup(spread_key(42));
+    send_lookup(spread_key(41));
+    wait_idle();
+    cycles(100);
+    if (strays_taken - strays != 9)
+      fail($sformatf("%0d INSERT_DATA words taken, 9 offered", strays_taken - strays));
+
+    traffic_keys = 64;
+    traffic_stray_percent = 15;
+    traffic_on = 1'b1;
+    fork
+      traffic();
+      begin
+        cycles(3000);
+        traffic_on = 1'b0;
+      end
+    join
+    traffic_stray_percent = 2;
+    wait_idle();
+    cycles(100);
+    lookup_all();
+    check("INSERT_DATA with no first beat",
+          $sformatf("%0d discarded with no result, %0d lookup results in order around them",
+                    strays_taken - strays, lookup_results - results));
+  endtask
+
+  // MBIST start between the beats of an insert, the second beat offered once the run has begun
+  task automatic test_mbist_between_beats();
+    mbist_status_t status;
+
+    for (int round = 0; round < 3; round++) begin
+      int          runs = mbist_runs;
+      int          halves = halves_aborted;
+      int          strays = strays_taken;
+      int          waited = 0;
+      logic [43:0] key = spread_key(60 + round);
+      logic [63:0] second = second_beat_request(spread_hop(60 + round));
+
+      for (int i = 0; i < 50; i++)
+        send_insert(spread_key(i), spread_hop(i));
+      if (round == 1)
+        insert_collide(8 + 16);
+      wait_idle();
+
+      mbist_start(1);
+      if (round == 1)
+        insert_collide(3, 24);
+      offer(first_beat_request(key));
+      while (!second_beat_due)
+        cycles(1);
+
+      if (round < 2) begin
+        tap_update_from_pause();
+        while (halves_aborted == halves) begin
+          cycles(1);
+          if (++waited > 2000)
+            fail("no ABORTED acknowledgement for an insert cut between its beats by MBIST");
+        end
+        offer(second);
+      end
+      else begin
+        // the second beat in the cycles around the start, either side is allowed
+        fork
+          tap_update_from_pause();
+          begin
+            @(dr_updated);
+            cycles($urandom_range(0, 3));
+            offer(second);
+          end
+        join
+      end
+      send_lookup(key);
+      wait_runs(runs + 1);
+      wait_idle();
+
+      if (round < 2) begin
+        if (strays_taken != strays + 1)
+          fail("second beat of the aborted insert not taken after the run");
+        if (last_stray_edge != run_end_edge)
+          fail($sformatf("second beat taken at edge %0d, req_ready rose at %0d after the run",
+                         last_stray_edge, run_end_edge));
+      end
+      mbist_wait_done(status);
+      expect_pass(status, "MBIST between the beats");
+      mbist_wait_dropped();
+
+      send_lookup(key);
+      send_insert(key, 16'h1234 + 16'(round), INSERTED);
+      send_lookup(key);
+      wait_idle();
+      delete_everything();
+      check($sformatf("MBIST between the beats, round %0d", round),
+            round < 2 ? "first beat ABORTED with its tag, second beat discarded after the run, next insert stored"
+                      : "second beat offered around the start, no result lost or added");
+    end
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":           test_workload();
+      "load":               test_load();
+      "core_reset":         test_core_reset();
+      "insert_reset":       test_insert_reset();
+      "stray_second":       test_stray_second();
+      "tap_reset":          test_tap_reset();
+      "tap_cold":           test_tap_cold();
+      "reset_min":          test_reset_min();
+      "mbist":              test_mbist();
+      "mbist_between_beats": test_mbist_between_beats();
+      "mbist_reset_done":   test_mbist_reset_done();
+      "r1_burst":           test_r1_burst();
+      "r2_stash":           test_r2_stash();
+      "seed_enable":        test_seed_enable();
+      "mbist_reset":        test_mbist_reset();
+      default:              fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run
   initial begin
-    int loaded;
+    int    loaded;
+    string tests[$];
+    int    name_start = 0;
 
+    // +test=A+B runs A, then B after a core reset of minimum length
     void'($value$plusargs("test=%s", test_name));
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        tests.push_back(test_name.substr(name_start, i - 1));
+        name_start = i + 1;
+      end
+    if (tests[0] == "tap_cold")
+      tck_running = 1'b0;
     if ($value$plusargs("stuck=%s", stuck_setting)) begin
       int macro;
       int address;
@@ -2004,21 +2461,19 @@ module host_lookup_tb;
 
     $display("run %s, core_clk %0.3f ns, tck %0.1f ns, %0d stash entries", test_name, period_ns,
              TCK_PERIOD, STASH);
-    start_run();
-
-    case (test_name)
-      "workload":     test_workload();
-      "load":         test_load();
-      "core_reset":   test_core_reset();
-      "tap_reset":    test_tap_reset();
-      "reset_min":    test_reset_min();
-      "mbist":        test_mbist();
-      "r1_burst":     test_r1_burst();
-      "r2_stash":     test_r2_stash();
-      "seed_enable":  test_seed_enable();
-      "mbist_reset":  test_mbist_reset();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // tap_cold starts from power-up and brings the TAP up itself
+    if (tests[0] != "tap_cold")
+      start_run();
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        if (tests[i] == "tap_cold")
+          fail("tap_cold must come first");
+        wait_idle();
+        core_reset(4);
+        wait_ready();
+      end
+      run_test(tests[i]);
+    end
 
     wait_idle();
     cycles(20);
