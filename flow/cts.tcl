@@ -7,9 +7,10 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Clock wires are estimated on M5, whose 19 ohm/um is far from the platform's 51 ohm/um
-# average, so the tree is not oversized for wires it will never have.
-set_wire_rc -clock -layer M5
+# Clock wires are estimated on M4 and M5, where global routing puts nearly all of them (about
+# 20 ohm/um against the platform's 51 ohm/um average), so the tree is not oversized for wires it
+# will never have.
+set_wire_rc -clock -layers {M4 M5}
 
 # All clock-tree arrivals in ps at the pin's latest corner
 proc arrival {pin} {
@@ -87,6 +88,19 @@ if {[llength $sram_clock_pins] != 8 || [llength $tap_leg_pins] != 1} {
   error "expected 8 SRAM clock pins and one mux leg, found [llength $sram_clock_pins] and [llength $tap_leg_pins]"
 }
 
+# Lockup latches
+# Scan stitching put each latch halfway between the flops it joins, up to 47 um from the branch
+# whose clock it takes. Beside the flop that feeds it, the builder clocks it from that flop's leaf.
+set latches 0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set feeder [[[[$inst findITerm D] getNet] getFirstOutput] getInst]
+  lassign [$feeder getLocation] x y
+  $inst setLocation [expr {$x + [[$feeder getMaster] getWidth]}] $y
+  incr latches
+}
+puts "lockup latches moved beside their flops: $latches"
+
 # The builder leaves a net alone once a buffer drives it (CTS-0105), so the port buffer goes
 # before the tree is built and comes back after it.
 remove_buffers [$port_buffer getName]
@@ -125,6 +139,59 @@ puts "clock root at [ord::dbu_to_microns [expr {$x_sum / $loads}]] [ord::dbu_to_
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Late tail
+# The builder balances each clock gate's pin, and the ungated registers behind a chain of delay
+# buffers, on rising edges. The falling edge comes up to 36 ps later through those chains, and the
+# insertion limit counts the later edge. While the latest sink is over 328 ps at SS without
+# derates (344 ps with the 5% late derate read here), the delay buffer nearest to it is removed.
+proc sink_latency {pin half_period} {
+  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall] - $half_period)}]
+}
+
+proc delay_buffer_ahead {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    if {[string match delaybuf_* [$inst getName]]} { return [$inst getName] }
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[string match BUF* $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return {}
+    }
+  }
+}
+
+set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+set sink_pins [all_registers -clock core_clk -clock_pins]
+set removed {}
+while {[llength $removed] < 20} {
+  set latest {}
+  set latest_time 0.0
+  foreach pin $sink_pins {
+    set time [sink_latency $pin $half_period]
+    if {$time > $latest_time} {
+      set latest_time $time
+      set latest $pin
+    }
+  }
+  if {$latest_time <= 344.0} break
+  set name [delay_buffer_ahead $latest]
+  if {$name eq {}} {
+    puts [format "latest sink %s at %.1f ps has no delay buffer ahead of it" [get_full_name $latest] $latest_time]
+    break
+  }
+  puts [format "latest sink %s at %.1f ps, removing %s" [get_full_name $latest] $latest_time $name]
+  remove_buffers $name
+  lappend removed $name
+  estimate_parasitics -placement
+}
+puts "delay buffers removed: [llength $removed]"
 
 # Taps of the ungated core_clk tree, with their place and arrival
 set taps {}
@@ -257,28 +324,52 @@ puts [format "TAP leg: %d pad buffers, TAP mean %.1f ps against core mean %.1f p
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
 
-# Clock nets above the leaves: M5 and M6 at double width and spacing
-# The leaf nets keep the default rule. With all 1,720 clock nets under the rule, global routing
-# overflowed M5 and M6 over the stash and kept dropping the rule net by net without converging.
-create_ndr -name clock_double -width {M5 *2 M6 *2} -spacing {M5 *2 M6 *2}
-set clock_nets [lindex [trace_clock [list $clock_port_net [[$block findBTerm tck] getNet]]] 0]
-set ruled 0
-foreach net $clock_nets {
-  $net setSigType CLOCK
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ([$master isSequential] || [$master isBlock]) && ![string match ICG* [$master getName]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {!$leaf} {
-    $net setNonDefaultRule [$block findNonDefaultRule clock_double]
-    incr ruled
+# Reset synchronizer output, clocked early
+# Its flop drives the enables of all 166 clock gates, whose gating check closes at the gate's own
+# early clock. It is moved to a tap of the ungated tree about 100 ps ahead of the register mean,
+# the nearest one in that window. Its input comes from the first stage on the same clock, so
+# that path only gains, and hold on its other loads is repaired below.
+set reset_flop {}
+foreach inst [$block getInsts] {
+  if {[string match {u_core_reset.u_sync.q*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend reset_flop $inst
   }
 }
-puts "clock nets: [llength $clock_nets], $ruled of them under the double rule"
+if {[llength $reset_flop] != 1} { error "expected one reset synchronizer output flop, found [llength $reset_flop]" }
+set reset_flop [lindex $reset_flop 0]
+set reset_clock [$reset_flop findITerm CLK]
+set reset_clock_name [$reset_clock getName]
+lassign [$reset_flop getLocation] flop_x flop_y
+set flop_x [ord::dbu_to_microns $flop_x]
+set flop_y [ord::dbu_to_microns $flop_y]
+set reset_target [expr {$register_mean - 100.0}]
+set best {}
+foreach tap $taps {
+  lassign $tap net x y tap_arrival
+  if {abs($tap_arrival - $reset_target) > 25.0} continue
+  set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+  if {$best eq {} || $distance < [lindex $best 1]} { set best [list $net $distance] }
+}
+if {$best eq {}} { error "no tap of the ungated tree within 25 ps of [format %.1f $reset_target] ps" }
+set reset_before [arrival $reset_clock_name]
+set reset_net [$reset_clock getNet]
+if {[lsearch -index 0 $taps $reset_net] < 0} { error "[$reset_flop getName] is not on the ungated tree" }
+$reset_clock disconnect
+$reset_clock connect [lindex $best 0]
+estimate_parasitics -placement
+puts [format "reset synchronizer %s: clock from %s (%.1f um away), %.1f ps before, %.1f ps now, register mean %.1f ps" \
+  [$reset_flop getName] [[lindex $best 0] getName] [lindex $best 1] $reset_before [arrival $reset_clock_name] $register_mean]
+
+# Clock nets
+# Every net of both trees is marked as a clock, so that routing keeps it on M4 to M7. None takes a
+# non-default rule. Double width breaks the kit's M5.W.3 and M6.W.3, and with double spacing on
+# the 820 nets above the leaves global routing had to drop the rule net by net to clear its
+# overflow over the stash.
+set clock_nets [lindex [trace_clock [list $clock_port_net [[$block findBTerm tck] getNet]]] 0]
+foreach net $clock_nets {
+  $net setSigType CLOCK
+}
+puts "clock nets: [llength $clock_nets]"
 
 detailed_placement
 check_placement

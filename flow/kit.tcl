@@ -22,7 +22,9 @@ foreach {corner process} {slow SS fast FF} {
 source $platform/setRC.tcl
 
 # Plain DFFHQx4 and DFFLQx4 have no scan twin, and ICGs are placed only by the RTL's clock_gate.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+# Scan flops stay usable, so that repair can size up a swapped SDFHx1 that drives a long net (the
+# worst path at global route started at a stash key copy whose SDFHx1 took 186 ps at SS).
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_* DFFLQx4_*}
 
 # The buffer beside each port, by port name
 proc port_buffers {} {

@@ -10,7 +10,10 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 global_connect
 
 # global placement
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+# The standard cells fill about 41% of the free rows once the tree and repair are in. A target
+# near that spreads them over the whole core, where 0.60 packed the stash and the merge into
+# clumps that the router could not serve.
+global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
 
 # Port buffers go back beside their pins, just inside the core, before legalisation
 set block [ord::get_db_block]

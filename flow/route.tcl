@@ -10,16 +10,25 @@ read_sdc constraints/func.sdc
 # horizontal tracks than M6 has between its supply straps. M4 gives them a second horizontal layer.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# The supply straps already take 26 to 32% of every layer. With the platform's further 25%,
-# global routing still overflowed over the stash after 36 rounds. At 10% it converges, but the
-# detailed router then meets the shortage itself (72,600 markers after its first pass).
-set_global_routing_layer_adjustment M2-M7 0.10
+# Layer reserve
+# The capacity that global routing counts is already net of the supply straps. The reserve on top
+# is for pin access and via spacing, which the detailed router needs most on M2 and M3. A flat 10%
+# let a placement at 0.60 density route globally with M2 to M4 at 84 to 87% over the stash, and
+# the first detailed pass left 72,600 markers there. 0.45, 0.35 and 0.25 on M2 to M4 overflowed
+# M4 and M6 even at 0.45 density.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10
 
 # global route
 # global_route stops with an error on any overflow, so a congested layout never reaches the
-# detailed router.
+# detailed router. The most critical fifth of the nets is routed first, with layers chosen by
+# resistance. On the same placement the first route then read -12 ps of setup before repair,
+# against -76 ps without.
+set route_options {-critical_nets_percentage 20 -resistance_aware}
 pin_access
-global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion.rpt -verbose
+global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
@@ -36,7 +45,7 @@ repair_timing -hold -hold_margin 3 -max_utilization 72
 detailed_placement
 check_placement
 global_connect
-global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion_repair.rpt
+global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion_repair.rpt {*}$route_options
 
 estimate_parasitics -global_routing
 report_worst_slack -max
