@@ -52,8 +52,8 @@ $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final.sdc: $(BU
 # GDS
 $(BUILD)/final.gds: $(BUILD)/11_gds.key | $(BUILD)/final.odb
 	$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(PLATFORM_DIR) -rd def_file=$(BUILD)/final.def \
-		-rd gds_file=$@.tmp 2>&1 | tee $(BUILD)/11_gds.log
-	mv $@.tmp $@
+		-rd gds_file=$(BUILD)/final.tmp.gds 2>&1 | tee $(BUILD)/11_gds.log
+	mv $(BUILD)/final.tmp.gds $@
 
 # Abstract and timing models, each corner in a session of its own
 $(BUILD)/host_lookup_slow.lib: $(BUILD)/12_views.key | $(BUILD)/final.odb
@@ -65,7 +65,7 @@ $(BUILD)/host_lookup_fast.lib $(BUILD)/host_lookup.lef: $(BUILD)/host_lookup_slo
 # Every check runs even after a failure, and the target fails at the end if any did.
 signoff: $(HANDOFF)
 	@failed=""; \
-	signoff run signoff/host_lookup.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run signoff/host_lookup.toml -j $(NUM_CORES) --record || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_SCRIPTS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

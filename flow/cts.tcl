@@ -140,6 +140,74 @@ puts "clock root at [ord::dbu_to_microns [expr {$x_sum / $loads}]] [ord::dbu_to_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Slow leaf nets
+# The flops of a stash entry lie scattered over up to 100 um, and the builder stops its leaf
+# regions at 15 sinks however wide they are, so some leaf nets run 100 um and their far pins
+# see over 60 ps of slew at TT (about 4 ps more at SS). Each leaf net with a pin over 55 ps at SS
+# is halved by location, the second half under a copy of its buffer on the same parent net. Each
+# buffer goes halfway from the old place towards its half, so the parent net grows little.
+proc half_way {inst iterms} {
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  lassign [$inst getLocation] x y
+  set count [llength $iterms]
+  $inst setLocation [expr {($x + $x_sum / $count) / 2}] [expr {($y + $y_sum / $count) / 2}]
+  $inst setPlacementStatus PLACED
+}
+
+set slow_nets {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= 55.0} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ni $slow_nets} { lappend slow_nets $net }
+}
+set splits 0
+foreach net $slow_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $sinks] < 2} continue
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set near {}
+  set far {}
+  foreach sink [lrange $sinks 0 [expr {$half - 1}]] { lappend near [lindex $sink 2] }
+  foreach sink [lrange $sinks $half end] { lappend far [lindex $sink 2] }
+
+  set buffer [$driver getInst]
+  incr splits
+  set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_buffer_$splits]
+  set copy_net [odb::dbNet_create $block clock_split_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$buffer getLocation]
+  half_way $copy $far
+  half_way $buffer $near
+}
+estimate_parasitics -placement
+puts "slow leaf nets split: $splits"
+
 # Late tail
 # The builder balances each clock gate's pin, and the ungated registers behind a chain of delay
 # buffers, on rising edges. The falling edge comes up to 36 ps later through those chains, and the

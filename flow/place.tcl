@@ -10,7 +10,7 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 global_connect
 
 # global placement
-# The standard cells fill about 41% of the free rows once the tree and repair are in. A target
+# The standard cells fill about 42% of the free rows once the tree and repair are in. A target
 # near that spreads them over the whole core, where 0.60 packed the stash and the merge into
 # clumps that the router could not serve.
 global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1

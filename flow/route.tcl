@@ -10,6 +10,21 @@ read_sdc constraints/func.sdc
 # horizontal tracks than M6 has between its supply straps. M4 gives them a second horizontal layer.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Wire capacitance for repair
+# On the first routed database the extracted load of the long stash nets was 12 to 45% above the
+# platform's per-layer figures, and setup read -114 ps extracted against -13 ps estimated on the
+# same wires. Repair here therefore works with 35% more capacitance on the signal layers.
+foreach {layer resistance capacitance} {
+  M2 4.62311e-2 1.84542e-1
+  M3 3.63251e-2 1.53955e-1
+  M4 2.03083e-2 1.89434e-1
+  M5 1.93005e-2 1.71593e-1
+  M6 1.18619e-2 1.76146e-1
+  M7 1.25311e-2 1.47030e-1
+} {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * 1.35}]
+}
+
 # Layer reserve
 # The capacity that global routing counts is already net of the supply straps. The reserve on top
 # is for pin access and via spacing, which the detailed router needs most on M2 and M3. A flat 10%
@@ -36,9 +51,14 @@ report_worst_slack -min
 report_tns -min
 
 # repair on global-route parasitics
+# scan_en is held at 0 by case analysis, and the resizer leaves a constant net alone, so its tree
+# to the clock-gate SE pins is repaired with the case lifted (sign-off read 420 ps of slew there).
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100 -max_utilization 72
-repair_timing -hold -hold_margin 3 -max_utilization 72
+# Sign-off's hold at FF came 7 ps below this stage's figure on the first routed database
+repair_timing -hold -hold_margin 8 -max_utilization 72
 
 # The repaired placement is routed again from scratch. An incremental route here left setup at
 # -73 ps where the repair had reached +0.5 ps, and a full route gave -18 ps.
@@ -58,10 +78,10 @@ report_design_area
 write_guides $::env(BUILD)/9_route.guide
 write_db $::env(BUILD)/9_global_route.odb
 
-# Detailed route only once setup is nearly met. Beyond 20 ps the cause is in the placement or
-# the tree, and routing would only hide it for an hour.
+# Detailed route only once setup is nearly met on the derated estimate. Beyond 40 ps the cause is
+# in the placement or the tree, and routing would only hide it for half an hour.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_slack < -20.0} {
+if {$setup_slack < -40.0} {
   error "setup slack $setup_slack ps at global route, detailed route not started"
 }
 

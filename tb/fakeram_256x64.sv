@@ -5,11 +5,19 @@ package fakeram_activity;
 
   int           macros = 0;
   longint       writes = 0;
-  logic [255:0] zeroed [16] = '{default: '0};
+  logic [255:0] zeroed [16];
 
+  // Icarus takes no initializer on a package array, so each macro clears its own marks here
   function automatic int add_macro();
+    zeroed[macros] = '0;
     macros++;
     return macros - 1;
+  endfunction
+
+  function automatic void count_write(int macro, logic [7:0] address, logic zero);
+    writes++;
+    if (zero && macro < 16)
+      zeroed[macro][address] = 1'b1;
   endfunction
 
   function automatic void clear_marks();
@@ -19,7 +27,9 @@ package fakeram_activity;
 
 endpackage
 
-module fakeram_256x64 (
+module fakeram_256x64
+  import fakeram_activity::*;
+(
   rd_out,
   addr_in,
   we_in,
@@ -58,7 +68,7 @@ module fakeram_256x64 (
     return index;
   endfunction
 
-  initial activity_index = fakeram_activity::add_macro();
+  initial activity_index = add_macro();
 
   // +stuck=M:A:B:V, decimal macro M, hex address A, decimal bit B, value V
   initial begin
@@ -105,9 +115,7 @@ module fakeram_256x64 (
       rd_out <= read_word(addr_in);
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        fakeram_activity::writes++;
-        if (wd_in == '0 && activity_index < 16)
-          fakeram_activity::zeroed[activity_index][addr_in] = 1'b1;
+        count_write(activity_index, addr_in, wd_in == '0);
       end
     end
   end
