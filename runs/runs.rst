@@ -20,6 +20,10 @@ freeze-grt          ce4742b  global rte   -41.9     -368     -15.1      0       
 freeze-grt-repair   ce4742b  global rte   -73.2     -713     -27.8      0         n/a    n/a         (table note)
 freeze-grt-fresh    084732f  global rte   -18.5     -35.5    +2.1       0         n/a    n/a         (table note)
 freeze-drt          084732f  det. route   n/a       n/a      n/a        0         72614  n/a         (table note)
+review2-place       8cf2a78  placement    +57.5     0        +5.6       n/a       n/a    51.1%       RTL change after freeze
+pass1-grt           01b5be1  global rte   -14.3     -96.3    +3.1       0         n/a    n/a         First full pass
+pass1-drt           01b5be1  det. route   n/a       n/a      n/a        0         0      n/a         First full pass
+pass1-signoff       01b5be1  sign-off     -114.0    -5979    -3.9 (FF)  n/a       0      n/a         First full pass
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
