@@ -9,15 +9,15 @@ findings below. Each row names the testbench run (by its plusargs) with the
 sign-off check that shows the fix. A finding stays open until that run
 passes.
 
-The status column gives what has been run. All twelve testbench runs passed
+The status column gives what has been run. The twelve testbench runs passed
 in ``signoff run --only lock,design,bench,coverage,mutants`` on commit
-d5925a9, where coverage reached 98.7% of lines and 98.2% of branches and the
+f92dccf, where coverage reached 99.2% of lines and 98.8% of branches and the
 mutant checks caught 27 of 30 mutants over all modules and 17 of 20 in the
-control logic. ``make scan-sim`` and ``make chain-lengths`` passed on the
-stitched database (``7_scan_stitch``) at the frozen outline, ``make
-reset-sim`` passed on the RTL and on the synthesized netlist, and ``make
-check-floorplan`` passed at 51.0% utilization. The rows still open wait for
-the clock tree and routing runs.
+control logic. The second full ``make signoff`` (commit 210d729, record
+*Second pass*) ran every sign-off check and the project's scripts on the
+routed layout; ``make scan-sim``, ``make chain-lengths``, ``make reset-sim``
+and ``make check-floorplan`` passed there, and sign-off missed only setup,
+hold, data slew and the insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ the clock tree and routing runs.
        The testbench on the synthesized and the final netlist, from random
        starts and from all ones.
      - ``reset-sim`` passed on RTL and synthesized netlist, testbench
-       passed, ``gatesim`` not run
+       passed, sign-off ``gatesim`` passed (210d729)
    * - L6
      - In ``shift`` the TAP sinks behind ``clock_mux`` arrive late or
        early against the core tree, and the crossing exceptions would
@@ -190,7 +190,9 @@ the clock tree and routing runs.
 
        Setup and hold in ``shift`` at both corners, with hold on the
        paths between the TAP and the core.
-     - open, flow run pending
+     - shift setup +400 ps at SS, no hold miss on a TAP path; the TAP
+       sinks sit inside the tree's spread, but the tree's latest sink is
+       357.0 ps (insertion delay open)
    * - B1
      - VDD and VSS alternating on one 50 um grid left four or five bumps
        per rail, and the static drop came to 3.3 to 5.6% at the estimated
@@ -211,7 +213,7 @@ the clock tree and routing runs.
      - ``make ir`` on the placed design of the current RTL gives 1.88% on
        VSS and 1.63% on VDD away from the port buffer and tie cell, which
        the final layout does not have (Static IR drop). Sign-off ``ir``
-       open, routing pending
+       passed: 0.66% VDD, 0.78% VSS at 37.0 mW (210d729)
    * - B2
      - The trial outline was at 48.6% utilization, not 52%.
      - Minor
@@ -238,7 +240,9 @@ the clock tree and routing runs.
        Sign-off ``slack``
 
        Hold at FF in every mode, macro input pins included.
-     - open, flow run pending
+     - passed: macro inputs at least +36 ps at FF after the tree, no
+       macro pin among sign-off's hold misses (210d729), no delay cells
+       needed
 
 Second review
 -------------
@@ -287,7 +291,7 @@ that fails on the design without its fix.
        Sign-off ``ir``
 
        Static drop on the full run, fed at the same source points.
-     - estimate run (see B1), sign-off ``ir`` open, routing pending
+     - fixed, sign-off ``ir`` passed at these sources (0.78%, 210d729)
    * - S3
      - A core reset just after a run ends clears done and the BIST result
        flags within a few core cycles. The TAP's synchronizer has already

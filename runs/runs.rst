@@ -24,6 +24,10 @@ review2-place       8cf2a78  placement    +57.5     0        +5.6       n/a     
 pass1-grt           01b5be1  global rte   -14.3     -96.3    +3.1       0         n/a    n/a         First full pass
 pass1-drt           01b5be1  det. route   n/a       n/a      n/a        0         0      n/a         First full pass
 pass1-signoff       01b5be1  sign-off     -114.0    -5979    -3.9 (FF)  n/a       0      n/a         First full pass
+pass2-grt           5c69464  global rte   -13.8     -159.9   +6.5       0         n/a    51.4%       Second pass
+pass2-drt           5c69464  det. route   n/a       n/a      n/a        0         0      n/a         Second pass
+pass2-eco           5c69464  ECO (trial)  +0.37     0        -0.4 (FF)  n/a       n/a    n/a         Second pass
+pass2-signoff       210d729  sign-off     -26.8     -336.8   -0.4 (FF)  n/a       0      n/a         Second pass
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

@@ -7,17 +7,19 @@ package fakeram_activity;
   longint       writes = 0;
   logic [255:0] zeroed [16];
 
-  // Icarus takes no initializer on a package array, so each macro clears its own marks here
+  // Icarus takes no initializer on a package array, and calls package functions only inside
+  // expressions, hence the marks cleared here and the returned write count
   function automatic int add_macro();
     zeroed[macros] = '0;
     macros++;
     return macros - 1;
   endfunction
 
-  function automatic void count_write(int macro, logic [7:0] address, logic zero);
+  function automatic longint count_write(int macro, logic [7:0] address, logic zero);
     writes++;
     if (zero && macro < 16)
       zeroed[macro][address] = 1'b1;
+    return writes;
   endfunction
 
   function automatic void clear_marks();
@@ -27,9 +29,7 @@ package fakeram_activity;
 
 endpackage
 
-module fakeram_256x64
-  import fakeram_activity::*;
-(
+module fakeram_256x64 (
   rd_out,
   addr_in,
   we_in,
@@ -48,6 +48,7 @@ module fakeram_256x64
   logic [63:0] mem [256];
 
   int          activity_index;
+  longint      writes_seen;
 
   bit          stuck_enable = 1'b0;
   int          stuck_address;
@@ -68,7 +69,7 @@ module fakeram_256x64
     return index;
   endfunction
 
-  initial activity_index = add_macro();
+  initial activity_index = fakeram_activity::add_macro();
 
   // +stuck=M:A:B:V, decimal macro M, hex address A, decimal bit B, value V
   initial begin
@@ -115,7 +116,7 @@ module fakeram_256x64
       rd_out <= read_word(addr_in);
       if (we_in) begin
         mem[addr_in] <= wd_in;
-        count_write(activity_index, addr_in, wd_in == '0);
+        writes_seen = fakeram_activity::count_write(activity_index, addr_in, wd_in == '0);
       end
     end
   end

@@ -10,31 +10,33 @@ engine in borrowed slots. The block is built in ASAP7 for 1.25 GHz at the SS
 corner (0.63 V, 100 C), with full scan, a March C- memory BIST through the
 functional SRAM ports and an 1149.1-style TAP.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
 ## Targets and measured results
 
-Figures name the run (see `runs/runs.rst`) and the commit they come from.
-Timing figures before routing are estimates from placement or clock-tree
-parasitics; figures that rest on the SRAM's typical-only model are estimates
-too.
+Figures come from the second full `make signoff` (run pass2 in `runs/runs.rst`, commit
+210d729, 8 threads) unless another run is named. Figures that rest on the SRAM's
+typical-only model are estimates.
 
-| target | specification | measured | run, commit |
+| target | specification | measured | run |
 |---|---|---|---|
-| lookup throughput | at least 1.19 G lookups/s | 96.75 lookups per 100 cycles, 1.21 G/s at 0.8 ns | bench `+test=workload`, 888907f |
-| key-to-result latency | at most 8 cycles | 5 cycles, 6 with an engine slot between | bench, all runs, 888907f |
-| R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | bench `+test=r1_burst`, 888907f |
-| coverage | 90% of lines and branches | 98.7% lines, 98.2% branches | `make ci`, d5925a9 |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `make ci`, d5925a9 |
-| cells | about 48,000 (ceiling 96,000) | 30,107 after synthesis at `STASH_ENTRIES` 96 | synth-96, 42d12dd |
-| utilization after scan swap | 52% | 51.0% on 151 x 152 um | freeze, 8f6b13a |
-| die aspect | at most 1.3 | 1.007 | freeze, 8f6b13a |
-| setup at 0.8 ns, SS | no negative slack | +62.2 ps placed; -4.1 ps after the clock tree; -18.5 ps at global route after repair | freeze, freeze-cts (8f6b13a), freeze-grt-fresh (084732f) |
-| hold at SS and FF | no negative slack | +17.4 ps SS, +5.0 ps FF after the clock tree | freeze-cts, 8f6b13a |
-| insertion delay | at most 350 ps at SS | 357.6 ps at the latest sink (a lockup latch), 350.8 ps at the latest register, mean 316.8 ps; macro lead 50 to 64 ps at SS, 38 to 40 ps at FF (`make insertion-delay` fails) | freeze-cts, placement parasitics, 8f6b13a |
-| scan chains | 16, within 2% | 16 of 548 to 549 flops, 167 lockup latches | `make chain-lengths`, d5925a9 |
-| SLVT share | at most 25% | 14.1% of cells after the clock tree | `make slvt-share` on 8_cts.odb, 8f6b13a |
-| static IR drop | at most 3% per rail | 2.94% VSS at bank 4 before the clock tree (estimate, SS, vectorless) | freeze, 8f6b13a |
+| lookup throughput | at least 1.19 G lookups/s | 1.209 G/s (96.75 lookups per 100 cycles at 0.8 ns) | sign-off bench |
+| key-to-result latency | at most 8 cycles | 6 cycles (5 without an engine slot) | sign-off bench |
+| R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | sign-off bench |
+| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, f92dccf |
+| cells | about 48,000 (ceiling 96,000) | 29,080 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
+| utilization after scan swap | 52% | 51.4% on 151 x 152 um (54.9% routed) | `make check-floorplan` |
+| die aspect | at most 1.3 | 1.007 | sign-off goals |
+| setup at 0.8 ns | no negative slack | -26.8 ps at SS in func and mbist (31 endpoints, TNS -0.337 ns); +149 ps TT, +218 ps FF; shift +400 ps at SS | sign-off slack |
+| hold at SS and FF | no negative slack | +18.4 ps SS, -0.4 ps FF (2 endpoints) in every mode | sign-off slack |
+| insertion delay | at most 350 ps at SS | 357.0 ps at the latest sink, mean 319.5 ps; macro lead 47.6 to 67.2 ps at SS, 37.2 to 42.5 ps at FF | `make insertion-delay` |
+| clock-pin slew | at most 60 ps | met at every corner | sign-off clocks |
+| data slew | at most 320 ps | 348.8 ps at SS at 29 pins (stash clock-gate enables, scan enable) | sign-off electrical |
+| scan chains | 16, within 2% | 16 of 548 to 549 flops, 166 lockup latches; shift simulation passes | `make chain-lengths`, `make scan-sim` |
+| SLVT share | at most 25% | 12.8% of cells | `make slvt-share` |
+| static IR drop | at most 3% per rail | 0.66% VDD, 0.78% VSS at 37.0 mW on the workload (TT) | sign-off ir |
+| DRC, LVS, antennas | clean | 0 judged DRC markers (deck on 52 of 256 windows), LVS and antennas pass | sign-off drc, lvs, antenna |
 
 ## Layout of the repository
 
@@ -72,29 +74,23 @@ and calls `make ci`.
 
 ## Status
 
-The design is not signed off. What stands:
+The design is not signed off. The second full `make signoff` (commit 210d729)
+gave `SIGNOFF FAIL` with these misses, each listed in `signoff/pending`:
 
-- Closed: the specification, interface and review table; the reference
-  model and generated test cases; the full RTL (frozen at 8f6b13a); the
-  testbench with twelve runs, coverage and mutants passing in CI; the three
-  mode constraints; the flow through placement with its checks, which CI
-  runs; scan swap and stitching with the test pin map
-  (`doc/test_pins.rst`); and the project's own checks (scan shift
-  simulation, four-state reset simulation, insertion delay, SLVT share,
-  chain lengths, floorplan), each shown failing on a planted fault.
-- Open: routing. With clock nets on M4 to M7 and a 0.10 layer adjustment,
-  global routing of the clock-tree database ends with no overflow, and
-  after repair and a fresh global route setup reads -18.5 ps (TNS -35.5 ps)
-  and hold +2.1 ps on global-route parasitics (commit 084732f). Detailed
-  routing of that database ended its first pass with 72,614 violations
-  after 45 minutes and has no finished result, so
-  antenna repair, fill, GDS, the hand-off views and a whole `make signoff`
-  have not run, and the layout, decks, power, IR and timing checks of
-  `signoff` have no result.
-- Open: insertion delay. On the clock-tree database with placement
-  parasitics `make insertion-delay` reads 357.6 ps at SS, 7.6 ps over the
-  limit, at a lockup latch and at the result register in the east.
-- Open: the static IR margin. Before the tree the worst node away from the
-  port buffers reads 2.94% on VSS, at bank 4 in the south-west corner, 40 um
-  from the nearest VSS bump. Sign-off `ir` on the routed design decides it.
-- Open items are listed in `signoff/pending` with their figures.
+- setup -26.8 ps at SS in func and mbist and hold -0.4 ps at FF, on stash
+  paths whose extracted loads exceed what repair estimates;
+- data slew up to 348.8 ps at 29 pins against 320 ps;
+- insertion delay 357.0 ps against 350 ps (`make insertion-delay`).
+
+Every other check of `signoff` passed, including routing, DRC, LVS, IR drop,
+power, equivalence, gate-level simulation and crossings, and so did the
+project's scan shift simulation, four-state reset simulation, chain lengths,
+SLVT share and floorplan check. A threshold-voltage ECO on the routed
+database reaches +0.37 ps of setup but loses the wires of the swapped cells,
+so it is not in the flow (`runs/second_pass.rst`).
+
+The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
+and changed once since, for the second design review (commit 8cf2a78,
+`runs/rtl_change_second_review.rst`). The design has one level, so its
+sign-off timing is the flat timing. The sign-off command's DRC deck ran on
+52 of the die's 256 windows, as the command chooses them.
