@@ -287,9 +287,13 @@ Floorplan
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The outline was fixed at RTL freeze from the area of the placed design after
-the scan swap, which is the database that the floorplan check reads
-(``make check-floorplan``).
+The RTL was frozen at commit 8f6b13a, and the outline was fixed then at
+151 x 152 um (die 22,952 um2) from the area of the placed design after the
+scan swap, which is the database that the floorplan check reads (``make
+check-floorplan``). Since the freeze an RTL change needs a reason from a
+report, a review or a failing test, recorded in ``runs/``. The one change so
+far answers the second design review (commit 8cf2a78, *RTL change after
+freeze: second review*) and moves utilization after the scan swap to 51.4%.
 
 .. list-table::
    :header-rows: 1

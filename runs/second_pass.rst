@@ -88,5 +88,5 @@ insertion-delay`` failed::
 The tree was trimmed to 328.4 ps on placement parasitics, so routing added
 about 29 ps at the latest sink. The ``mutants`` check of this run could not
 read the SRAM model, whose header then imported a package; the model was
-changed back to a plain header (commit after 210d729) and the check was run
+changed back to a plain header (commit e60beca) and the check was run
 again on its own.
