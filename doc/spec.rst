@@ -293,7 +293,7 @@ scan swap, which is the database that the floorplan check reads (``make
 check-floorplan``). Since the freeze an RTL change needs a reason from a
 report, a review or a failing test, recorded in ``runs/``. The one change so
 far answers the second design review (commit 8cf2a78, *RTL change after
-freeze: second review*) and moves utilization after the scan swap to 51.4%.
+freeze: second review*). Utilization after the scan swap now reads 51.4%.
 
 .. list-table::
    :header-rows: 1
