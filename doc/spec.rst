@@ -13,9 +13,10 @@ that it borrows from the lookups.
 The block is built in ASAP7 for 1.25 GHz at the slow corner (SS, 0.63 V,
 100 C). It has full scan, a memory BIST that tests the macros through their
 functional ports, and a TAP. The frozen RTL synthesizes to about 29,000
-standard cells besides the eight macros, fewer than the 48,000 first
-planned, because the ASAP7 mapping of this RTL is smaller than the estimate
-(*Stash sizing from the first synthesis*). What is seen at the pins
+standard cells besides the eight macros. The plan's first estimate of 48,000
+is corrected to about 30,000 cells, since the first synthesis gave 30,107 at
+96 stash entries, the top of the allowed range (*Stash sizing from the first
+synthesis*), and the limit on cells is a ceiling of 60,000, twice the plan. What is seen at the pins
 (formats, statuses, hashing, ordering, reset and the TAP registers) is
 specified in *Host-table lookup slice: interface* and is not repeated here.
 

@@ -3,8 +3,9 @@
 kind = "block"
 kit = "asap7"
 
-# about 48,000 cells planned; this is a ceiling at twice that
-cells = 96000
+# about 30,000 cells planned since the first synthesis (29,080 at 96 stash entries, the top
+# of the allowed range); this is a ceiling at twice that
+cells = 60000
 
 [limits]
 ir_drop_pct = 3.0
@@ -86,3 +87,8 @@ max = 8
 figure = "die_aspect"
 value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
 max = 1.3
+
+# outline fixed at RTL freeze: 151 x 152 um, 52% utilization after the scan swap
+[[goal]]
+figure = "die_area_um2"
+max = 22952

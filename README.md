@@ -25,7 +25,7 @@ typical-only model are estimates.
 | R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | sign-off bench |
 | coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | sign-off coverage |
 | mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, f92dccf |
-| cells | about 48,000 (ceiling 96,000) | 29,080 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
+| cells | about 30,000 (ceiling 60,000) | 29,080 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
 | utilization after scan swap | 52% | 51.4% on 151 x 152 um (54.9% routed) | `make check-floorplan` |
 | die aspect | at most 1.3 | 1.007 | sign-off goals |
 | setup at 0.8 ns | no negative slack | -26.8 ps at SS in func and mbist (31 endpoints, TNS -0.337 ns); +149 ps TT, +218 ps FF; shift +400 ps at SS | sign-off slack |
