@@ -190,12 +190,17 @@ engine slots at least 32 cycles apart. While none waits, the engine takes
 every slot.
 
 The drain runs only while the engine is idle with an empty queue, and queued
-work always goes first. The engine then steps the drain read pointer once
-per idle cycle. The pointer is a one-hot register of 96 bits inside the
-stash, stepped together with a 7-bit binary copy that the engine uses as the
-entry index. The 96:1 read mux then starts from flops instead of behind an
-index decode. When the entry under the pointer is valid, the engine loads it
-and probes its two buckets. If an enabled table has a free way there, the
+work always goes first. The pointer is a one-hot register of 96 bits inside
+the stash, stepped together with a 7-bit binary copy that the engine uses as
+the entry index. The 96:1 read mux then starts from flops instead of behind
+an index decode, and ends in a read register beside the engine, because the
+mux alone spans the stash and took the whole period (the second full pass
+read -26.8 ps at SS on it). The register is fresh in the cycle after it
+loaded with the pointer, the entries and the flush unchanged, and the
+pointer steps only on a fresh register, so the engine examines one entry in
+every two idle cycles. A drain of all 96 entries then takes 192 idle cycles
+instead of 96, and no lookup slot is lost. When the entry under the pointer
+is valid and fresh, the engine loads it and probes its two buckets. If an enabled table has a free way there, the
 entry is written into it and cleared from the stash at the edge after the
 write slot.
 Otherwise the engine returns to idle and the pointer moves on.

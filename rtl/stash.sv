@@ -1,7 +1,8 @@
 // Overflow store in flops. Entries are searched in groups of eight, each group with its own
 // S2 key copy and an S3 register of hit, next hop and the one-hot hit vector that the engine
 // uses. The engine writes one entry per cycle through one write port and steps through the
-// entries for drain candidates with a read pointer that the stash keeps.
+// entries for drain candidates with a read pointer that the stash keeps. The entry under the
+// pointer reaches the engine through a register, so a drain step takes two idle cycles.
 module stash
   import host_lookup_pkg::*;
 #(
@@ -136,13 +137,18 @@ module stash
 
   // drain read pointer
   // The pointer is kept one-hot beside its binary copy, so the read mux starts straight from
-  // flops instead of behind an index decode. Both copies step on read_next.
+  // flops instead of behind an index decode. Both copies step on read_next, but only while the
+  // read register is fresh, so that no entry is passed over unread.
   logic [ENTRIES-1:0] read_select;
   logic               read_clk;
+  logic               read_step;
+  logic               read_fresh;
+
+  assign read_step = read_next && read_fresh;
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_next | rst),
+    .enable(read_step | rst),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -161,15 +167,64 @@ module stash
     end
   end
 
-  // drain read
+  // drain read mux
+  logic                     select_valid;
+  logic [KEY_BITS-1:0]      select_key;
+  logic [NEXT_HOP_BITS-1:0] select_next_hop;
+
   always_comb begin
-    read_valid = 1'b0;
-    read_key = '0;
-    read_next_hop = '0;
+    select_valid = 1'b0;
+    select_key = '0;
+    select_next_hop = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      read_valid = read_valid | (read_select[i] & entry_valid[i]);
-      read_key = read_key | ({KEY_BITS{read_select[i]}} & entry_key[i]);
-      read_next_hop = read_next_hop | ({NEXT_HOP_BITS{read_select[i]}} & entry_next_hop[i]);
+      select_valid = select_valid | (read_select[i] & entry_valid[i]);
+      select_key = select_key | ({KEY_BITS{read_select[i]}} & entry_key[i]);
+      select_next_hop = select_next_hop | ({NEXT_HOP_BITS{read_select[i]}} & entry_next_hop[i]);
+    end
+  end
+
+  // drain read register
+  // The 96:1 mux spans the stash and used the whole cycle, so its output is registered. The
+  // register is fresh when it loaded at the last edge and neither the pointer, an entry nor a
+  // flush changed there. read_valid is low while it is stale, so the engine never takes a
+  // copy that an entry write has already overtaken.
+  logic                     read_valid_q;
+  logic                     read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(occupied | rst),
+    .test_enable(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+      read_key <= '0;
+      read_next_hop <= '0;
+    end else begin
+      read_valid_q <= select_valid;
+      read_key <= select_key;
+      read_next_hop <= select_next_hop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_fresh <= 1'b0;
+    end else begin
+      read_fresh <= occupied && !read_step && !write_enable && !flush;
+    end
+  end
+
+  assign read_valid = read_valid_q && read_fresh;
+
+  // A fresh read register holds the entry under the pointer
+  always_ff @(posedge clk) begin
+    if (!rst && read_fresh) begin
+      assert (read_valid_q == entry_valid[read_index] && read_key == entry_key[read_index]
+              && read_next_hop == entry_next_hop[read_index]);
     end
   end
 
