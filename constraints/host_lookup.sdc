@@ -45,8 +45,10 @@ set tap_mean [at_mean_arrival $tap_clock]
 set tap_period [get_property [get_clocks $tap_clock] period]
 set_input_delay {*}$tap_mean -max [expr {0.4 * $tap_period}] [get_ports {tms tdi}]
 set_input_delay {*}$tap_mean -min 0 [get_ports {tms tdi}]
-set_output_delay {*}$tap_mean -clock_fall -max [expr {0.4 * $tap_period}] [get_ports {tdo tdo_en}]
-set_output_delay {*}$tap_mean -clock_fall -min 0 [get_ports {tdo tdo_en}]
+# tdo and tdo_en leave on the falling edge and the next device takes them on the rising edge, so
+# their budget is set against the rising edge and the path gets half a period.
+set_output_delay {*}$tap_mean -max [expr {0.4 * $tap_period}] [get_ports {tdo tdo_en}]
+set_output_delay {*}$tap_mean -min 0 [get_ports {tdo tdo_en}]
 
 # Resets. Both pins are asynchronous and enter through reset_sync, rst_n into u_core_reset and
 # trst_n into u_tap_reset on the TAP clock and u_tap_reset_core on core_clk. The zero input delay

@@ -5,7 +5,7 @@ module clock_gate (
   input  test_enable,
   output gated_clk
 );
-  ICGx1_ASAP7_75t_L u_icg (
+  ICGx1_ASAP7_75t_SL u_icg (
     .CLK (clk),
     .ENA (enable),
     .SE  (test_enable),

@@ -7,10 +7,12 @@ read_sdc constraints/func.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Clock wires are estimated on M4 and M5, where global routing puts nearly all of them (about
-# 20 ohm/um against the platform's 51 ohm/um average), so the tree is not oversized for wires it
-# will never have.
-set_wire_rc -clock -layers {M4 M5}
+# Clock wires are estimated with M4's figures. Routing puts nearly all of them on M4 and M5
+# (about 20 ohm/um against the platform's 51 ohm/um average), so the tree is not oversized for
+# wires it will never have. On the routed tree of the second pass the M4 and M5 average read
+# 8.5 ps under extraction at the mean and the latest sink (309.0 and 348.6 ps against 317.5 and
+# 357.0 ps at SS), and M4 alone 4 ps under.
+set_wire_rc -clock -layer M4
 
 # All clock-tree arrivals in ps at the pin's latest corner
 proc arrival {pin} {
@@ -106,8 +108,12 @@ puts "lockup latches moved beside their flops: $latches"
 remove_buffers [$port_buffer getName]
 
 # tree
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+# The tree's buffers and the clock gates are SLVT. With LVT buffers the latest sink reached
+# 357 ps at SS on the routed layout of the second pass, over the 350 ps limit, and the tail trim
+# below had no delay buffer left to take out. The tree has about 300 buffers, so the SLVT share
+# rises by about one point.
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets \
   -apply_ndr none -dont_use_dummy_load
 
@@ -116,7 +122,7 @@ set pin_box [[$block findBTerm core_clk] getBBox]
 set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set core_bottom [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set tree_loads [get_pins -of_objects [get_nets core_clk] -filter "direction == input"]
-insert_buffer -buffer_cell BUFx24_ASAP7_75t_L -net [get_nets core_clk] -load_pins $tree_loads \
+insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [get_nets core_clk] -load_pins $tree_loads \
   -location [list $pin_x [expr {$core_bottom + 0.6}]] -buffer_name clock_input_buffer -net_name clock_input
 set input_buffer [[lindex [$clock_port_net getITerms] 0] getInst]
 
@@ -307,19 +313,19 @@ dict for {row iterms} $rows {
     set side [ord::microns_to_dbu [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ? -2.0 : 0.5}]]
     set net [odb::dbNet_create $block sram_clock_[regsub -all {\W+} [$inst getName] _]]
     $iterm connect $net
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_L] sram_clock_buffer_[regsub -all {\W+} [$inst getName] _]]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_SL] sram_clock_buffer_[regsub -all {\W+} [$inst getName] _]]
     [$buffer findITerm A] connect $branch_net
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$x + $side}] $y
     $buffer setPlacementStatus PLACED
   }
-  set branch [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] sram_clock_branch_$row]
+  set branch [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] sram_clock_branch_$row]
   [$branch findITerm Y] connect $branch_net
   $branch setLocation $die_middle_x [expr {$y_sum / [llength $iterms]}]
   $branch setPlacementStatus PLACED
   set feeder_net [odb::dbNet_create $block sram_clock_trunk_$row]
   [$branch findITerm A] connect $feeder_net
-  set feeder [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_L] sram_clock_feeder_$row]
+  set feeder [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_SL] sram_clock_feeder_$row]
   [$feeder findITerm A] connect $root_net
   [$feeder findITerm Y] connect $feeder_net
   $feeder setLocation {*}[$root getLocation]

@@ -2,7 +2,7 @@
 
 read_db $::env(BUILD)/8_cts_func.odb
 source flow/kit.tcl
-set_wire_rc -clock -layers {M4 M5}
+set_wire_rc -clock -layer M4
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 estimate_parasitics -placement

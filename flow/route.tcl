@@ -53,12 +53,18 @@ report_tns -min
 # repair on global-route parasitics
 # scan_en is held at 0 by case analysis, and the resizer leaves a constant net alone, so its tree
 # to the clock-gate SE pins is repaired with the case lifted (sign-off read 420 ps of slew there).
+# Even on these loads the second pass read up to 349 ps of slew at SS and 342 ps at FF once
+# extracted, 9% over the 320 ps limit, at the stash clock-gate enables and the scan_en tree. The
+# repair therefore aims 20% below the limit.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -repair_tns 100 -max_utilization 72
-# Sign-off's hold at FF came 7 ps below this stage's figure on the first routed database
-repair_timing -hold -hold_margin 8 -max_utilization 72
+# Extraction read 13 ps below this stage's estimate in the second pass, so setup is repaired to
+# a 10 ps margin.
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
+# Hold at FF came out 8.4 ps below the repair's 8 ps margin in the second pass (6.5 ps here after
+# the second global route, -0.4 ps at sign-off), so the margin is twice that.
+repair_timing -hold -hold_margin 16 -max_utilization 72
 
 # The repaired placement is routed again from scratch. An incremental route here left setup at
 # -73 ps where the repair had reached +0.5 ps, and a full route gave -18 ps.
@@ -78,10 +84,13 @@ report_design_area
 write_guides $::env(BUILD)/9_route.guide
 write_db $::env(BUILD)/9_global_route.odb
 
-# Detailed route only once setup is nearly met on the derated estimate. Beyond 40 ps the cause is
-# in the placement or the tree, and routing would only hide it for half an hour.
+# Detailed route only once setup is nearly met on the derated estimate. In the second pass
+# extraction read 13 ps below this estimate (-26.8 against -13.8 ps), and the threshold-voltage
+# swap after routing won back 27 ps on the same paths. An estimate down to -10 ps therefore
+# leaves the post-route ECO a few ps in hand, and below that the cause is in the placement or the
+# tree, which routing would only hide for half an hour.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_slack < -40.0} {
+if {$setup_slack < -10.0} {
   error "setup slack $setup_slack ps at global route, detailed route not started"
 }
 
