@@ -128,5 +128,9 @@ function-ci:
 ci: function-ci flow-ci
 
 include flow/scan.mk
+include flow/handoff.mk
 include flow/back_end.mk
 include flow/checks.mk
+
+# hand-off checks in make signoff
+SIGNOFF_SCRIPTS += check-test-pins check-model

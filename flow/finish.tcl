@@ -1,6 +1,6 @@
 # Antennas, fill and the final database with its DEF, netlist, SDC and parasitics
 
-read_db $::env(BUILD)/9_route.odb
+read_db $::env(BUILD)/9_eco.odb
 source flow/kit.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
