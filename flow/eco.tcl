@@ -177,10 +177,16 @@ if {$mode eq "func"} {
   set drivers {}
   set slew_swapped {}
   foreach {all pin} [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-    # the report's names are plain, and get_pins reads brackets as a pattern
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
-    if {[llength $pin] != 1} { error "slew report names a pin that is not found: $all" }
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    # The report's names are plain. The database escapes the brackets of instance names but not
+    # those of bus pins.
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set term [$block findBTerm $pin]
+    } else {
+      set term [$block findITerm [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$slash - 1}]]][string range $pin $slash end]]
+    }
+    if {$term eq "NULL"} { error "slew report names a pin that is not found: $all" }
+    set net [$term getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst [$driver getInst]
