@@ -63,8 +63,12 @@ set_case_analysis 0 [get_ports scan_en]
 # a 10 ps margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
 # Hold at FF came out 8.4 ps below the repair's 8 ps margin in the second pass (6.5 ps here after
-# the second global route, -0.4 ps at sign-off), so the margin is twice that.
+# the second global route, -0.4 ps at sign-off), so the margin is twice that. scan_en is left free
+# here too, so that the scan paths into SI get the same margin. They had only the clock-tree
+# stage's 5 ps on placement parasitics, and the third pass left two SI pins at -1.6 ps in shift.
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 16 -max_utilization 72
+set_case_analysis 0 [get_ports scan_en]
 
 # The repaired placement is routed again from scratch. An incremental route here left setup at
 # -73 ps where the repair had reached +0.5 ps, and a full route gave -18 ps.
