@@ -320,3 +320,74 @@ that fails on the design without its fix.
        ``INSERT_DATA with no first beat``; ``+test=mbist+mbist_between_beats``,
        lines ``MBIST between the beats``
      - fixed, runs pass
+
+Review of the first full pass
+-----------------------------
+
+A reading of the landed design after the first two full passes, by working
+the constraints and the records through against the specification, found
+the faults below. Each has a run or a report that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 27 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - ``tdo`` and ``tdo_en`` were constrained with ``-clock_fall``. They
+       leave on the falling edge of ``tck`` and the next device takes them
+       on the rising edge, so the path was given a full period instead of
+       half a period.
+     - Serious
+     - The 40% budget is set against the rising edge (commit bfd00ee), so
+       the slice has half a period less the budget, 2 ns in ``func`` and
+       1 ns in ``shift``.
+     - Sign-off ``slack``, the ``tdo`` path in ``func`` and ``shift``
+       (record *Closure: setup at SS*)
+     - fixed
+   * - P2
+     - The worst ``shift`` setup path (+400 ps at SS on a 10 ns period)
+       was not named in any record.
+     - Minor
+     - It is ``trst_n`` into ``u_tap_reset.u_sync.meta`` under the 0.8 ns
+       bound of the reset pins, not a shift path. Named in the record.
+     - Sign-off ``slack``, ``shift`` at SS (record *Closure: setup at SS*)
+     - fixed
+   * - P3
+     - The assertion on the carry word in ``insert_engine`` can fire at
+       time 0 under random initial values, before reset, and the testbench
+       held the same block of checks twice.
+     - Minor
+     - The assertion is disabled while reset is asserted, and the two
+       copies in the testbench are one task.
+     - ``+test=tap_cold +verilator+rand+reset+2``
+     - see status of the bench
+   * - P4
+     - Detailed routing was let start at -40 ps of setup on the derated
+       estimate, a gate with no reason behind it.
+     - Minor
+     - The gate is -15 ps, derived in ``flow/route.tcl`` from the 13 ps
+       that extraction read below the estimate in the second pass and the
+       32 ps that the post-route ECO won back on that database.
+     - ``flow/route.tcl``, record *Closure: setup at SS*
+     - fixed
+   * - P5
+     - The 96:1 drain read mux of the stash took the whole period at SS
+       (-26.8 ps, all 31 setup misses of the second pass). A register on
+       its output would make the engine read a stale copy of an entry that
+       a write, a flush or a pointer step had just changed.
+     - Serious
+     - The mux ends in a read register with a freshness flag, and the
+       pointer steps only on a fresh register (commit 2c92cde). A drain
+       step takes two idle cycles, and no lookup slot is lost. An
+       assertion in ``stash`` checks that a fresh register holds the entry
+       under the pointer.
+     - Every bench run (the assertion). It failed in
+       ``+test=r2_stash+stray_second`` on a scratch copy with the write
+       guard taken out of the freshness flag.
+     - fixed, bench passes unchanged

@@ -46,7 +46,7 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.key | $(BUILD)/9_route.odb
 		$(OPENROAD) -log $(BUILD)/9_eco_func.log flow/eco.tcl
 	MODE=shift ECO_INPUT=$(BUILD)/9_eco_func.odb ECO_OUTPUT=$(BUILD)/9_eco_shift.odb \
 		$(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco.tcl
-	ECO_INPUT=$(BUILD)/9_eco_shift.odb ECO_OUTPUT=$(BUILD)/9_eco.tmp.odb \
+	ECO_INPUT=$(BUILD)/9_eco_shift.odb ECO_OUTPUT=$(BUILD)/9_eco.tmp.odb ECO_LOG=$(BUILD)/9_eco_buffers.log \
 		$(OPENROAD) -log $(BUILD)/9_eco_buffers.log flow/eco_buffers.tcl
 	mv $(BUILD)/9_eco.tmp.odb $@
 

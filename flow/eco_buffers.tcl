@@ -96,13 +96,48 @@ foreach inst [$block getInsts] {
 check_placement
 global_connect
 
-# The nets that lost a load keep no old wire, so the router joins them again
+# Wires routed again
+# The nets that lost a load keep no old wire, so the router joins them again. So do the nets of
+# the cells within 3 um of a new buffer, whose pin access the buffer can take away: without that,
+# the router stopped on a neighbour's pin with no access point (DRT-1231).
+proc destroy_wire {net} {
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 foreach name [lsort -unique $touched_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  destroy_wire [$block findNet $name]
+}
+set reach [ord::microns_to_dbu 3.0]
+foreach buffer $added {
+  set box [$buffer getBBox]
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      destroy_wire [$iterm getNet]
+    }
+  }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(BUILD)/9_eco_drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
+
+# A pin that still finds no access point has its net's wire taken away, and the router runs again.
+# The error names only its code, so the pin is read from the session's log (ECO_LOG).
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(BUILD)/9_eco_drc.rpt -drc_report_iter_step 10 \
+                 -droute_end_iter 64 -verbose 1} message]} break
+  set file [open $::env(ECO_LOG)]
+  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  if {$attempt == 3 || ![llength $found]} {
+    error "ECO detailed route: $message"
+  }
+  set pin_name [lindex $found end]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} { error "ECO detailed route: $message" }
+  puts $log "rerouted [[$iterm getNet] getName] after: $message"
+  destroy_wire [$iterm getNet]
+}
 
 set markers 0
 if {[file exists $::env(BUILD)/9_eco_drc.rpt]} {
