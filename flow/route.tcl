@@ -55,12 +55,9 @@ report_tns -min
 # to the clock-gate SE pins is repaired with the case lifted (sign-off read 420 ps of slew there).
 # Even on these loads the second pass read up to 349 ps of slew at SS and 342 ps at FF once
 # extracted, 9% over the 320 ps limit, at the stash clock-gate enables and the scan_en tree. The
-# repair therefore aims 20% below the limit. The third pass still read 396 ps at the far pins of
-# the broadcast nets across the stash (drain select and write data, 17 to 24 loads over 40 to
-# 100 um), where placement estimated 150 ps. Routed low on M2 and M3 at about 40 ohm/um, such a
-# net's wire alone adds about 200 ps of slew, so wires are also cut at 40 um.
+# repair therefore aims 20% below the limit. Long wires are cut at placement (flow/repair.tcl).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 40
+repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 # Extraction read 13 ps below this stage's estimate in the second pass, so setup is repaired to
 # a 10 ps margin.
