@@ -432,8 +432,10 @@ Each port that reaches logic has a ``BUFx4`` buffer within 5 um of its pin.
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on M2 to M7. Clock nets use M5 and M6 with double width and
-double spacing. M8 and M9 carry only power. The macros block M1 to M4 over
+Signals route on M2 to M7, and clock nets on M4 to M7 at minimum width with
+no non-default rule. Double width breaks the kit's M5.W.3 and M6.W.3 rules,
+and double spacing on the 820 nets above the leaves overflowed M6 over the
+stash (*Routing trials*). M8 and M9 carry only power. The macros block M1 to M4 over
 their whole area, and signals cross them on M5 to M7.
 
 Power grid
@@ -645,11 +647,12 @@ The macro clock pins hang on separate branches that have no clock gate.
 
 The insertion delay must be at most 350 ps at each sink at SS, macro pins
 included, because the parser and the action stage balance their trees to the
-same figure. The stages below use ``BUFx12f_ASAP7_75t_L`` (29 to 44 ps for
-20 to 40 ps input slew into 23 to 46 fF in the INVBUF LVT SS Liberty), the
-port buffer ``BUFx4_ASAP7_75t_L`` and the clock gate ``ICGx1_ASAP7_75t_L``
-that the synthesis view of ``clock_gate`` instantiates. Wire delay on the
-double-width clock layers is a few picoseconds per stage.
+same figure. The estimate below was made for LVT stages with
+``BUFx12f_ASAP7_75t_L`` (29 to 44 ps for 20 to 40 ps input slew into 23 to
+46 fF in the INVBUF LVT SS Liberty), the port buffer ``BUFx4_ASAP7_75t_L``
+and the clock gate ``ICGx1_ASAP7_75t_L``. Built that way the routed tree
+reached 357 ps, so the tree's buffers and the clock gates are now SLVT
+(*Closure: insertion delay*).
 
 ======================================  ===========  ===================
 Stage                                   Cell         Delay at SS (ps,

@@ -88,13 +88,14 @@ report_design_area
 write_guides $::env(BUILD)/9_route.guide
 write_db $::env(BUILD)/9_global_route.odb
 
-# Detailed route only once setup is nearly met on the derated estimate. In the second pass
-# extraction read 13 ps below this estimate (-26.8 against -13.8 ps), and the post-route ECO's
-# flavour swaps won back 32 ps on that database (-26.8 to +5.4 ps). An estimate down to -15 ps
-# therefore leaves the ECO a few ps in hand, and below that the cause is in the placement or the
-# tree, which routing would only hide for half an hour.
+# Detailed route only once setup is nearly met on the derated estimate. Extraction has read from
+# 13 ps below this estimate (second pass, -26.8 against -13.8 ps) to 20 ps above it (third pass,
+# +8.6 against -11.1 ps), and the post-route ECO's flavour swaps won back 32 ps on the second
+# pass's database (-26.8 to +5.4 ps). Down to -19 ps the ECO can therefore still close the worst
+# gap seen, and below that the cause is in the placement or the tree, which routing would only
+# hide for half an hour.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_slack < -15.0} {
+if {$setup_slack < -19.0} {
   error "setup slack $setup_slack ps at global route, detailed route not started"
 }
 
