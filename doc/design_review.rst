@@ -359,14 +359,27 @@ the faults below. Each has a run or a report that shows it.
      - Sign-off ``slack``, ``shift`` at SS (record *Closure: setup at SS*)
      - fixed
    * - P3
-     - The assertion on the carry word in ``insert_engine`` can fire at
-       time 0 under random initial values, before reset, and the testbench
-       held the same block of checks twice.
+     - With every flop at a random value at power-up
+       (``+verilator+rand+reset+2``), the carry check in the insert engine
+       can fire at the first or second clock edge. The check was already
+       held off while ``rst`` is high, but ``rst`` itself comes from the
+       two synchronizer flops, so it can read 0 before ``rst_n`` has
+       reached the engine, and the engine state is then random.
      - Minor
-     - The assertion is disabled while reset is asserted, and the two
-       copies in the testbench are one task.
-     - ``+test=tap_cold +verilator+rand+reset+2``
-     - see status of the bench
+     - The check starts at the first reset the engine sees (``reset_seen``,
+       set by ``rst`` and read by nothing but the check). A concurrent
+       assertion with ``disable iff (rst)`` was not taken. It cannot help,
+       since ``rst`` reads 0 when the check fires: in a small Verilator
+       model of the synchronizer and the check, both forms fired on 3 of 200
+       seeds. Icarus (``make reset-sim``) also rejects concurrent
+       assertions.
+     - ``+test=tap_cold +verilator+rand+reset+2`` with ``+verilator+seed+1``
+       to ``+verilator+seed+60``, stopped after 20 cycles
+
+       The twelve runs of the bench, with their output compared line by line
+       against the bench before the change.
+     - fixed: fired on 2 of 60 seeds before (seeds 15 and 18), on none
+       after; the twelve runs print the same lines as before
    * - P4
      - Detailed routing was let start at -40 ps of setup on the derated
        estimate, a gate with no reason behind it.
@@ -391,3 +404,119 @@ the faults below. Each has a run or a report that shows it.
        ``+test=r2_stash+stray_second`` on a scratch copy with the write
        guard taken out of the freshness flag.
      - fixed, bench passes unchanged
+
+Mutant survivors
+----------------
+
+The mutant check of sign-off (``signoff run --only design,mutants``) on
+commit e5dd446 caught 27 of the 30 mutants drawn over all modules and 17
+of the 20 in the control logic. The six survivors are answered here: one by
+a new testbench check, four by a proof that they change nothing at the ports
+in operation, and one is kept. The tool draws again when the text of an
+expression changes, and after the drain read register (P5) it drew the same
+mutations with the last three numbered 96, 104 and 108 instead of 97, 105
+and 110, and the stash one on line 64. The numbers below are those of the
+current draw. With the changes below, ``signoff run --only
+lock,design,bench,coverage,mutants`` on the working tree of the fourth pass
+caught 28 of 30 and 17 of 20, mutant 10 by ``+test=mbist_reset``.
+
+``make mutant-proofs`` runs the proofs (``scripts/mutant_proof.py``, with
+the mutants in ``tests/formal/survivors.json``). Each compares the design
+with a copy in which only the mutated instance differs, both with
+``scan_en`` and ``test_mode`` at 0 (``tests/formal/host_lookup_operation.sv``),
+in a miter proved with SymbiYosys. ABC's signal correspondence merges the
+registers that both sides share and PDR proves the rest. Where one register
+pair may differ for good, the proof is instead by induction with Z3 on the
+invariant that every other register pair agrees and that pair agrees while
+its valid bit is set. The macros are boxes: their read data is an input
+that both sides share and their pins are compared like the ports, so the
+proof holds for any macro contents. Where a cut is named, the instances outside it are boxes in the
+same way, so the proof holds for any behaviour of the rest of the design.
+Every register starts at zero, ``core_clk`` toggles at every step, and every
+other input, ``rst`` and ``tck`` included, is free. A lemma that a proof
+assumes is proved first on the design alone, by induction with Z3. The four
+proofs take about 5.5 minutes with four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 26 34 22 12
+
+   * - Mutant
+     - Change
+     - Answer
+     - Covered by
+     - Status
+   * - 8
+     - Bit 27 of the reset value of ``key_copy`` in ``g_bank[7]`` set
+       (``rtl/bucket_bank.sv`` line 49).
+     - Cannot change anything at the ports. The way compare loads only in
+       the cycle after the key copy was loaded, and a reset clears the
+       stage flags that time it, so the reset value is never compared.
+       With ``scan_en`` at 1 every clock gate is open and the value would
+       reach ``res_data`` while ``res_valid`` is 0, which is outside
+       operation.
+     - ``make mutant-proofs``, ``bank7_key_copy_reset``, cut
+       ``g_bank[7].u_bank`` and ``u_merge``
+     - proved equivalent
+   * - 9
+     - Bit 6 of the reset value of ``s1_tag`` set (``rtl/hash_unit.sv``
+       line 84).
+     - Cannot change anything at the ports. The S2 tag loads only behind an
+       S1 lookup or acknowledgement flag, which is set at the same edge that
+       loads ``s1_tag``. As for mutant 8, ``scan_en`` at 1 would show it in
+       ``res_data`` while ``res_valid`` is 0.
+     - ``make mutant-proofs``, ``s1_tag_reset``, whole design
+     - proved equivalent
+   * - 10
+     - The write enable of macro 2 stuck at 1 while MBIST owns the macro
+       bus (``rtl/port_arbiter.sv`` line 30), so every March read of that
+       macro is also a write.
+     - Each such read writes back the word that it expects, and the macro
+       returns the old word in a write cycle, so the status and every later
+       read stay as they were. A new check counts the writes of each macro
+       model during a run on an idle slice: March C- writes every word five
+       times (1,280 writes per macro), and its reads must be read cycles,
+       since a write there would also overwrite the cell under test.
+     - ``+test=mbist_reset``, line ``start while pending`` (first run);
+       ``+test=mbist+mbist_reset_done`` with each ``+stuck``, line ``MBIST
+       stuck cell``
+     - check added, runs pass; the mutant run fails on it (macro 2
+       written 2,560 times)
+   * - 96
+     - ``rst || flush`` stuck at 0 for ``key_q`` of stash entry 24
+       (``rtl/stash.sv`` line 64), so that key is not cleared.
+     - Cannot change anything at the ports. The entry's valid bit is still
+       cleared, the search qualifies every key with its valid bit, and the
+       engine takes the drain key only when the entry under the one-hot
+       read pointer is valid (through the drain read register since P5).
+       The proof is by induction over four steps, on the lemma that the
+       read pointer has at most one bit set. Since P5 the drain read
+       register's key is masked by its valid copy in the same way as the
+       entry's key (first run without it: no verdict, induction failed).
+       It passes in 159 s.
+     - ``make mutant-proofs``, ``stash24_key_clear``, cut ``u_stash`` and
+       ``u_engine``
+     - proved equivalent
+   * - 104
+     - ``state == PROBE`` inverted for ``first_table``
+       (``rtl/insert_engine.sv`` line 505), so the table that a cuckoo
+       insert displaces into first is drawn at another time.
+     - Kept. The mutant can show at the ports, as other acknowledgement
+       times and another split of entries between ways and stash, but the
+       interface leaves the choice of place and of displaced entry open and
+       a test must not depend on it. No proof was tried.
+     - none
+     - survives
+   * - 108
+     - Bit 4 of the reset value of ``slot_gap`` inverted, 15 instead of 31
+       (``rtl/insert_engine.sv`` line 153).
+     - Cannot change anything at the ports. The count only matters when the
+       engine asks for a slot, and after a reset the engine stays idle
+       through the post-reset clear (256 cycles with ``req_ready`` low and
+       the queue and stash empty), while the count reaches 31 within 16
+       cycles. With the usual signal correspondence, PDR did not finish
+       within the 10 to 35 minutes that it was given. With induction over 40 steps (20 cycles) in the signal
+       correspondence, the proof closes at once.
+     - ``make mutant-proofs``, ``slot_gap_reset``, cut ``u_engine``,
+       ``u_frontend`` and ``u_mbist``
+     - proved equivalent

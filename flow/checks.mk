@@ -19,3 +19,9 @@ SLVT_ODB ?= $(BUILD)/final.odb
 slvt-share:
 	@mkdir -p $(CHECKS)
 	DATABASE=$(SLVT_ODB) $(CHECK_OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(CHECKS)/slvt_share.log | grep -v '^\['
+
+# Mutants that no testbench run can catch, proved equivalent to the design in operation
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	python3 scripts/mutant_proof.py --work $(CHECKS)/mutant_proofs --jobs $(NUM_CORES)

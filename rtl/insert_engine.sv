@@ -598,9 +598,15 @@ module insert_engine
     end
   end
 
-  // The carry must hold exactly the word that the probe read from the displaced way.
+  // The carry must hold exactly the word that the probe read from the displaced way. The check
+  // waits for the first reset, because in the first two cycles after power-up rst itself comes
+  // from synchronizer flops at random values. reset_seen feeds nothing but the check.
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst && state == PROBE && moving) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen && state == PROBE && moving) begin
       assert (carry_word[ENTRY_VALID_BIT] && carry_word == carry_victim);
     end
   end

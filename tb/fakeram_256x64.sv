@@ -5,11 +5,13 @@ package fakeram_activity;
 
   int           macros = 0;
   longint       writes = 0;
+  longint       macro_writes [16];
   logic [255:0] zeroed [16];
 
   // Icarus takes no initializer on a package array, and calls package functions only inside
-  // expressions, hence the marks cleared here and the returned write count
+  // expressions, hence the counts and marks cleared here and the returned write count
   function automatic int add_macro();
+    macro_writes[macros] = 0;
     zeroed[macros] = '0;
     macros++;
     return macros - 1;
@@ -17,8 +19,11 @@ package fakeram_activity;
 
   function automatic longint count_write(int macro, logic [7:0] address, logic zero);
     writes++;
-    if (zero && macro < 16)
-      zeroed[macro][address] = 1'b1;
+    if (macro < 16) begin
+      macro_writes[macro]++;
+      if (zero)
+        zeroed[macro][address] = 1'b1;
+    end
     return writes;
   endfunction
 

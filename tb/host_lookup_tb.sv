@@ -37,6 +37,7 @@ module host_lookup_tb;
   localparam int LATENCY_LIMIT = 8;
   localparam int CLEAR_CYCLES = 256;
   localparam int MARCH_CYCLES = 10 * 256;
+  localparam int MARCH_WRITES = 5 * 256;
   localparam int RUN_THRESHOLD = 1000;
   localparam int CONFIG_TIMEOUT = 4000;
   localparam int READY_LOW_LIMIT = 6000;
@@ -895,6 +896,37 @@ module host_lookup_tb;
                        status.address[i]));
   endfunction
 
+  // Result of a run with the stuck cell: its macro alone fails, at the address that stuck.hex
+  // gives. Every copy that the TAP loads later, across resets too, must give the same.
+  function automatic void expect_stuck_result(mbist_status_t status, string where);
+    for (int i = 0; i < 8; i++) begin
+      if (status.failed[i] != (i == stuck_macro))
+        fail($sformatf("%s: done %0d, macro %0d fail flag %b with the stuck cell in macro %0d",
+                       where, status.done, i, status.failed[i], stuck_macro));
+      if (status.address[i] != (i == stuck_macro ? 8'(stuck_first_fail) : 8'h00))
+        fail($sformatf("%s: done %0d, macro %0d first failing address %h, expected %h", where,
+                       status.done, i, status.address[i], i == stuck_macro ? stuck_first_fail : 0));
+    end
+  endfunction
+
+  // Macro writes of one MBIST run on an idle slice. March C- writes every word five times, in
+  // its first element and in each of the four pair elements, and its reads are read cycles.
+  longint writes_before [8];
+
+  function automatic void note_writes();
+    foreach (writes_before[i])
+      writes_before[i] = fakeram_activity::macro_writes[i];
+  endfunction
+
+  function automatic void check_march_writes(string where);
+    if (fakeram_activity::macros != 8)
+      fail($sformatf("%s: %0d macro models found, expected 8", where, fakeram_activity::macros));
+    for (int i = 0; i < 8; i++)
+      if (fakeram_activity::macro_writes[i] - writes_before[i] != MARCH_WRITES)
+        fail($sformatf("%s: macro instance %0d written %0d times by the run, March C- writes %0d",
+                       where, i, fakeram_activity::macro_writes[i] - writes_before[i], MARCH_WRITES));
+  endfunction
+
   task automatic wait_runs(int target, int limit = 2 * MARCH_CYCLES + 3000);
     int waited = 0;
     while (mbist_runs < target) begin
@@ -964,23 +996,35 @@ module host_lookup_tb;
       fail("entries left after deleting every key");
   endtask
 
-  // start of every run: both resets, the post-reset clear, TAP to Run-Test/Idle
-  task automatic start_run();
+  // tck running with trst_n low for five cycles, then the TAP to Run-Test/Idle
+  task automatic tap_wake();
     bit bit_out;
-    rst_n = 1'b0;
-    trst_n = 1'b0;
     tms = 1'b1;
+    trst_n = 1'b0;
+    tck_running = 1'b1;
     repeat (5) @(negedge tck);
     #(1.3);
     trst_n = 1'b1;
-    @(negedge core_clk);
-    #(period_ns * 0.1);
-    rst_n = 1'b1;
     repeat (6) @(negedge tck);
     @(posedge tck);
     tap_state = TEST_LOGIC_RESET;
     tap_checks_on = 1'b1;
+    current_ir = IR_BYPASS;
     tap_clock(tap_epoch, 0, 0, bit_out);
+  endtask
+
+  // start of every run: both resets, the post-reset clear, TAP to Run-Test/Idle
+  task automatic start_run();
+    rst_n = 1'b0;
+    fork
+      tap_wake();
+      begin
+        @(posedge trst_n);
+        @(negedge core_clk);
+        #(period_ns * 0.1);
+        rst_n = 1'b1;
+      end
+    join
     if ($isunknown(tdo_en) || tdo_en !== 1'b0)
       fail($sformatf("tdo_en is %b in Test-Logic-Reset", tdo_en));
     wait_ready();
@@ -1512,17 +1556,12 @@ module host_lookup_tb;
 
     if (stuck_run) begin
       runs = mbist_runs;
+      note_writes();
       mbist_start();
       wait_runs(runs + 1);
       mbist_wait_done(status);
-      for (int i = 0; i < 8; i++) begin
-        if (status.failed[i] != (i == stuck_macro))
-          fail($sformatf("macro %0d fail flag %b with the stuck cell in macro %0d", i,
-                         status.failed[i], stuck_macro));
-        if (status.address[i] != (i == stuck_macro ? 8'(stuck_first_fail) : 8'h00))
-          fail($sformatf("macro %0d first failing address %h, expected %h", i, status.address[i],
-                         i == stuck_macro ? stuck_first_fail : 0));
-      end
+      expect_stuck_result(status, "stuck-cell run");
+      check_march_writes("stuck-cell run");
       mbist_wait_dropped();
       check("MBIST stuck cell", $sformatf("cell %02h of macro %0d stuck, that macro alone failed, first failing address %02h",
                                           stuck_address, stuck_macro, stuck_first_fail));
@@ -1924,6 +1963,7 @@ module host_lookup_tb;
 
     // a start while one is pending
     runs = mbist_runs;
+    note_writes();
     mbist_start();
     mbist_pending(pending);
     if (!pending)
@@ -1932,6 +1972,7 @@ module host_lookup_tb;
     wait_runs(runs + 1);
     mbist_wait_done(status);
     expect_pass(status, "first run");
+    check_march_writes("first run");
     mbist_wait_dropped();
     observe_no_run("second start while the first was pending");
     check("start while pending", "ignored, one run only");
@@ -2031,23 +2072,6 @@ module host_lookup_tb;
     trst_n = 1'b0;
   endtask
 
-  // tck running with trst_n low for five cycles, then the TAP to Run-Test/Idle
-  task automatic tap_wake();
-    bit bit_out;
-    tms = 1'b1;
-    trst_n = 1'b0;
-    tck_running = 1'b1;
-    repeat (5) @(negedge tck);
-    #(1.3);
-    trst_n = 1'b1;
-    repeat (6) @(negedge tck);
-    @(posedge tck);
-    tap_state = TEST_LOGIC_RESET;
-    tap_checks_on = 1'b1;
-    current_ir = IR_BYPASS;
-    tap_clock(tap_epoch, 0, 0, bit_out);
-  endtask
-
   // after rst_n rises: the clear, no MBIST run, then one insert and its lookup
   task automatic cold_check(string where, int index);
     wait_ready();
@@ -2117,19 +2141,6 @@ module host_lookup_tb;
       cold_check({where, ", then rst_n 4 cycles"}, 10 * trial + 4);
     end
   endtask
-
-  // The TAP copy must always hold the real result here: it was loaded by a completed run on the
-  // same stuck cell, and every later load must give the same.
-  function automatic void expect_stuck_result(mbist_status_t status, string where);
-    for (int i = 0; i < 8; i++) begin
-      if (status.failed[i] != (i == stuck_macro))
-        fail($sformatf("%s: done %0d, macro %0d fail flag %b with the stuck cell in macro %0d",
-                       where, status.done, i, status.failed[i], stuck_macro));
-      if (status.address[i] != (i == stuck_macro ? 8'(stuck_first_fail) : 8'h00))
-        fail($sformatf("%s: done %0d, macro %0d first failing address %h, expected %h", where,
-                       status.done, i, status.address[i], i == stuck_macro ? stuck_first_fail : 0));
-    end
-  endfunction
 
   // rst_n of minimum length at offsets after a run with a stuck cell ends, with a status read
   // under way across the reset
