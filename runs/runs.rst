@@ -28,6 +28,16 @@ pass2-grt           5c69464  global rte   -13.8     -159.9   +6.5       0       
 pass2-drt           5c69464  det. route   n/a       n/a      n/a        0         0      n/a         Second pass
 pass2-eco           5c69464  ECO (trial)  +0.37     0        -0.4 (FF)  n/a       n/a    n/a         Second pass
 pass2-signoff       210d729  sign-off     -26.8     -336.8   -0.4 (FF)  n/a       0      n/a         Second pass
+pass3-grt-a         bfd00ee  global rte   -11.1     -76.7    +13.8      0         n/a    n/a         Closure: setup at SS
+pass3-drt           a92531a  det. route   n/a       n/a      n/a        0         0      n/a         Closure: setup at SS
+pass3-eco           0b96081  ECO          +8.6      0        -1.6 (FF)  n/a       n/a    n/a         Closure: hold at FF
+pass3-eval          0b96081  sign-off     +8.6      0        -1.1 (FF)  n/a       0      n/a         Closure: data slew
+pass4-repair-40     01302d5  placement    +18.5     0        +3.8       n/a       n/a    n/a         Closure: data slew
+pass4-repair        772d952  placement    +38.9     0        +3.9       n/a       n/a    n/a         Closure: data slew
+pass4-grt           772d952  global rte   -15.6     -274.3   +11.5      0         n/a    n/a         Closure: setup at SS
+pass4-drt           d977b10  det. route   n/a       n/a      n/a        0         0      n/a         Closure: setup at SS
+pass4-eco           d977b10  ECO          +8.5      0        -2.8 (FF)  n/a       0      n/a         Closure: hold at FF
+pass4-signoff       d977b10  sign-off     +8.3      0        +8.05 (FF) n/a       0      57%         Closure: setup at SS
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

@@ -14,9 +14,10 @@ functional SRAM ports and an 1149.1-style TAP.
 
 ## Targets and measured results
 
-Figures come from the second full `make signoff` (run pass2 in `runs/runs.rst`, commit
-210d729, 8 threads) unless another run is named. Figures that rest on the SRAM's
-typical-only model are estimates.
+Figures come from the fourth full `make signoff` (run pass4-signoff in
+`runs/runs.rst`), whose database was built at commit d977b10 with 8 threads
+and signed off on the tree of commit 6f7e035, unless another run is named.
+Figures that rest on the SRAM's typical-only model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -24,19 +25,20 @@ typical-only model are estimates.
 | key-to-result latency | at most 8 cycles | 6 cycles (5 without an engine slot) | sign-off bench |
 | R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | sign-off bench |
 | coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, f92dccf |
-| cells | about 30,000 (ceiling 60,000) | 29,080 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
-| utilization after scan swap | 52% | 51.4% on 151 x 152 um (54.9% routed) | `make check-floorplan` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; four survivors proved equivalent in operation, one open | sign-off mutants, `make mutant-proofs` |
+| cells | about 30,000 (ceiling 60,000) | 29,304 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
+| die area | at most 22,952 um2 | 22,952 um2 (151 x 152 um) | sign-off goals |
+| utilization after scan swap | 52% | 51.5% on 151 x 152 um (57% routed) | `make check-floorplan` |
 | die aspect | at most 1.3 | 1.007 | sign-off goals |
-| setup at 0.8 ns | no negative slack | -26.8 ps at SS in func and mbist (31 endpoints, TNS -0.337 ns); +149 ps TT, +218 ps FF; shift +400 ps at SS | sign-off slack |
-| hold at SS and FF | no negative slack | +18.4 ps SS, -0.4 ps FF (2 endpoints) in every mode | sign-off slack |
-| insertion delay | at most 350 ps at SS | 357.0 ps at the latest sink, mean 319.5 ps; macro lead 47.6 to 67.2 ps at SS, 37.2 to 42.5 ps at FF | `make insertion-delay` |
-| clock-pin slew | at most 60 ps | met at every corner | sign-off clocks |
-| data slew | at most 320 ps | 348.8 ps at SS at 29 pins (stash clock-gate enables, scan enable) | sign-off electrical |
-| scan chains | 16, within 2% | 16 of 548 to 549 flops, 166 lockup latches; shift simulation passes | `make chain-lengths`, `make scan-sim` |
-| SLVT share | at most 25% | 12.8% of cells | `make slvt-share` |
-| static IR drop | at most 3% per rail | 0.66% VDD, 0.78% VSS at 37.0 mW on the workload (TT) | sign-off ir |
-| DRC, LVS, antennas | clean | 0 judged DRC markers (deck on 52 of 256 windows), LVS and antennas pass | sign-off drc, lvs, antenna |
+| setup at 0.8 ns | no negative slack | +8.3 ps at SS in func and mbist, +164 ps TT, +214 ps FF; shift +437 ps at SS | sign-off slack |
+| hold at SS and FF | no negative slack | +17.9 ps SS, +8.05 ps FF, every mode | sign-off slack |
+| insertion delay | at most 350 ps at SS | 318.6 ps at the latest sink, mean 292.0 ps; macro lead 49.8 to 72.9 ps at SS, 44.1 to 53.1 ps at FF | `make insertion-delay` |
+| clock-pin slew | at most 60 ps | 57.6 ps at TT | sign-off clocks |
+| data slew | at most 320 ps | **not met**: 393.2 ps at SS at 4 pins, 336.0 ps at FF at 8 pins (stash broadcast nets); TT met | sign-off electrical |
+| scan chains | 16, within 2% | 16 of 552 to 553 flops, 168 lockup latches; shift simulation passes | `make chain-lengths`, `make scan-sim` |
+| SLVT share | at most 25% | 18.6% of cells | `make slvt-share` |
+| static IR drop | at most 3% per rail | 0.72% VDD, 0.80% VSS at 38.7 mW on the workload (TT) | sign-off ir |
+| DRC, LVS, routing | clean | 0 judged DRC markers (deck on 52 of 256 windows, as the command chooses), LVS passes, 0 opens and 0 router violations | sign-off drc, lvs, routing |
 
 ## Layout of the repository
 
@@ -77,23 +79,31 @@ and calls `make ci`.
 
 ## Status
 
-The design is not signed off. The second full `make signoff` (commit 210d729)
-gave `SIGNOFF FAIL` with these misses, each listed in `signoff/pending`:
+The design is not signed off. The fourth full `make signoff` (database of
+commit d977b10) gave `SIGNOFF FAIL` on one class, data slew, which stands in
+`signoff/pending` after three attempts (`runs/closure_slew.rst`): 4 pins at SS
+up to 393.2 ps and 8 at FF up to 336.0 ps, at far loads of the broadcast nets
+across the stash, against 320 ps. The slack check failed only on the pending
+row for setup and hold, which that run closed and which has been removed
+since. Every other check passed, and so did the project's scripts
+(insertion delay, SLVT share, four-state reset simulation, scan shift
+simulation, chain lengths, floorplan, test pin map, timing model and mutant
+proofs). A dependency of the last scripts re-synthesized from the later RTL
+of 1a1dd15 during that run, so the scan shift simulation, chain lengths,
+pin map, timing model and mutant proofs were run again by hand on the same
+final database (commands in `flow/scan.mk` and `flow/handoff.mk`), and the
+floorplan check and the netlist reset simulation ran on the stages of that
+later RTL, whose netlist is unchanged.
 
-- setup -26.8 ps at SS in func and mbist and hold -0.4 ps at FF, on stash
-  paths whose extracted loads exceed what repair estimates;
-- data slew up to 348.8 ps at 29 pins against 320 ps;
-- insertion delay 357.0 ps against 350 ps (`make insertion-delay`).
-
-Every other check of `signoff` passed, including routing, DRC, LVS, IR drop,
-power, equivalence, gate-level simulation and crossings, and so did the
-project's scan shift simulation, four-state reset simulation, chain lengths,
-SLVT share and floorplan check. A threshold-voltage ECO on the routed
-database reaches +0.37 ps of setup but loses the wires of the swapped cells,
-so it is not in the flow (`runs/second_pass.rst`).
+Setup at SS was closed by a register at the end of the stash's drain read
+mux (commit 2c92cde, `runs/rtl_change_drain_read.rst`) and a post-route ECO
+stage of threshold-voltage swaps and hold buffers (`make eco`,
+`runs/closure_setup.rst`, `runs/closure_hold.rst`), and the insertion delay
+by an SLVT clock tree (`runs/closure_insertion.rst`).
 
 The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
-and changed once since, for the second design review (commit 8cf2a78,
-`runs/rtl_change_second_review.rst`). The design has one level, so its
-sign-off timing is the flat timing. The sign-off command's DRC deck ran on
-52 of the die's 256 windows, as the command chooses them.
+and has changed three times since: for the second design review (8cf2a78),
+for the drain read register (2c92cde) and for a simulation-only check in the
+insert engine (1a1dd15, no netlist change). The design has one level, so its
+sign-off timing is the flat timing. The hand-off views, their checks and
+what the integrating team needs are in `doc/integration.rst`.
