@@ -9,12 +9,13 @@ east edge, and the TAP, scan and clock pins are on the south edge. The slice
 has its own power mesh up to M9, which is fed by the chip's bumps directly
 above it, so the parent routes nothing over it.
 
-The slice is not signed off yet. Every measured figure in these notes comes
-from the second full pass (``make signoff`` at commit 210d729, run
-pass2-signoff in the runs table) unless another run is named, and each table
-says so. That pass missed setup at SS by 26.8 ps, hold at FF by 0.4 ps, data
-slew and the insertion delay. Closing them will move the clock and timing
-figures, and the release will update them.
+The slice is not signed off yet. The clock, timing, power and drop figures
+in these notes come from the fourth full pass (``make signoff`` on the
+database of commit d977b10, run pass4-signoff in the runs table), and the
+pin positions, straps and wire lengths from the second full pass (commit
+210d729), whose floorplan and grid are the same. Each table names its run.
+The fourth pass met setup, hold and the insertion delay in every mode and
+missed only data slew, at 4 pins at SS and 8 at FF inside the slice.
 
 Ports
 -----
@@ -152,8 +153,8 @@ Insertion delay
 The specification limits ``core_clk`` to 350 ps at every sink at SS, macro
 clock pins included. ``make insertion-delay`` measures each sink on the routed
 layout with sign-off's extraction and without OCV derates, and takes the later
-of the rising and the falling edge. The table gives its result for the second
-pass (210d729).
+of the rising and the falling edge. The table gives its result for the fourth
+pass (database of d977b10).
 
 .. list-table::
    :header-rows: 1
@@ -168,52 +169,50 @@ pass (210d729).
      - Macro lead (ps)
    * - func, mbist
      - SS
-     - 8,938
-     - 357.0
-     - 169.7
-     - 319.5
-     - 47.6 to 67.2
+     - 9,003
+     - 318.6
+     - 145.7
+     - 292.0
+     - 49.8 to 72.9
    * - func, mbist
      - TT
-     - 8,938
-     - 273.2
-     - 128.5
-     - 240.6
-     - 41.2 to 51.1
+     - 9,003
+     - 251.2
+     - 114.6
+     - 228.5
+     - 45.6 to 59.3
    * - func, mbist
      - FF
-     - 8,938
-     - 226.6
-     - 105.5
-     - 196.8
-     - 37.2 to 42.5
+     - 9,003
+     - 216.7
+     - 98.1
+     - 195.2
+     - 44.1 to 53.1
    * - shift
      - SS
-     - 9,118
-     - 357.0
-     - 169.7
+     - 9,183
      - 318.6
-     - 46.7 to 66.3
+     - 145.7
+     - 291.4
+     - 49.1 to 72.2
    * - shift
      - TT
-     - 9,118
-     - 273.2
-     - 128.5
-     - 239.7
-     - 40.2 to 50.1
+     - 9,183
+     - 251.2
+     - 114.6
+     - 227.6
+     - 44.7 to 58.4
    * - shift
      - FF
-     - 9,118
-     - 226.6
-     - 105.5
-     - 195.8
-     - 36.2 to 41.5
+     - 9,183
+     - 216.7
+     - 98.1
+     - 194.2
+     - 43.1 to 52.0
 
-The latest sinks are stash flops inside the slice (``u_stash.g_group[1]``
-at SS), and the earliest is the clock pin of a stash clock gate. At SS the tree
-is 7.0 ps over the limit, which stands open in the list of pending items. The
-tree was trimmed to 328.4 ps on placement parasitics, and routing added about
-29 ps.
+The latest sinks are stash flops inside the slice, 31.4 ps under the limit
+at SS. The tree's buffers and clock gates are SLVT, and the second pass,
+with LVT buffers, had reached 357.0 ps.
 
 Macro lead
 ~~~~~~~~~~
@@ -223,9 +222,8 @@ clock-tree script pads until they arrive about 50 ps ahead of the register mean
 at SS. The lead gives the macro read the
 time that it takes from the address path, and at FF it covers part of the
 macro's 50 ps hold time. It is wholly inside the slice and changes nothing at
-the ports. In the second pass (210d729) it was 47.6 to 67.2 ps at SS and 37.2
-to 42.5 ps at FF in ``func`` and ``mbist``, so the macro pins were clocked at
-252.3 to 271.9 ps at SS.
+the ports. In the fourth pass it was 49.8 to 72.9 ps at SS and 44.1 to
+53.1 ps at FF in ``func`` and ``mbist``.
 
 Balancing the parser and the action stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,26 +241,25 @@ on the other.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Mean register latency, second pass (210d729)
+   * - Mean register latency, fourth pass (d977b10)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` in ``func`` and ``mbist``
-     - 295.8
-     - 225.0
-     - 184.9
+     - 268.4
+     - 212.5
+     - 183.4
    * - ``core_clk`` in ``shift``
-     - 295.1
-     - 224.1
-     - 183.9
+     - 267.8
+     - 211.6
+     - 182.4
    * - ``tck`` in ``func`` and ``mbist``
-     - 230.5
-     - 158.4
-     - 119.2
+     - 212.3
+     - 149.8
+     - 116.8
 
 The 186 port registers of the slice sit within 27.7 ps of the ``core_clk``
-mean at SS (19.2 ps at FF) against sign-off's 40 ps limit, and the latest of
-them (``u_merge.res_data[8]``) is clocked at 323.5 ps at SS. The requirement
+mean at SS (19.4 ps at FF) against sign-off's 40 ps limit. The requirement
 gives 350 ps as the figure that the parser and the action stage balance their
 trees to. The port budgets need more than that, namely the parent's port flops
 at the mean above, and any difference from it comes out of the budgets.
@@ -443,7 +440,7 @@ pins of the abstract. The parent adds no strap of its own over the slice.
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-In the second pass (210d729) sign-off measured power at TT (0.7 V) on the
+In the fourth pass (d977b10) sign-off measured power at TT (0.7 V) on the
 full-rate workload, with the stash full and the drain active, and the static
 drop at that power with ideal sources at the bump points.
 
@@ -451,32 +448,33 @@ drop at that power with ideal sources at the bump points.
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Second pass (210d729), TT, workload
+   * - Fourth pass (d977b10), TT, workload
      - One slice
      - Eight slices
    * - Macros (estimate, see below)
-     - 28.1 mW
-     - 225 mW
+     - 28.0 mW
+     - 224 mW
    * - Clock network
-     - 3.9 mW
-     - 31 mW
+     - 5.4 mW
+     - 43 mW
    * - Registers
-     - 2.3 mW
+     - 2.4 mW
      - 19 mW
    * - Logic
-     - 2.6 mW
-     - 21 mW
+     - 2.9 mW
+     - 23 mW
    * - Total
-     - 37.0 mW
-     - 296 mW
+     - 38.7 mW
+     - 310 mW
 
-That is about 53 mA on each rail of one slice at 0.7 V.
+That is about 55 mA on each rail of one slice at 0.7 V. The clock network
+grew by 1.5 mW from the second pass with the SLVT tree.
 
 ====  ==========  ========  =========  ==================================
 Rail  Worst drop  Of 0.7 V  Of the 3%  Where (um)
 ====  ==========  ========  =========  ==================================
-VDD   4.61 mV     0.66%     22%        clock leaf buffer at (84.5, 19.2)
-VSS   5.49 mV     0.78%     26%        macro 0 at (19.9, 127.2)
+VDD   5.01 mV     0.72%     24%        clock buffer at (84.0, 16.5)
+VSS   5.56 mV     0.80%     27%        macro 0 at (19.9, 127.2)
 ====  ==========  ========  =========  ==================================
 
 The specification limits the static drop to 3% per rail. In a hierarchy that
@@ -795,6 +793,11 @@ be read.
      - 1,883.8 / 10,075.4
      - +2.0 / +6.6
      - 10 / 25
+
+On the fourth pass's database (d977b10) the check passed again, with the
+largest differences at SS of +2.0 / +1.4 ps (request), +5.0 / +16.2 ps
+(result), +0.7 / +0.3 ps (TAP inputs) and +4.5 / +8.3 ps (TAP outputs), and
+at FF of +1.1 / -0.3, +2.0 / +9.4, +0.2 / +0.2 and +2.1 / +4.8 ps.
 
 A positive difference means the model is optimistic. Inputs agree within
 2 ps because the model keeps separate setup and hold arcs for them. The
