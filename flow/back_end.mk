@@ -13,7 +13,8 @@ final: $(BUILD)/final.odb
 
 inputs_8_cts = $(BUILD)/$(CTS_INPUT_STAGE).key flow/kit.tcl flow/cts.tcl flow/hold.tcl flow/cts_report.tcl $(SDC)
 inputs_9_route = $(BUILD)/8_cts.key flow/kit.tcl flow/route.tcl $(SDC)
-inputs_9_eco = $(BUILD)/9_route.key flow/kit.tcl flow/extract.tcl flow/eco.tcl flow/eco_buffers.tcl $(SDC)
+inputs_9_eco = $(BUILD)/9_route.key flow/kit.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco.tcl \
+	flow/eco_buffers.tcl $(SDC)
 inputs_10_final = $(BUILD)/9_eco.key flow/kit.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/8_cts.key: $(BUILD)/$(CTS_INPUT_STAGE).key
@@ -38,15 +39,21 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.key | $(BUILD)/8_cts.odb
 	$(OPENROAD) -log $(BUILD)/9_route.log flow/route.tcl
 
 # post-route ECO
-# Extraction, flavour swaps in func and then in shift, and hold buffers for what is left, each in
+# Extraction of the routed database, buffers on the nets whose slew comes near the limit, a second
+# extraction, flavour swaps in func and then in shift, and hold buffers for what is left, each in
 # a session of its own. Each session lists its changes in 9_eco_*.changes.
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.key | $(BUILD)/9_route.odb
-	ECO_INPUT=$(BUILD)/9_route.odb $(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/extract.tcl
-	MODE=func ECO_INPUT=$(BUILD)/9_route.odb ECO_OUTPUT=$(BUILD)/9_eco_func.odb \
+	ECO_INPUT=$(BUILD)/9_route.odb ECO_SPEF=$(BUILD)/9_route.spef \
+		$(OPENROAD) -log $(BUILD)/9_eco_extract_route.log flow/extract.tcl
+	ECO_INPUT=$(BUILD)/9_route.odb ECO_OUTPUT=$(BUILD)/9_eco_slew.odb \
+		$(OPENROAD) -log $(BUILD)/9_eco_slew.log flow/eco_slew.tcl
+	ECO_INPUT=$(BUILD)/9_eco_slew.odb ECO_SPEF=$(BUILD)/9_eco.spef \
+		$(OPENROAD) -log $(BUILD)/9_eco_extract.log flow/extract.tcl
+	MODE=func ECO_INPUT=$(BUILD)/9_eco_slew.odb ECO_OUTPUT=$(BUILD)/9_eco_func.odb \
 		$(OPENROAD) -log $(BUILD)/9_eco_func.log flow/eco.tcl
 	MODE=shift ECO_INPUT=$(BUILD)/9_eco_func.odb ECO_OUTPUT=$(BUILD)/9_eco_shift.odb \
 		$(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco.tcl
-	ECO_INPUT=$(BUILD)/9_eco_shift.odb ECO_OUTPUT=$(BUILD)/9_eco.tmp.odb ECO_LOG=$(BUILD)/9_eco_buffers.log \
+	ECO_INPUT=$(BUILD)/9_eco_shift.odb ECO_OUTPUT=$(BUILD)/9_eco.tmp.odb \
 		$(OPENROAD) -log $(BUILD)/9_eco_buffers.log flow/eco_buffers.tcl
 	mv $(BUILD)/9_eco.tmp.odb $@
 

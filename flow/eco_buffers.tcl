@@ -42,13 +42,8 @@ if {[dict size $misses] == 0} {
   exit
 }
 
-# Routing set-up as in the routing stage
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.20
-set_global_routing_layer_adjustment M5-M7 0.10
-global_route -start_incremental
+source flow/eco_route.tcl
+eco_route_begin
 
 # buffers
 # A BUFx2 in RVT adds about 9 ps at FF beside its load. Each miss gets enough of them for 2 ps of
@@ -82,69 +77,7 @@ dict for {pin_name slacks} $misses {
   puts $log "buffered $pin_name hold $hold setup $setup buffers $buffers"
 }
 
-# Only the new buffers move in legalisation
-set statuses {}
-foreach inst [$block getInsts] {
-  if {$inst in $added} continue
-  dict set statuses [$inst getName] [$inst getPlacementStatus]
-  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $statuses [$inst getName]]} { $inst setPlacementStatus [dict get $statuses [$inst getName]] }
-}
-check_placement
-global_connect
-
-# Wires routed again
-# The nets that lost a load keep no old wire, so the router joins them again. So do the nets of
-# the cells within 3 um of a new buffer, whose pin access the buffer can take away: without that,
-# the router stopped on a neighbour's pin with no access point (DRT-1231).
-proc destroy_wire {net} {
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-foreach name [lsort -unique $touched_nets] {
-  destroy_wire [$block findNet $name]
-}
-set reach [ord::microns_to_dbu 3.0]
-foreach buffer $added {
-  set box [$buffer getBBox]
-  foreach inst [$block getInsts] {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] in {POWER GROUND}} continue
-      destroy_wire [$iterm getNet]
-    }
-  }
-}
-global_route -end_incremental
-
-# A pin that still finds no access point has its net's wire taken away, and the router runs again.
-# The error names only its code, so the pin is read from the session's log (ECO_LOG).
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(BUILD)/9_eco_drc.rpt -drc_report_iter_step 10 \
-                 -droute_end_iter 64 -verbose 1} message]} break
-  set file [open $::env(ECO_LOG)]
-  set found [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  if {$attempt == 3 || ![llength $found]} {
-    error "ECO detailed route: $message"
-  }
-  set pin_name [lindex $found end]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL"} { error "ECO detailed route: $message" }
-  puts $log "rerouted [[$iterm getNet] getName] after: $message"
-  destroy_wire [$iterm getNet]
-}
-
-set markers 0
-if {[file exists $::env(BUILD)/9_eco_drc.rpt]} {
-  set file [open $::env(BUILD)/9_eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $file]]
-  close $file
-}
+set markers [eco_route_end $added $touched_nets $::env(BUILD)/9_eco_drc.rpt $log]
 puts "ECO buffers: $count added, detailed route $markers violations"
 puts $log "# $count buffers added, detailed route $markers violations"
 close $log
