@@ -33,7 +33,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=seed_enable+load", "+test=core_reset+insert_reset",
+    "plusargs": ["+test=workload", "+test=seed_enable+load+placement", "+test=core_reset+insert_reset",
                  "+test=tap_reset", "+test=reset_min", "+test=mbist+mbist_between_beats",
                  "+test=mbist+mbist_reset_done +stuck=5:9c:37:1",
                  "+test=mbist+mbist_reset_done +stuck=2:3:0:0", "+test=r1_burst",

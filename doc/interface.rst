@@ -162,23 +162,42 @@ Each table has four ways, so a key has eight candidate places, four in bucket
 ``h0(key)`` of table 0 and four in bucket ``h1(key)`` of table 1. An entry is
 held in exactly one place: one way of one of its two buckets, the stash
 (``STASH_ENTRIES`` entries, 96 as built), or, for the few cycles of a move,
-the engine's carry register. Which free place an insert or a drain step picks,
-and which entry a displacement moves, is internal and is not specified; a test
-must not depend on it.
+the engine's carry register.
 
-An insert of a new key is stored in a free way of its buckets if there is one.
-Otherwise, if the stash has a free entry, the engine displaces entries
-between the two tables for up to 16 moves and puts the last displaced entry
-into the stash. Otherwise the insert is refused with TABLE_FULL. With only one
-table enabled an insert with a full bucket goes straight to the stash, and
-with none enabled every new key goes to the stash. A disabled table receives
-no new entries. Because enables change only while the slice is empty, a
-disabled table never holds an entry.
+An insert of a new key is stored in the lowest free way of its bucket in
+table 0, or else in the lowest free way of its bucket in table 1, counting
+enabled tables only. Otherwise, if the stash has a free entry, the engine
+displaces entries between the two tables. The first move writes the new key
+over the victim of one table, and the victim is then placed in the lowest
+free way of its bucket in the other table, or written over the victim there,
+which is placed in turn. After 16 moves the entry still displaced goes into
+the lowest free stash entry. With a full stash the insert is refused with
+TABLE_FULL. With only one table enabled an insert with a full bucket goes
+straight to the stash, and with none enabled every new key goes to the stash.
+A disabled table receives no new entries. Because enables change only while
+the slice is empty, a disabled table never holds an entry.
+
+The victims are drawn from an 8-bit LFSR, which a core reset sets to
+``0x01``. It steps once at every probe, that is at each insert and delete
+that is not ABORTED, each move and each drain step, including those that
+change nothing, and at no other time. A step shifts the value up by one bit and sets bit 0 to the
+XOR of bits 7, 5, 4 and 3. The value before the step gives the probe its
+victim way in table 0 (bits 1:0) and in table 1 (bits 3:2), and bit 4 gives
+the table of an insert's first move. For example, the first probe after reset
+sees ``0x01``: victim way 1 in table 0, way 0 in table 1, first move into
+table 0.
+
+The place of every entry, and so the status and the number of moves of every
+insert, therefore follow from the requests since the last core reset and from
+the drain steps between them. The drain runs only while the configuration
+queue is empty, so when requests are sent back to back and the queue never
+empties while the stash holds an entry, the requests alone decide.
 
 When the configuration queue is empty and the stash holds entries, the
 engine drains the stash in the background. A drain step takes one stash entry
 and, if one of its buckets in an enabled table has a free way, copies the
-entry there and then removes it from the stash. A drain step makes no
+entry there, choosing the way as for an insert, and then removes it from the
+stash. A drain step makes no
 displacement and gives no result word.
 
 Ordering and visibility
@@ -252,6 +271,10 @@ slots (96.9 lookups per 100 cycles, 1.21 G lookups/s at 0.8 ns). While no
 lookup waits at the head (the stream is idle, or held by a configuration word
 in front of a full queue) the engine takes every slot. Queued configuration
 work goes before a new drain step.
+
+While the engine takes every slot and its queue does not run empty, the
+acknowledgements of two inserts in a row are 7 cycles apart, plus 6 cycles
+for each move of the second.
 
 A burst of DELETE requests, each followed by four lookups, with the drain
 active, keeps at least 30 lookups per 100 cycles, and ``req_ready`` is never

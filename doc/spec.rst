@@ -163,16 +163,21 @@ entry of the lowest group that has one) and whether any entry is valid.
 The engine executes one queued request at a time. A request that needs the
 tables starts with a probe, which takes a slot and runs through S1 to S3
 like a lookup. In S3 the engine sees the way hits, the valid bits of both
-buckets, the stash hit vector and one victim word per table, whose way was
-drawn from an 8-bit LFSR before the read. It then updates the entry in
-place, writes a free way, stores the key in the stash, starts a displacement
-or refuses the insert. Each macro write takes one more slot, and the
+buckets, the stash hit vector and one victim word per table. It then updates
+the entry in place, writes a free way, stores the key in the stash, starts a
+displacement or refuses the insert. Each macro write takes one more slot, and the
 acknowledgement leaves in the slot of the last write, or in a slot of its
 own when there is no write. Changes to the
 carry register, the stash, the seeds, the enables and the entry count are
 applied at the edge after the engine slot. A lookup granted in the next
 slot compares against them one cycle later and sees the same state in the
 flops as in the macros.
+
+The victim ways and the first table are registered from the LFSR at the
+probe's slot, before the read, and the LFSR steps at the same edge
+(*Host-table lookup slice: interface*, Hashing and placement, gives the
+rule). A drain probe that finds no room takes no further slot, but it has
+still moved the draw on for the next insert.
 
 When both buckets of a new key are full, both tables are enabled and the
 stash has a free entry, the key is written over the victim of one table and

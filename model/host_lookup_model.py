@@ -18,6 +18,11 @@ KEY_MASK = (1 << KEY_BITS) - 1
 BUCKETS = 256
 WAYS = 4
 MAX_MOVES = 16
+LFSR_RESET = 0x01
+LOAD_STARTS = (LFSR_RESET, 0x5A, 0xA5, 0xFF)
+PLACEMENT_KEYS = 2176
+PLACEMENT_STASH = 96
+PAUSE = 0xF
 STASH_SIZES = range(32, 97, 8)
 
 OP_LOOKUP = 0
@@ -131,12 +136,14 @@ def acknowledgement(opcode, status, tag):
 class Slice:
     """Executes requests one at a time in acceptance order.
 
-    Where an entry lands is internal to the design. This model picks the
-    lowest free way and a victim way that rotates, so only statuses and
-    hit/miss outcomes are meant to be compared with the RTL.
+    Placement follows the interface (Hashing and placement): the lowest free
+    way, table 0 first, and for a displacement the victim ways and first table
+    that the LFSR gives at each probe. The LFSR also steps at drain probes,
+    whose number depends on idle time, so placement is exact only where the
+    drain does not run (drain=False, requests back to back).
     """
 
-    def __init__(self, stash_entries=64, drain=True):
+    def __init__(self, stash_entries=64, drain=True, lfsr=LFSR_RESET):
         self.stash_entries = stash_entries
         self.drain_enabled = drain
         self.tables = [[[None] * WAYS for _ in range(BUCKETS)] for _ in range(2)]
@@ -144,8 +151,16 @@ class Slice:
         self.seeds = [0, 0]
         self.enables = [True, True]
         self.first_beat = None
-        self.victim_way = 0
+        self.lfsr = lfsr
         self.stash_peak = 0
+        self.moves = 0
+
+    def probe(self):
+        """Victim way of each table and the first table, drawn at one probe slot."""
+        value = self.lfsr
+        feedback = ((value >> 7) ^ (value >> 5) ^ (value >> 4) ^ (value >> 3)) & 1
+        self.lfsr = ((value << 1) | feedback) & 0xFF
+        return (value & 3, (value >> 2) & 3), (value >> 4) & 1
 
     def entries(self):
         count = len(self.stash)
@@ -183,7 +198,14 @@ class Slice:
                     return t, w
         return None
 
-    def store(self, key, next_hop):
+    def room(self, table, key):
+        if not self.enables[table]:
+            return None
+        row = self.tables[table][bucket(table, self.seeds[table], key)]
+        free = [w for w, slot in enumerate(row) if slot is None]
+        return (row, free[0]) if free else None
+
+    def store(self, key, next_hop, victims):
         place = self.free_way(key)
         if place is not None:
             t, w = place
@@ -192,23 +214,22 @@ class Slice:
         if len(self.stash) >= self.stash_entries:
             return TABLE_FULL
         carry = (key, next_hop)
-        enabled = [t for t in range(2) if self.enables[t]]
-        if len(enabled) == 2:
-            table = 0
+        if all(self.enables):
+            # each move writes the carry over the victim and probes the entry it displaced
+            ways, table = victims
             for _ in range(MAX_MOVES):
                 row = self.tables[table][bucket(table, self.seeds[table], carry[0])]
-                free = [w for w, slot in enumerate(row) if slot is None]
-                if free:
-                    row[free[0]] = carry
-                    carry = None
-                    break
-                way = self.victim_way
-                self.victim_way = (self.victim_way + 1) % WAYS
-                row[way], carry = carry, row[way]
+                row[ways[table]], carry = carry, row[ways[table]]
+                self.moves += 1
+                ways, _ = self.probe()
                 table ^= 1
-        if carry is not None:
-            self.stash[carry[0]] = carry[1]
-            self.stash_peak = max(self.stash_peak, len(self.stash))
+                place = self.room(table, carry[0])
+                if place is not None:
+                    row, way = place
+                    row[way] = carry
+                    return INSERTED
+        self.stash[carry[0]] = carry[1]
+        self.stash_peak = max(self.stash_peak, len(self.stash))
         return INSERTED
 
     def remove(self, key):
@@ -221,6 +242,7 @@ class Slice:
 
     def drain(self):
         for key in list(self.stash):
+            self.probe()
             place = self.free_way(key)
             if place is not None:
                 t, w = place
@@ -251,12 +273,14 @@ class Slice:
         tag = (word >> 44) & 0xFF
         key = word & KEY_MASK
         if opcode == OP_INSERT:
+            victims = self.probe()
             if self.find(key) is not None:
                 self.replace(key, next_hop)
                 status = UPDATED
             else:
-                status = self.store(key, next_hop)
+                status = self.store(key, next_hop, victims)
         elif opcode == OP_DELETE:
+            self.probe()
             if self.find(key) is None:
                 status = NOT_FOUND
             else:
@@ -434,10 +458,9 @@ def collide_capacity(collide, collide_hops, stash_entries, enables):
     return accepted
 
 
-def load_run(keys, next_hops, stash_entries, policy):
-    """Inserts the load set back to back, with no drain between inserts."""
-    model = Slice(stash_entries, drain=False)
-    model.victim_way = policy
+def insert_run(keys, next_hops, stash_entries, start=LFSR_RESET):
+    """Inserts keys back to back from reset, so the drain never runs between them."""
+    model = Slice(stash_entries, drain=False, lfsr=start)
     statuses = []
     for tag, (key, next_hop) in enumerate(zip(keys, next_hops)):
         first, second = insert_words(tag, key, next_hop)
@@ -445,6 +468,54 @@ def load_run(keys, next_hops, stash_entries, policy):
         ack = model.request(second)[0]
         statuses.append((ack >> 20) & 0xF)
     return statuses, model.stash_peak
+
+
+def placement_run(keys, stash_entries, pause=None, turn=False):
+    """Status and moves of each insert, with one drain step before insert pause.
+
+    turn takes the other first table at the insert after the drain step.
+    """
+    model = Slice(stash_entries, drain=False)
+    statuses = []
+    moves = []
+    for i, key in enumerate(keys):
+        if i == pause:
+            if len(model.stash) != 1:
+                raise SystemExit("placement set: %d stash entries at the pause" % len(model.stash))
+            model.drain()
+            if len(model.stash) != 1:
+                raise SystemExit("placement set: the drain step moved its entry")
+            if turn:
+                draw = model.probe
+
+                def probe():
+                    model.probe = draw
+                    ways, first = draw()
+                    return ways, first ^ 1
+                model.probe = probe
+        before = model.moves
+        first, second = insert_words(i, key, i + 1)
+        model.request(first)
+        statuses.append((model.request(second)[0] >> 20) & 0xF)
+        moves.append(model.moves - before)
+    return statuses, moves
+
+
+def placement_pause(keys, stash_entries):
+    """The first insert that can follow a drain step and depend on it.
+
+    The stash must hold one entry, which the drain then finds at the first step of its pass,
+    the insert must displace, and the drain step must change its first table.
+    """
+    model = Slice(stash_entries, drain=False)
+    for i, key in enumerate(keys):
+        displaces = model.find(key) is None and model.free_way(key) is None
+        if len(model.stash) == 1 and displaces and (model.lfsr >> 3 ^ model.lfsr >> 4) & 1:
+            return i
+        first, second = insert_words(i, key, i + 1)
+        model.request(first)
+        model.request(second)
+    raise SystemExit("placement set: no place for the pause")
 
 
 def generate(out, load, max_stash_peak):
@@ -509,17 +580,18 @@ def generate(out, load, max_stash_peak):
     # load set
     load_hops = [rng.randrange(1, 0x10000) for _ in load_keys]
     peaks = []
-    for policy in range(WAYS):
-        statuses, peak = load_run(load_keys, load_hops, min(STASH_SIZES), policy)
+    for start in LOAD_STARTS:
+        statuses, peak = insert_run(load_keys, load_hops, min(STASH_SIZES), start)
         if any(s != INSERTED for s in statuses):
-            raise SystemExit("load set: an insert was refused at victim policy %d" % policy)
+            raise SystemExit("load set: an insert was refused from LFSR start %02x" % start)
         peaks.append(peak)
     if max(peaks) > max_stash_peak:
         raise SystemExit("load set: stash peak %d over the margin of %d" % (max(peaks), max_stash_peak))
     write_hex(out / "load.hex",
               ["%d random keys, %.1f%% of the 2048 table entries" % (load_count, 100.0 * load_count / 2048),
-               "inserted back to back with no drain, the model's stash peaked at %s entries"
-               % "/".join(str(p) for p in peaks),
+               "inserted back to back with no drain, the model's stash peaked at %s entries "
+               "from LFSR starts %s" % ("/".join(str(p) for p in peaks),
+                                        "/".join("%02x" % v for v in LOAD_STARTS)),
                "record: expected status[63:60], next hop[59:44], key[43:0]"],
               [record(INSERTED, h, k) for k, h in zip(load_keys, load_hops)])
 
@@ -532,6 +604,27 @@ def generate(out, load, max_stash_peak):
                "record: table[63:60], next hop[59:44], key[43:0]"],
               [record(i // (BUCKETS * WAYS), h, k)
                for i, (k, h) in enumerate(zip(fill, fill_hops))])
+
+    # Random keys past the capacity of tables and stash, with one pause for a drain step
+    placement_keys = random_keys(rng, PLACEMENT_KEYS, used)
+    pause = placement_pause(placement_keys, PLACEMENT_STASH)
+    statuses, moves = placement_run(placement_keys, PLACEMENT_STASH, pause)
+    if placement_run(placement_keys, PLACEMENT_STASH, pause, turn=True)[1] == moves:
+        raise SystemExit("placement set: the first table after the pause changes no move")
+    full = [i for i, status in enumerate(statuses) if status == TABLE_FULL]
+    if not full:
+        raise SystemExit("placement set: no insert was refused")
+    records = [record(status, count, key) for status, count, key in zip(statuses, moves, placement_keys)]
+    records.insert(pause, PAUSE << 60)
+    write_hex(out / "placement.hex",
+              ["%d random keys inserted back to back from reset into %d stash entries, with a pause "
+               "before insert %d" % (PLACEMENT_KEYS, PLACEMENT_STASH, pause),
+               "in which the drain examines its one stash entry once; %d moves in all, the first "
+               "TABLE_FULL at insert %d and %d refused" % (sum(moves), full[0], len(full)),
+               "record 0: STASH_ENTRIES[11:0]; 15 in [63:60] is the pause",
+               "other records: expected status[63:60], moves[59:44], key[43:0]; the next hop is the "
+               "insert's number from 1"],
+              [PLACEMENT_STASH] + records)
 
     # stuck cells for the memory test
     faults = [(5, 0x9C, 37, 1), (2, 0x03, 0, 0), (0, 0x00, 63, 1), (7, 0xFF, 12, 0)]
@@ -594,8 +687,8 @@ def check(out):
     results["capacity.hex"] = problem
 
     load = read_hex(out / "load.hex")
-    statuses, _ = load_run([w & KEY_MASK for w in load], [(w >> 44) & 0xFFFF for w in load],
-                           min(STASH_SIZES), 0)
+    statuses, _ = insert_run([w & KEY_MASK for w in load], [(w >> 44) & 0xFFFF for w in load],
+                             min(STASH_SIZES))
     problem = None
     for i, (word, status) in enumerate(zip(load, statuses)):
         if word >> 60 != status:
@@ -634,9 +727,21 @@ def check(out):
             break
     results["buckets.hex buckets"] = problem
 
+    placement = read_hex(out / "placement.hex")
+    inserts = [w for w in placement[1:] if w >> 60 != PAUSE]
+    pause = [w >> 60 for w in placement[1:]].index(PAUSE)
+    statuses, moves = placement_run([w & KEY_MASK for w in inserts], placement[0], pause)
+    problem = None
+    for i, (word, status, count) in enumerate(zip(inserts, statuses, moves)):
+        if word >> 60 != status or (word >> 44) & 0xFFFF != count:
+            problem = "insert %d: file says %s after %d moves, model gives %s after %d" % (
+                i, STATUS_NAMES[word >> 60], (word >> 44) & 0xFFFF, STATUS_NAMES[status], count)
+            break
+    results["placement.hex statuses and moves"] = problem
+
     spread = [w & KEY_MASK for w in read_hex(out / "spread.hex")]
     all_keys = keys + spread + [w & KEY_MASK for w in load] + corner + shared
-    all_keys += [w & KEY_MASK for w in fill]
+    all_keys += [w & KEY_MASK for w in fill] + [w & KEY_MASK for w in inserts]
     results["no key in two sets"] = None if len(set(all_keys)) == len(all_keys) else "a key repeats"
 
     results["request sequence"] = sequence_problem(spread[0])

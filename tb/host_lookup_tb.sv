@@ -125,7 +125,9 @@ module host_lookup_tb;
   logic [63:0] capacity_row = '0;
   logic [63:0] stuck_cases [16];
   logic [63:0] bucket_cases [2048];
+  logic [63:0] placement_cases [2304];
   int          load_count;
+  int          placement_count;
 
   function automatic logic [43:0] collide_key(int i);
     return collide_cases[i][43:0];
@@ -477,10 +479,15 @@ module host_lookup_tb;
     endcase
   endfunction
 
+  bit     ack_timing = 1'b0;
+  longint ack_edges[$];
+
   function automatic void take_result(logic [31:0] word, longint at_edge);
     if (!results_allowed)
       fail($sformatf("result word %h after reset before the first request", word));
     last_result_edge = at_edge;
+    if (ack_timing && word[31])
+      ack_edges.push_back(at_edge);
     if (word[31])
       check_ack(word);
     else
@@ -1114,6 +1121,71 @@ module host_lookup_tb;
     if (routes.size() != load_count)
       fail($sformatf("%0d of %0d load keys stored after re-inserts", routes.size(), load_count));
     check("R4 delete and re-insert", $sformatf("%0d keys deleted and inserted again", deleted));
+  endtask
+
+  // Random keys past the capacity, sent back to back from reset so that the drain runs only in
+  // the one pause, where it examines its single stash entry once. The status and the moves of
+  // every insert then follow from the victim ways and first tables that the LFSR gave.
+  task automatic test_placement();
+    localparam int PAUSE = 15;
+    localparam int PAUSE_CYCLES = 96;
+    int          moves[$];
+    bit          timed[$];
+    logic [43:0] keys[$];
+    int          refused = 0;
+    int          paused = 0;
+    int          base = -1;
+    int          per_move = -1;
+    longint      interval;
+
+    if (placement_cases[0] != 64'(STASH))
+      fail($sformatf("tests/cases/placement.hex is for %0d stash entries, the slice has %0d",
+                     placement_cases[0], STASH));
+    ack_edges.delete();
+    ack_timing = 1'b1;
+    for (int i = 1; i <= placement_count; i++) begin
+      if (placement_cases[i][63:60] == 4'(PAUSE)) begin
+        // The one stash entry is entry 0, where the pointer still stands, and a pass takes two
+        // idle cycles per entry, so the drain examines it once in the pause.
+        wait_idle();
+        cycles(PAUSE_CYCLES);
+        paused++;
+        continue;
+      end
+      send_insert(placement_cases[i][43:0], 16'(moves.size() + 1), int'(placement_cases[i][63:60]));
+      timed.push_back(moves.size() > 0 && placement_cases[i - 1][63:60] != 4'(PAUSE));
+      moves.push_back(int'(placement_cases[i][59:44]));
+      keys.push_back(placement_cases[i][43:0]);
+      if (placement_cases[i][63:60] == 4'(TABLE_FULL))
+        refused++;
+    end
+    wait_idle(400000, "placement inserts");
+    ack_timing = 1'b0;
+    if (paused != 1)
+      fail($sformatf("tests/cases/placement.hex has %0d pauses, expected 1", paused));
+    if (ack_edges.size() != moves.size())
+      fail($sformatf("%0d acknowledgements for %0d inserts", ack_edges.size(), moves.size()));
+
+    // back to back, each move adds the same number of cycles to an insert
+    foreach (moves[i]) begin
+      if (!timed[i])
+        continue;
+      interval = ack_edges[i] - ack_edges[i - 1];
+      if (base < 0 && moves[i] == 0)
+        base = int'(interval);
+      else if (base >= 0 && per_move < 0 && moves[i] > 0)
+        per_move = int'(interval - base) / moves[i];
+    end
+    if (base < 0 || per_move <= 0)
+      fail("placement inserts give no cycle count for a move");
+    foreach (moves[i])
+      if (timed[i] && ack_edges[i] - ack_edges[i - 1] != longint'(base + per_move * moves[i]))
+        fail($sformatf("insert %0d (key %h) took %0d cycles, expected %0d for %0d moves", i + 1,
+                       keys[i], ack_edges[i] - ack_edges[i - 1], base + per_move * moves[i],
+                       moves[i]));
+    lookup_all();
+    check("victim choice", $sformatf("%0d inserts and a pause, %0d refused, each status and each count of moves as the model gives (%0d cycles and %0d per move)",
+                                     moves.size(), refused, base, per_move));
   endtask
 
   // rst_n alone during traffic, inside a two-beat insert and during a displacement
@@ -2397,6 +2469,7 @@ module host_lookup_tb;
     case (name)
       "workload":           test_workload();
       "load":               test_load();
+      "placement":          test_placement();
       "core_reset":         test_core_reset();
       "insert_reset":       test_insert_reset();
       "stray_second":       test_stray_second();
@@ -2461,13 +2534,20 @@ module host_lookup_tb;
     load_count = 0;
     while (load_count < 2048 && load_cases[load_count] != '0)
       load_count++;
+    for (int i = 0; i < 2304; i++)
+      placement_cases[i] = '0;
+    $readmemh("tests/cases/placement.hex", placement_cases);
+    placement_count = 0;
+    while (placement_count < 2303 && placement_cases[placement_count + 1] != '0)
+      placement_count++;
     foreach (capacity_cases[i])
       if (capacity_cases[i][59:48] == 12'(STASH))
         capacity_row = capacity_cases[i];
     if (capacity_row == '0)
       fail($sformatf("tests/cases/capacity.hex has no record for %0d stash entries", STASH));
     if (collide_cases[105] == '0 || spread_cases[511] == '0 || corner_cases[15] == '0 ||
-        shared_cases[383] == '0 || bucket_cases[2047] == '0 || load_count < 1900)
+        shared_cases[383] == '0 || bucket_cases[2047] == '0 || load_count < 1900 ||
+        placement_count < 2048)
       fail("tests/cases incomplete");
 
     $display("run %s, core_clk %0.3f ns, tck %0.1f ns, %0d stash entries", test_name, period_ns,
