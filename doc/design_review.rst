@@ -410,15 +410,20 @@ Mutant survivors
 
 The mutant check of sign-off (``signoff run --only design,mutants``) on
 commit e5dd446 caught 27 of the 30 mutants drawn over all modules and 17
-of the 20 in the control logic. The six survivors are answered here: one by
-a new testbench check, four by a proof that they change nothing at the ports
-in operation, and one is kept. The tool draws again when the text of an
+of the 20 in the control logic. The six survivors are answered here: two by
+new testbench checks and four by a proof that they change nothing at the
+ports in operation. The tool draws again when the text of an
 expression changes, and after the drain read register (P5) it drew the same
 mutations with the last three numbered 96, 104 and 108 instead of 97, 105
 and 110, and the stash one on line 64. The numbers below are those of the
 current draw. With the changes below, ``signoff run --only
 lock,design,bench,coverage,mutants`` on the working tree of the fourth pass
-caught 28 of 30 and 17 of 20, mutant 10 by ``+test=mbist_reset``.
+caught 28 of 30 and 17 of 20, mutant 10 by ``+test=mbist_reset``. With
+``+test=placement`` added, ``signoff run signoff/host_lookup.toml -j 3 --only
+lock,design,bench,coverage,mutants`` on commit 48703d4 caught 28 of 30 and 18
+of 20, mutant 104 by ``+test=seed_enable+load+placement``, and every bench
+run passed. That run left 8, 9, 96 and 108, the four proved below (the
+proofs were not run again on that commit).
 
 ``make mutant-proofs`` runs the proofs (``scripts/mutant_proof.py``, with
 the mutants in ``tests/formal/survivors.json``). Each compares the design
@@ -501,12 +506,21 @@ proofs take about 5.5 minutes with four threads.
      - ``state == PROBE`` inverted for ``first_table``
        (``rtl/insert_engine.sv`` line 505), so the table that a cuckoo
        insert displaces into first is drawn at another time.
-     - Kept. The mutant can show at the ports, as other acknowledgement
-       times and another split of entries between ways and stash, but the
-       interface leaves the choice of place and of displaced entry open and
-       a test must not depend on it. No proof was tried.
-     - none
-     - survives
+     - The register then loads at write and acknowledgement slots. Such a
+       slot sees the LFSR value that the next probe sees, except after a
+       drain probe that finds no room, so only an insert that displaces
+       right after such a probe gets another first table. The interface
+       now specifies the free way, the victims and the LFSR (Hashing and
+       placement), and the model follows it. The new test sends 2,176
+       random keys back to back from reset with one pause, in which the
+       drain examines its single stash entry once, before an insert whose
+       first table that step changes. It checks the status of every insert
+       and, from the acknowledgement times, its number of moves. A copy of
+       the RTL with the mutation fails at insert 2,096 (INSERTED where the
+       model gives TABLE_FULL), and one with the whole condition inverted
+       fails at insert 2,093.
+     - ``+test=seed_enable+load+placement``, line ``victim choice``
+     - check added, runs pass; caught in the run on 48703d4
    * - 108
      - Bit 4 of the reset value of ``slot_gap`` inverted, 15 instead of 31
        (``rtl/insert_engine.sv`` line 153).

@@ -618,9 +618,9 @@ def generate(out, load, max_stash_peak):
     records.insert(pause, PAUSE << 60)
     write_hex(out / "placement.hex",
               ["%d random keys inserted back to back from reset into %d stash entries, with a pause "
-               "before insert %d" % (PLACEMENT_KEYS, PLACEMENT_STASH, pause),
+               "before insert %d" % (PLACEMENT_KEYS, PLACEMENT_STASH, pause + 1),
                "in which the drain examines its one stash entry once; %d moves in all, the first "
-               "TABLE_FULL at insert %d and %d refused" % (sum(moves), full[0], len(full)),
+               "TABLE_FULL at insert %d and %d refused" % (sum(moves), full[0] + 1, len(full)),
                "record 0: STASH_ENTRIES[11:0]; 15 in [63:60] is the pause",
                "other records: expected status[63:60], moves[59:44], key[43:0]; the next hop is the "
                "insert's number from 1"],
@@ -735,7 +735,7 @@ def check(out):
     for i, (word, status, count) in enumerate(zip(inserts, statuses, moves)):
         if word >> 60 != status or (word >> 44) & 0xFFFF != count:
             problem = "insert %d: file says %s after %d moves, model gives %s after %d" % (
-                i, STATUS_NAMES[word >> 60], (word >> 44) & 0xFFFF, STATUS_NAMES[status], count)
+                i + 1, STATUS_NAMES[word >> 60], (word >> 44) & 0xFFFF, STATUS_NAMES[status], count)
             break
     results["placement.hex statuses and moves"] = problem
 

@@ -25,7 +25,7 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | key-to-result latency | at most 8 cycles | 6 cycles (5 without an engine slot) | sign-off bench |
 | R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | sign-off bench |
 | coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 17 of 20; four survivors proved equivalent in operation, one open | sign-off mutants, `make mutant-proofs` |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors proved equivalent in operation | sign-off mutants (`--only lock,design,bench,coverage,mutants` on commit 48703d4), `make mutant-proofs` |
 | cells | about 30,000 (ceiling 60,000) | 29,304 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
 | die area | at most 22,952 um2 | 22,952 um2 (151 x 152 um) | sign-off goals |
 | utilization after scan swap | 52% | 51.5% on 151 x 152 um (57% routed) | `make check-floorplan` |
