@@ -9,13 +9,16 @@ east edge, and the TAP, scan and clock pins are on the south edge. The slice
 has its own power mesh up to M9, which is fed by the chip's bumps directly
 above it, so the parent routes nothing over it.
 
-The slice is not signed off yet. The clock, timing, power and drop figures
-in these notes come from the fourth full pass (``make signoff`` on the
-database of commit d977b10, run pass4-signoff in the runs table), and the
-pin positions, straps and wire lengths from the second full pass (commit
-210d729), whose floorplan and grid are the same. Each table names its run.
-The fourth pass met setup, hold and the insertion delay in every mode and
-missed only data slew, at 4 pins at SS and 8 at FF inside the slice.
+Release 1.0 is the database of run rel-1.0 (``make signoff`` from a clean
+checkout of commit cf04719, *Runs*, Release 1.0), which gives this slice's
+final setup, hold, slew and pin map figures. The clock, power and drop
+figures in these notes and the model check come from the fourth full pass
+(``make signoff`` on the database of commit d977b10, run pass4-signoff in
+the runs table) unless a table names release 1.0, and the pin positions,
+straps and wire lengths from the second full pass (commit 210d729), whose
+floorplan and grid are the same. Each table names its run. The release
+run's own insertion delay, power and drop stand beside the fourth pass's in
+*Runs*, Release 1.0, Figures.
 
 Ports
 -----
@@ -322,9 +325,9 @@ Test access
 Scan
 ~~~~
 
-Every flop is on one of 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 548
-or 549 flops each and 166 lockup latches in all. The latches add no shift
-cycle. Chain 0 starts with the TAP's two falling-edge flops.
+Every flop is on one of 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 552
+or 553 flops each and 168 lockup latches in all (release 1.0). The latches
+add no shift cycle. Chain 0 starts with the TAP's two falling-edge flops.
 
 .. list-table::
    :header-rows: 1
@@ -699,8 +702,8 @@ the func file, as ``mbist.sdc`` reads ``func.sdc``. The files follow
 Test pin map
 ~~~~~~~~~~~~
 
-The map is written again from ``final.odb`` (16 chains of 548 to 549 flops
-with 166 lockup latches), and ``make check-test-pins`` fails if the committed
+The map is written again from ``final.odb`` (16 chains of 552 to 553 flops
+with 168 lockup latches in release 1.0), and ``make check-test-pins`` fails if the committed
 *Test pins and scan chains* differs from it. It passed, and it failed on a copy
 with one chain length changed.
 

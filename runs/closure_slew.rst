@@ -58,9 +58,62 @@ FF                 80 (341.6 ps)   19 (388.7 ps)   8 (336.0 ps)
 =================  ==============  ==============  ==============
 
 The third pass's figures are from a scratch sign-off of its database. The
-class stays open in the list of pending items after these three attempts.
-The remaining pins are on the same kind of net: a far load of a stash
-broadcast net, and one scan connection between stash flops. What was not
-tried is a repair of the few nets left on the routed database, with new
-buffers routed incrementally as the hold buffer was, and a check at global
-route that reads slew on the global routes with M2 and M3 resistance.
+remaining pins are on the same kind of net: a far load of a stash broadcast
+net, and one scan connection between stash flops.
+
+Fourth fix (release run)
+------------------------
+
+The nets left over are now chosen on the routed database itself. The ECO
+starts with an extraction of ``9_route.odb``, and a session of its own
+(``flow/eco_slew.tcl``) reads the slew of every pin at SS and FF from those
+parasitics. A net with a pin over 300 ps is repaired. When the driver's own
+output is over 250 ps, its loads more than 5 um away get one buffer beside
+the driver. Otherwise the loads over 285 ps are grouped within 12 um, and
+each group gets a buffer at its centre, or half way from the driver when the
+centre is more than 25 um away. The buffer is a BUFx4, BUFx6f or BUFx10 by the
+size of the group, and a group whose loads have less than 30 ps of setup
+slack is left alone. The new cells are legalised with every other cell
+locked, their nets and the nets of the cells within 3 um of them lose their
+wires, and global and detailed routing run incrementally
+(``flow/eco_route.tcl``, shared with the hold buffers). The flavour swaps
+and hold buffers follow on a second extraction.
+
+On the fourth pass's routed database a trial of this session stopped in
+detailed routing on a pin that had lost its access point::
+
+    [ERROR DRT-1231] Pin u_stash.g_entry\[55\].key_q\[7\]$_DFF_P_/SI does not have access point
+
+The router names the pin only in its messages, so the ECO captures the
+router's output, clears the wires around that pin's cell and routes again,
+up to four times.
+
+In the release run (commit cf04719, run rel-1.0 in the runs table) the
+session repaired four nets with 10 buffers, among them the ``scan_en`` branch
+that feeds the SE pins of the stash's key copies (``net8344``, 70 loads, a
+BUFx10 for 54 of them) and a drain-select net (``net5404``, seven BUFx4 for
+groups of one to six loads)::
+
+    net net8344 driver load_slew8344/Y BUFx24_ASAP7_75t_R slew 54.8 ps, 70 loads, worst 350.6 ps
+      eco_slew_buffer_29212 BUFx10_ASAP7_75t_R at 86.2 100.5 drives 54 loads, setup 1000000000.0 ps
+    ECO slew: 10 buffers added, detailed route 0 violations
+
+(The setup figure of 10^9 ps marks loads with no timed path, here SE pins.)
+Incremental detailed routing started from 19,385 violations and ended with
+none. The same flow without the session (run rel-noslew, commit 890424f,
+the same routed database) read 20 pins over at SS, 21 at TT and 34 at FF,
+all on that ``scan_en`` branch, so that database moved the problem from the
+drain-select and write-data nets of the fourth pass to the SE pins.
+
+=================  ==============  ==============  ==============  ==============  ==============
+pins over 320 ps   second pass     third pass      fourth pass     rel-noslew      rel-1.0
+=================  ==============  ==============  ==============  ==============  ==============
+SS                 29 (348.8 ps)   33 (396.0 ps)   4 (393.2 ps)    20 (325.3 ps)   0 (293.5 ps)
+TT                 26              19 (385.8 ps)   0 (318.5 ps)    21 (330.0 ps)   0 (286.5 ps)
+FF                 80 (341.6 ps)   19 (388.7 ps)   8 (336.0 ps)    34 (349.2 ps)   0 (297.2 ps)
+=================  ==============  ==============  ==============  ==============  ==============
+
+The session cost 1.3 ps of setup at SS (+15.8 ps without it, +14.5 ps with
+it) and took the worst hold slack at FF in shift from +0.64 ps to +0.13 ps,
+on ``scan_in[2]`` to ``u_frontend.back_word[48]$_SDFF_PN0_/SI``. The row for
+data slew was taken out of the list of pending items.

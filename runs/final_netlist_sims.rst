@@ -2,7 +2,9 @@ Final-netlist test simulations
 ==============================
 
 The hand-back asks for two simulations on the final netlist. Both ran on the
-``final.v`` of the fourth pass (database of commit d977b10).
+``final.v`` of the fourth pass (database of commit d977b10), and again in
+the release run rel-1.0 (commit cf04719), with the same results and log
+lines.
 
 Scan shift through every chain is ``make scan-sim`` (``scripts/scan_sim.py``
 with the ASAP7 cell models), part of ``make signoff``::

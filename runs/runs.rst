@@ -38,6 +38,8 @@ pass4-grt           772d952  global rte   -15.6     -274.3   +11.5      0       
 pass4-drt           d977b10  det. route   n/a       n/a      n/a        0         0      n/a         Closure: setup at SS
 pass4-eco           d977b10  ECO          +8.5      0        -2.8 (FF)  n/a       0      n/a         Closure: hold at FF
 pass4-signoff       d977b10  sign-off     +8.3      0        +8.05 (FF) n/a       0      57%         Closure: setup at SS
+rel-noslew          890424f  sign-off     +15.8     0        +0.64 (FF) n/a       0      51.5%       Release 1.0
+rel-1.0             cf04719  sign-off     +14.5     0        +0.13 (FF) n/a       0      51.5%       Release 1.0
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
