@@ -420,10 +420,11 @@ current draw. With the changes below, ``signoff run --only
 lock,design,bench,coverage,mutants`` on the working tree of the fourth pass
 caught 28 of 30 and 17 of 20, mutant 10 by ``+test=mbist_reset``. With
 ``+test=placement`` added, ``signoff run signoff/host_lookup.toml -j 3 --only
-lock,design,bench,coverage,mutants`` on commit 48703d4 caught 28 of 30 and 18
-of 20, mutant 104 by ``+test=seed_enable+load+placement``, and every bench
-run passed. That run left 8, 9, 96 and 108, the four proved below (the
-proofs were not run again on that commit).
+lock,design,bench,coverage,mutants`` on the commit that added it caught 28
+of 30 and 18 of 20, mutant 104 by ``+test=seed_enable+load+placement``, and
+every bench run passed. That run left 8, 9, 96 and 108, the four proved
+below. The sign-off of release 1.0 (run rel-1.0) gave the same counts and
+survivors, and ``make mutant-proofs`` passed (four proofs) in that run.
 
 ``make mutant-proofs`` runs the proofs (``scripts/mutant_proof.py``, with
 the mutants in ``tests/formal/survivors.json``). Each compares the design
@@ -520,7 +521,7 @@ proofs take about 5.5 minutes with four threads.
        model gives TABLE_FULL), and one with the whole condition inverted
        fails at insert 2,093.
      - ``+test=seed_enable+load+placement``, line ``victim choice``
-     - check added, runs pass; caught in the run on 48703d4
+     - check added, runs pass; caught in the run that added it and in run rel-1.0
    * - 108
      - Bit 4 of the reset value of ``slot_gap`` inverted, 15 instead of 31
        (``rtl/insert_engine.sv`` line 153).

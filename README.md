@@ -14,10 +14,10 @@ functional SRAM ports and an 1149.1-style TAP.
 
 ## Targets and measured results
 
-Figures come from the fourth full `make signoff` (run pass4-signoff in
-`runs/runs.rst`), whose database was built at commit d977b10 with 8 threads
-and signed off on the tree of commit 6f7e035, unless another run is named.
-Figures that rest on the SRAM's typical-only model are estimates.
+Figures come from release 1.0: one `make signoff` from a clean checkout of
+commit cf04719 with an empty `build/` and 8 threads (run rel-1.0 in
+`runs/runs.rst`, record in `runs/release_1_0.rst`), unless another run is
+named. Figures that rest on the SRAM's typical-only model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,19 +25,19 @@ Figures that rest on the SRAM's typical-only model are estimates.
 | key-to-result latency | at most 8 cycles | 6 cycles (5 without an engine slot) | sign-off bench |
 | R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | sign-off bench |
 | coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors proved equivalent in operation | sign-off mutants (`--only lock,design,bench,coverage,mutants` on commit 48703d4), `make mutant-proofs` |
-| cells | about 30,000 (ceiling 60,000) | 29,304 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors proved equivalent in operation | sign-off mutants, `make mutant-proofs` |
+| cells | about 30,000 (ceiling 60,000) | 29,238 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
 | die area | at most 22,952 um2 | 22,952 um2 (151 x 152 um) | sign-off goals |
-| utilization after scan swap | 52% | 51.5% on 151 x 152 um (57% routed) | `make check-floorplan` |
+| utilization after scan swap | 52% | 51.5% on 151 x 152 um | `make check-floorplan` |
 | die aspect | at most 1.3 | 1.007 | sign-off goals |
-| setup at 0.8 ns | no negative slack | +8.3 ps at SS in func and mbist, +164 ps TT, +214 ps FF; shift +437 ps at SS | sign-off slack |
-| hold at SS and FF | no negative slack | +17.9 ps SS, +8.05 ps FF, every mode | sign-off slack |
-| insertion delay | at most 350 ps at SS | 318.6 ps at the latest sink, mean 292.0 ps; macro lead 49.8 to 72.9 ps at SS, 44.1 to 53.1 ps at FF | `make insertion-delay` |
-| clock-pin slew | at most 60 ps | 57.6 ps at TT | sign-off clocks |
-| data slew | at most 320 ps | **not met**: 393.2 ps at SS at 4 pins, 336.0 ps at FF at 8 pins (stash broadcast nets); TT met | sign-off electrical |
+| setup at 0.8 ns | no negative slack | +14.5 ps at SS in func and mbist, +162 ps TT, +222 ps FF; shift +451 ps at SS | sign-off slack |
+| hold at SS and FF | no negative slack | +9.7 ps SS, +0.13 ps FF (shift, on `scan_in[2]`), every mode | sign-off slack |
+| insertion delay | at most 350 ps at SS | 310.1 ps at the latest sink, mean 285.7 ps; macro lead 49.5 to 59.7 ps at SS, 40.2 to 45.2 ps at FF | `make insertion-delay` |
+| clock-pin slew | at most 60 ps | 58.35 ps at TT | sign-off clocks |
+| data slew | at most 320 ps | 293.5 ps at SS, 297.2 ps at FF, every mode | sign-off electrical |
 | scan chains | 16, within 2% | 16 of 552 to 553 flops, 168 lockup latches; shift simulation passes | `make chain-lengths`, `make scan-sim` |
-| SLVT share | at most 25% | 18.6% of cells | `make slvt-share` |
-| static IR drop | at most 3% per rail | 0.72% VDD, 0.80% VSS at 38.7 mW on the workload (TT) | sign-off ir |
+| SLVT share | at most 25% | 18.75% of cells | `make slvt-share` |
+| static IR drop | at most 3% per rail | 0.65% VDD, 0.83% VSS at 38.67 mW on the workload (TT) | sign-off ir |
 | DRC, LVS, routing | clean | 0 judged DRC markers (deck on 52 of 256 windows, as the command chooses), LVS passes, 0 opens and 0 router violations | sign-off drc, lvs, routing |
 
 ## Layout of the repository
@@ -68,7 +68,7 @@ command, which the project needs and does not contain: only its
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, then the flow through placement with its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), `signoff run --early` and the floorplan check |
 | `make repair` | synthesis, floorplan, power grid, placement, scan swap and repair |
-| `make eco` | the post-route ECO on the routed database: extraction, threshold-voltage swaps in func and shift, hold buffers for what is left |
+| `make eco` | the post-route ECO on the routed database: extraction, buffers on the nets whose slew comes near the limit (routed incrementally), a second extraction, threshold-voltage swaps in func and shift, hold buffers for what is left |
 | `make handoff` | GDS, abstract, final netlist, SPEF for the slow and fast corners, Liberty models at SS and FF, one SDC per mode and the test pin map, into `build/flow` |
 | `make check-model` | the timing models and abstract in a small parent against flat timing at SS and FF |
 | `make mutant-proofs` | proofs that the mutants no testbench run can catch change nothing at the ports in operation |
@@ -80,31 +80,53 @@ and calls `make ci`.
 
 ## Status
 
-The design is not signed off. The fourth full `make signoff` (database of
-commit d977b10) gave `SIGNOFF FAIL` on one class, data slew, which stands in
-`signoff/pending` after three attempts (`runs/closure_slew.rst`): 4 pins at SS
-up to 393.2 ps and 8 at FF up to 336.0 ps, at far loads of the broadcast nets
-across the stash, against 320 ps. The slack check failed only on the pending
-row for setup and hold, which that run closed and which has been removed
-since. Every other check passed, and so did the project's scripts
-(insertion delay, SLVT share, four-state reset simulation, scan shift
-simulation, chain lengths, floorplan, test pin map, timing model and mutant
-proofs). A dependency of the last scripts re-synthesized from the later RTL
-of 1a1dd15 during that run, so the scan shift simulation, chain lengths,
-pin map, timing model and mutant proofs were run again by hand on the same
-final database (commands in `flow/scan.mk` and `flow/handoff.mk`), and the
-floorplan check and the netlist reset simulation ran on the stages of that
-later RTL, whose netlist is unchanged.
+Release 1.0 (tag `v1.0`, commit 38da467) is the database of run rel-1.0.
+`signoff run signoff/host_lookup.toml --release` on that database at
+38da467 gave `SIGNOFF PASS`, with nothing in `signoff/pending`. The project's
+scripts passed on the same database: insertion delay, SLVT share, four-state
+reset simulation on RTL and netlist, scan shift simulation on `final.v`,
+floorplan, timing model and mutant proofs in the run itself, and chain
+lengths and test pin map at 38da467.
+
+The release run's own `signoff run --record` at cf04719 failed on one item
+only, the row for data slew that `signoff/pending` still held and that the
+new slew buffers had made stale. Its chain-length and test-pin-map scripts
+failed on the committed pin map, which was still the fourth pass's. Both
+files were brought up to date (844818e, 38da467). Neither touches an input
+of a flow stage, so `make signoff` at the tagged commit rebuilds the same
+database, but it was not run again in full. What ran again on the release
+database at 38da467 is listed in `runs/release_1_0.rst`.
 
 Setup at SS was closed by a register at the end of the stash's drain read
 mux (commit 2c92cde, `runs/rtl_change_drain_read.rst`) and a post-route ECO
-stage of threshold-voltage swaps and hold buffers (`make eco`,
-`runs/closure_setup.rst`, `runs/closure_hold.rst`), and the insertion delay
-by an SLVT clock tree (`runs/closure_insertion.rst`).
+of threshold-voltage swaps and hold buffers (`runs/closure_setup.rst`,
+`runs/closure_hold.rst`), the insertion delay by an SLVT clock tree
+(`runs/closure_insertion.rst`), and data slew by buffers placed on the
+extracted routed database (`runs/closure_slew.rst`). The thinnest margin is
+hold at FF on the scan inputs (+0.13 ps in shift), where the ECO's own
+timing read +8.2 ps on its extraction. That gap was not traced.
+
+CI (`.ci/run` with an empty `HOME`) passed on cf04719 in 1,332 s, with two
+full runs routing beside it. The later commits change nothing that CI's checks
+judge, but CI was not run again on them.
 
 The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
 and has changed three times since: for the second design review (8cf2a78),
 for the drain read register (2c92cde) and for a simulation-only check in the
 insert engine (1a1dd15, no netlist change). The design has one level, so its
-sign-off timing is the flat timing. The hand-off views, their checks and
-what the integrating team needs are in `doc/integration.rst`.
+sign-off timing is the flat timing.
+
+## Hand-off views
+
+`make handoff` (part of `make signoff`) builds these into `build/flow`. None
+is committed. How each was made and checked is in `doc/integration.rst`.
+
+| view | file | made by |
+|---|---|---|
+| layout | `final.gds` | `flow/gds.py` from `final.def` with the kit's cell GDS |
+| abstract | `host_lookup.lef` | `flow/views.tcl`, checked by `scripts/check_abstract.tcl` |
+| netlist | `final.v` | `flow/finish.tcl` |
+| parasitics | `host_lookup_slow.spef`, `host_lookup_fast.spef` | extraction of the final database (one deck, so both carry the same RC) |
+| timing models | `host_lookup_slow.lib`, `host_lookup_fast.lib` | `flow/views.tcl`, func mode, each corner in a session of its own; checked by `make check-model` |
+| constraints | `host_lookup_func.sdc`, `host_lookup_mbist.sdc`, `host_lookup_shift.sdc` | `flow/views.tcl` |
+| test pin map | `test_pins.rst`, committed as `doc/test_pins.rst` | `scripts/scan_pinmap.py`; `make check-test-pins` compares the two |
