@@ -37,7 +37,10 @@ committed test pin map was still the fourth pass's::
 
 The other scripts passed: insertion delay (310.1 ps at SS), SLVT share
 (18.75%), four-state reset simulation on RTL and netlist, scan shift
-simulation, floorplan, timing model and the four mutant proofs.
+simulation, floorplan, timing model and the four mutant proofs
+(``MUTANT-PROOF PASS: 4 mutants equivalent to the design in operation``).
+The run ended with ``make signoff: failed: signoff chain-lengths
+check-test-pins``.
 
 The fallback run rel-noslew gave ``SIGNOFF OPEN``, open on data slew alone
 (20 pins over at SS, 34 at FF, worst 349.2 ps), with setup +15.8 ps and hold
