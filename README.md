@@ -14,10 +14,12 @@ functional SRAM ports and an 1149.1-style TAP.
 
 ## Targets and measured results
 
-Figures come from release 1.0: one `make signoff` from a clean checkout of
-commit cf04719 with an empty `build/` and 8 threads (run rel-1.0 in
-`runs/runs.rst`, record in `runs/release_1_0.rst`), unless another run is
-named. Figures that rest on the SRAM's typical-only model are estimates.
+Figures come from release 1.0, which is commit 38da467 with the database of
+run rel-1.0, unless another run is named. That run was one `make signoff`
+from a clean checkout of commit cf04719 with an empty `build/` and 8 threads
+(*Runs*, and the record *Release 1.0*). A full rebuild at commit 07157e6
+gave the same figures (see Status). Figures that rest on the SRAM's
+typical-only model are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -80,7 +82,11 @@ and calls `make ci`.
 
 ## Status
 
-Release 1.0 (tag `v1.0`, commit 38da467) is the database of run rel-1.0.
+Release 1.1 (clock-network power recovery) is in progress on main, and
+release 1.0 stays the release until 1.1 signs off.
+
+Release 1.0 is commit 38da467 with the database of run rel-1.0, which
+`make signoff` built from a clean checkout of commit cf04719.
 `signoff run signoff/host_lookup.toml --release` on that database at
 38da467 gave `SIGNOFF PASS`, with nothing in `signoff/pending`. The project's
 scripts passed on the same database: insertion delay, SLVT share, four-state
@@ -92,10 +98,17 @@ The release run's own `signoff run --record` at cf04719 failed on one item
 only, the row for data slew that `signoff/pending` still held and that the
 new slew buffers had made stale. Its chain-length and test-pin-map scripts
 failed on the committed pin map, which was still the fourth pass's. Both
-files were brought up to date (844818e, 38da467). Neither touches an input
-of a flow stage, so `make signoff` at the tagged commit rebuilds the same
-database, but it was not run again in full. What ran again on the release
-database at 38da467 is listed in `runs/release_1_0.rst`.
+files were brought up to date (844818e, 38da467), and neither is an input of
+a flow stage. What ran again on the release database at 38da467 is listed in
+the record *Release 1.0*.
+
+Release 1.0 rebuilds from its commit. One `make signoff` from a clean
+checkout of commit 07157e6, which adds only documents and run records to
+38da467, ran with an empty `build/` and 8 threads on a second machine of the
+same kind. It took 2 h 10 min, gave `SIGNOFF PASS` and ended with
+`make signoff: every check passed`. Its figures match run rel-1.0 to the
+last digit: setup +14.505 ps, hold +0.126 ps, 38.673 mW and 29,238 cells
+after synthesis.
 
 Setup at SS was closed by a register at the end of the stash's drain read
 mux (commit 2c92cde, `runs/rtl_change_drain_read.rst`) and a post-route ECO
