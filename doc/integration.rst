@@ -9,16 +9,12 @@ east edge, and the TAP, scan and clock pins are on the south edge. The slice
 has its own power mesh up to M9, which is fed by the chip's bumps directly
 above it, so the parent routes nothing over it.
 
-Release 1.0 is the database of run rel-1.0 (``make signoff`` from a clean
-checkout of commit cf04719, *Runs*, Release 1.0), which gives this slice's
-final setup, hold, slew and pin map figures. The clock, power and drop
-figures in these notes and the model check come from the fourth full pass
-(``make signoff`` on the database of commit d977b10, run pass4-signoff in
-the runs table) unless a table names release 1.0, and the pin positions,
-straps and wire lengths from the second full pass (commit 210d729), whose
-floorplan and grid are the same. Each table names its run. The release
-run's own insertion delay, power and drop stand beside the fourth pass's in
-*Runs*, Release 1.0, Figures.
+Release 1.0 is commit 38da467 with the database of run rel-1.0, which
+``make signoff`` built from a clean checkout of commit cf04719 (*Runs*,
+Release 1.0). That run gives the setup, hold, slew and pin map figures in
+these notes, and also the clock, power, drop and model check figures. The pin
+positions, straps and wire lengths come from the second full pass (commit
+210d729), whose floorplan and grid are the same. Each table names its run.
 
 Ports
 -----
@@ -156,8 +152,8 @@ Insertion delay
 The specification limits ``core_clk`` to 350 ps at every sink at SS, macro
 clock pins included. ``make insertion-delay`` measures each sink on the routed
 layout with sign-off's extraction and without OCV derates, and takes the later
-of the rising and the falling edge. The table gives its result for the fourth
-pass (database of d977b10).
+of the rising and the falling edge. The table gives its result for run
+rel-1.0 (database of cf04719).
 
 .. list-table::
    :header-rows: 1
@@ -173,47 +169,47 @@ pass (database of d977b10).
    * - func, mbist
      - SS
      - 9,003
-     - 318.6
-     - 145.7
-     - 292.0
-     - 49.8 to 72.9
+     - 310.1
+     - 142.8
+     - 285.7
+     - 49.8 to 59.7
    * - func, mbist
      - TT
      - 9,003
-     - 251.2
-     - 114.6
-     - 228.5
-     - 45.6 to 59.3
+     - 243.8
+     - 111.9
+     - 222.2
+     - 45.6 to 46.9
    * - func, mbist
      - FF
      - 9,003
-     - 216.7
-     - 98.1
-     - 195.2
-     - 44.1 to 53.1
+     - 209.3
+     - 95.6
+     - 188.9
+     - 40.9 to 45.2
    * - shift
      - SS
      - 9,183
-     - 318.6
-     - 145.7
-     - 291.4
-     - 49.1 to 72.2
+     - 310.1
+     - 142.8
+     - 285.4
+     - 49.5 to 59.4
    * - shift
      - TT
      - 9,183
-     - 251.2
-     - 114.6
-     - 227.6
-     - 44.7 to 58.4
+     - 243.8
+     - 111.9
+     - 221.7
+     - 45.1 to 46.3
    * - shift
      - FF
      - 9,183
-     - 216.7
-     - 98.1
-     - 194.2
-     - 43.1 to 52.0
+     - 209.3
+     - 95.6
+     - 188.2
+     - 40.2 to 44.5
 
-The latest sinks are stash flops inside the slice, 31.4 ps under the limit
+The latest sinks are stash flops inside the slice, 39.9 ps under the limit
 at SS. The tree's buffers and clock gates are SLVT, and the second pass,
 with LVT buffers, had reached 357.0 ps.
 
@@ -225,8 +221,8 @@ clock-tree script pads until they arrive about 50 ps ahead of the register mean
 at SS. The lead gives the macro read the
 time that it takes from the address path, and at FF it covers part of the
 macro's 50 ps hold time. It is wholly inside the slice and changes nothing at
-the ports. In the fourth pass it was 49.8 to 72.9 ps at SS and 44.1 to
-53.1 ps at FF in ``func`` and ``mbist``.
+the ports. In run rel-1.0 it was 49.8 to 59.7 ps at SS and 40.9 to 45.2 ps
+at FF in ``func`` and ``mbist``.
 
 Balancing the parser and the action stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,28 +240,29 @@ on the other.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Mean register latency, fourth pass (d977b10)
+   * - Mean register latency, run rel-1.0 (cf04719)
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` in ``func`` and ``mbist``
-     - 268.4
-     - 212.5
-     - 183.4
+     - 263.3
+     - 207.2
+     - 178.0
    * - ``core_clk`` in ``shift``
-     - 267.8
-     - 211.6
-     - 182.4
+     - 263.1
+     - 206.6
+     - 177.3
    * - ``tck`` in ``func`` and ``mbist``
-     - 212.3
-     - 149.8
-     - 116.8
+     - 227.2
+     - 160.4
+     - 125.1
 
-The 186 port registers of the slice sit within 27.7 ps of the ``core_clk``
-mean at SS (19.4 ps at FF) against sign-off's 40 ps limit. The requirement
-gives 350 ps as the figure that the parser and the action stage balance their
-trees to. The port budgets need more than that, namely the parent's port flops
-at the mean above, and any difference from it comes out of the budgets.
+In the same run the 183 ``core_clk`` port registers of the slice sit within
+25.6 ps of the ``core_clk`` mean at SS (16.6 ps at FF) against sign-off's
+40 ps limit. The requirement gives 350 ps as the figure that the parser and
+the action stage balance their trees to. The port budgets need more than
+that, namely the parent's port flops at the mean above, and any difference
+from it comes out of the budgets.
 
 Resets
 ------
@@ -443,41 +440,50 @@ pins of the abstract. The parent adds no strap of its own over the slice.
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-In the fourth pass (d977b10) sign-off measured power at TT (0.7 V) on the
-full-rate workload, with the stash full and the drain active, and the static
-drop at that power with ideal sources at the bump points.
+Sign-off's power check of run rel-1.0 (database of cf04719) measured the
+power at TT (0.7 V) over the whole ``test=workload`` run of the testbench,
+13,219 ns at 0.8 ns, and the static drop at that power with ideal sources at
+the bump points. The figures are therefore the average of the whole run,
+which covers the reset, the stash fill, 300 inserts, a lookup of every
+stored route and about 3,600 cycles at full rate. The full-rate part is
+about a fifth of the run. A figure for the full-rate part alone will come
+with release 1.1, which measures power in that window.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Fourth pass (d977b10), TT, workload
+   * - Run rel-1.0 (cf04719), TT, whole workload run
      - One slice
      - Eight slices
-   * - Macros (estimate, see below)
-     - 28.0 mW
-     - 224 mW
+   * - Macros (estimate, see Estimates)
+     - 28.05 mW
+     - 224.4 mW
    * - Clock network
-     - 5.4 mW
-     - 43 mW
-   * - Registers
-     - 2.4 mW
-     - 19 mW
-   * - Logic
-     - 2.9 mW
-     - 23 mW
+     - 5.26 mW
+     - 42.0 mW
+   * - Sequential cells
+     - 2.43 mW
+     - 19.4 mW
+   * - Combinational cells
+     - 2.94 mW
+     - 23.5 mW
    * - Total
-     - 38.7 mW
-     - 310 mW
+     - 38.673 mW
+     - 309.4 mW
+   * - Leakage, included in the rows above
+     - 1.32 mW, of which 1.03 mW in the macros
+     - 10.6 mW
 
-That is about 55 mA on each rail of one slice at 0.7 V. The clock network
-grew by 1.5 mW from the second pass with the SLVT tree.
+That is about 55 mA on each rail of one slice at 0.7 V. In the fourth pass
+(d977b10) the SLVT clock tree had put 1.5 mW more into the clock network than
+the second pass's tree.
 
 ====  ==========  ========  =========  ==================================
 Rail  Worst drop  Of 0.7 V  Of the 3%  Where (um)
 ====  ==========  ========  =========  ==================================
-VDD   5.01 mV     0.72%     24%        clock buffer at (84.0, 16.5)
-VSS   5.56 mV     0.80%     27%        macro 0 at (19.9, 127.2)
+VDD   4.56 mV     0.65%     22%        clock buffer at (84.5, 12.7)
+VSS   5.82 mV     0.83%     28%        clock buffer at (19.7, 1.6)
 ====  ==========  ========  =========  ==================================
 
 The specification limits the static drop to 3% per rail. In a hierarchy that
@@ -485,7 +491,7 @@ limit is divided between the levels, because their drops add. The drop in the
 package, the bumps and the parent's connection down to M9 comes on top of the
 figures above, so if the chip holds the whole path to 3%, the parent has 2.2
 points left on VSS and 2.3 on VDD. The specification also states the limit as
-18.9 mV at SS (0.63 V), and against that the VSS drop uses 29%. Power and drop
+18.9 mV at SS (0.63 V), and against that the VSS drop uses 31%. Power and drop
 both rest on the macro estimate below.
 
 Placement
@@ -593,11 +599,11 @@ rather than kit data.
   FF the same view is used with a 10% derate, twice the 5% of the kit's cells.
   Every path to or from a macro, the macro hold margin at FF and the timing
   models built from the layout therefore rest on that view.
-* Each macro is counted at what its view gives on the workload, 3.51 mW,
-  most of it the 1.345 pJ of internal energy on each clock edge. That is at
-  least the 3.5 mW per macro that the requirements count, so nothing is added.
-  The macros make 28.1 of the 37.0 mW, and the static drop rests on the same
-  figure.
+* Each macro is counted at what its view gives on the workload, 3.50 to
+  3.51 mW in run rel-1.0, most of it the 1.345 pJ of internal energy on each
+  clock edge. That is at least the 3.5 mW per macro that the requirements
+  count, so nothing is added. The macros make 28.05 of the 38.673 mW, and the
+  static drop rests on the same figure.
 
 The activity for power comes from a simulation without cell delays, so
 glitch power is not included.
@@ -608,7 +614,8 @@ Hand-off views
 ``make handoff`` writes the views of ``host_lookup`` into ``build/flow`` from
 the final database, and none of them is committed. The figures in this
 section were measured on the final database of the second full pass (commit
-210d729).
+210d729), except the table of the model check and the parent's latencies
+in it, which come from run rel-1.0.
 
 .. list-table::
    :header-rows: 1
@@ -718,10 +725,10 @@ uncertainties of ``constraints/func.sdc``, a ``BUFx4`` driver on each input,
 arrive 320 ps and results are due 360 ps from the clock, and the TAP pins
 have 40% of the ``tck`` period against its rising edge. The parent's
 registers are virtual clocks whose latency is the mean register clock
-arrival inside the block (``core_clk`` 295.3 ps at SS and 184.7 ps at FF,
-``tck`` 230.2 and 119.1 ps), so the budgets count from that mean as in the
-block's own constraints. Neither run has derates, since the models carry
-none.
+arrival inside the block, measured by the flat run (in run rel-1.0
+``core_clk`` 263.0 ps at SS and 177.8 ps at FF, ``tck`` 227.0 and 125.0 ps),
+so the budgets count from that mean as in the block's own constraints.
+Neither run has derates, since the models carry none.
 
 In each corner the flat run reads ``final.odb`` with its SPEF and the model
 run reads the LEF and Liberty model, each in its own session. The check
@@ -743,77 +750,82 @@ be read.
    * - SS
      - Request
      - setup / hold
-     - 68.7 / 88.7
-     - 70.0 / 90.6
-     - +1.3 / +1.9
+     - 86.5 / 72.7
+     - 88.5 / 73.6
+     - +2.1 / +1.3
      - 5 / 5
    * - SS
      - Result
      - setup / hold
-     - 159.1 / 115.3
-     - 164.9 / 134.0
-     - +5.8 / +18.8
+     - 189.9 / 71.3
+     - 194.8 / 86.0
+     - +4.9 / +15.3
      - 10 / 25
    * - SS
      - TAP inputs
      - setup / hold
-     - 11,750.4 / 68.5
-     - 11,751.1 / 68.6
-     - +0.7 / +0.4
+     - 11,755.6 / 64.2
+     - 11,756.2 / 64.3
+     - +0.6 / +0.5
      - 5 / 5
    * - SS
      - TAP outputs
      - setup / hold
-     - 1,794.6 / 10,130.4
-     - 1,799.0 / 10,142.0
-     - +4.4 / +11.6
+     - 1,808.3 / 10,128.1
+     - 1,812.8 / 10,138.0
+     - +4.5 / +9.9
      - 10 / 25
    * - FF
      - Request
      - setup / hold
-     - 243.1 / 40.8
-     - 243.7 / 41.0
-     - +0.7 / +0.7
+     - 260.1 / 32.3
+     - 261.2 / 32.5
+     - +1.1 / -0.3
      - 5 / 5
    * - FF
      - Result
      - setup / hold
-     - 261.5 / 60.4
-     - 263.9 / 70.1
-     - +2.4 / +10.2
+     - 300.1 / 29.7
+     - 302.0 / 37.9
+     - +2.0 / +8.2
      - 10 / 25
    * - FF
      - TAP inputs
      - setup / hold
-     - 11,859.6 / 32.7
-     - 11,859.7 / 32.9
-     - +0.2 / +0.2
+     - 11,863.5 / 28.3
+     - 11,863.6 / 28.5
+     - +0.1 / +0.2
      - 5 / 5
    * - FF
      - TAP outputs
      - setup / hold
-     - 1,881.8 / 10,068.9
-     - 1,883.8 / 10,075.4
-     - +2.0 / +6.6
+     - 1,891.5 / 10,063.2
+     - 1,893.6 / 10,068.8
+     - +2.1 / +5.5
      - 10 / 25
 
-On the fourth pass's database (d977b10) the check passed again, with the
-largest differences at SS of +2.0 / +1.4 ps (request), +5.0 / +16.2 ps
-(result), +0.7 / +0.3 ps (TAP inputs) and +4.5 / +8.3 ps (TAP outputs), and
-at FF of +1.1 / -0.3, +2.0 / +9.4, +0.2 / +0.2 and +2.1 / +4.8 ps.
+The table gives run rel-1.0 (database of cf04719). The largest difference is
++15.26 ps, on ``res_data[8]`` hold at SS against a tolerance of 25 ps::
+
+    slow    result    hold       71.28      85.96      +15.26  res_data[8]      25.0  ok
+    CHECK-MODEL PASS: build/checks/model
+
+The check had passed before on the databases of the second pass (210d729)
+and the fourth pass (d977b10).
 
 A positive difference means the model is optimistic. Inputs agree within
-2 ps because the model keeps separate setup and hold arcs for them. The
+about 2 ps because the model keeps separate setup and hold arcs for them. The
 outputs differ for two reasons. The models were written with an ideal slew
 at the clock pin, while the parent's ``BUFx4`` gives ``core_clk`` about 19 ps
-at SS, which costs 5.8 ps at SS. With an ideal clock slew in both runs the
-output setup difference was 0.3 ps. And each output has one clock-to-output
-arc, taken from the late analysis, so hold reads the late delay of a path
-whose early delay is up to 18.8 ps shorter at SS. A wrong output arc moves
-setup and hold by the same amount, so the 10 ps setup bound catches it.
+at SS, which cost 5.8 ps of output setup at SS in the second pass. With an
+ideal clock slew in both runs the output setup difference there was 0.3 ps.
+And each output has one clock-to-output arc, taken from the late analysis, so
+hold reads the late delay of a path whose early delay is shorter, by up to
+18.8 ps at SS in the second pass. A wrong output arc moves setup and hold by
+the same amount, so the 10 ps setup bound catches it.
 
-To see the check fail, we gave the ``res_valid`` arc of the slow model 10%
-more delay in a scratch folder:
+To see the check fail, we gave the ``res_valid`` arc of the second pass's
+slow model 10% more delay in a scratch folder:
 
 .. code-block:: sh
 
@@ -827,8 +839,8 @@ The check then failed with the result group at SS off by -48.3 ps in setup
 and +64.6 ps in hold at ``res_valid``. A slow model written with the driving
 cells left in failed too, but only on result hold at SS (+29.3 ps against
 25), because the driver adds about 10 ps to the clock-to-output arcs and
-less to the input arcs. A table with an
-unreadable line or a port without slack also fails.
+less to the input arcs. A table with an unreadable line or a port without
+slack also fails.
 
 What the parent must add
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -854,9 +866,16 @@ and the abstract's obstructions and supply pins. Pin positions, strap counts
 and clock-net layers were read from the final database of that pass with a
 short database query, which is not part of the repository.
 
+The clock, power, drop and model check figures were read from the reports of
+run rel-1.0: its ``make insertion-delay`` logs, the figures and port-skew
+items of its sign-off report, the per-instance power table of the power
+check (for the leakage of the macros), the logs and node voltages of the IR
+check (for the worst nodes), and the tables and log of ``make check-model``.
+
 We did not run timing with the parent's clocks or drivers, and no figure here
 was measured on a mirrored slice. The GDS and the parasitics were not
-opened. The chip's bump map and package are not known here, and the power of
-an MBIST run was not measured. Sign-off's DRC ran on 52 of the die's 256
+opened. The chip's bump map and package are not known here, and neither the
+power of an MBIST run nor that of the full-rate part of the workload alone
+was measured. Sign-off's DRC ran on 52 of the die's 256
 windows and treated the macros as black boxes with their LEF pins, and the kit
 has no LVS deck, so the layout was traced to the cells' pins only.
