@@ -302,9 +302,13 @@ The RTL was frozen at commit 8f6b13a, and the outline was fixed then at
 151 x 152 um (die 22,952 um2) from the area of the placed design after the
 scan swap, which is the database that the floorplan check reads (``make
 check-floorplan``). Since the freeze an RTL change needs a reason from a
-report, a review or a failing test, recorded in ``runs/``. The one change so
-far answers the second design review (commit 8cf2a78, *RTL change after
-freeze: second review*). Utilization after the scan swap now reads 51.4%.
+report, a review or a failing test, recorded in ``runs/``. The table gives
+the frozen design. Release 1.0 builds 8,840 flops (run rel-1.0), 2 more from
+the second design review (commit 8cf2a78, *RTL change after freeze: second
+review*) and 62 from the stash's drain read register (commit 2c92cde, *RTL
+change after freeze: drain read register*), which holds the 61 bits of the
+entry under the read pointer and a freshness flag. Utilization after the scan
+swap reads 51.5% in that run.
 
 .. list-table::
    :header-rows: 1
@@ -613,7 +617,7 @@ layout at the power of the workload. Two hot spots in the estimate belong
 to the database before the clock tree and the scan stitching, and neither
 is in the final layout. The ``core_clk`` port buffer (``input1``, in the
 middle of the south edge) still drives every clock pin. The tie cell
-``scan_tie_low`` holds the scan enable of all 8,776 flops low from the die
+``scan_tie_low`` holds the scan enable of every flop low from the die
 centre, and the vectorless activity gives its net 0.31 mW of switching
 power. The estimate on the placed design of the current RTL (65.9 mW) reads:
 
@@ -939,8 +943,8 @@ and stand at the head of chain 0, next to ``scan_in[0]``. A falling-edge
 flop placed after a rising-edge one would take the bit that the rising-edge
 flop has just loaded, and the chain would shift one stage short.
 
-There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, which hold the 8,776
-flops at 548 or 549 each. The longest and the shortest chain may differ by
+There are 16 chains, ``scan_in[i]`` to ``scan_out[i]``, which hold the 8,840
+flops at 552 or 553 each. The longest and the shortest chain may differ by
 at most 2% of the longest, and both ``make chain-lengths`` and the floorplan
 check hold them to that. *Test pins and scan chains* gives each chain's
 length, polarity, latches and end flops. ``make scan-sim`` flushes a 0011
@@ -958,8 +962,8 @@ and a flop on a later branch cannot take the new bit at the same edge. To
 keep the number of latches low, each chain is built from whole branches
 first and then ordered by placement inside each branch. Chains 0 to 7 take
 the branches whose flops lie mostly in the west half and chains 8 to 15 those
-in the east half, next to their pins. The 8,776 flops sit on 168 branches,
-and the chains need 167 latches, where pure placement order would cross
+in the east half, next to their pins. The 8,840 flops sit on 169 branches,
+and the chains need 168 latches, where pure placement order would cross
 branches at most links. The two flops of a synchronizer stay next to each
 other, and no chain ends on a first stage.
 
