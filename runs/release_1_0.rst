@@ -68,8 +68,9 @@ Fix and release verdict
 The pin map was written again from the release database by its generator
 (commit 844818e) and the pending row was removed (commit 38da467). Neither
 commit touches an input of a flow stage, so ``make signoff`` at 38da467
-rebuilds the same database. That was not run again in full. On the
-rel-1.0 database, at commit 38da467 (tag ``v1.0``):
+rebuilds the same database. The full rebuild was later run at 07157e6 (see
+Not run or left open). On the rel-1.0 database, at commit 38da467 (tag
+``v1.0``):
 
 * ``signoff run signoff/host_lookup.toml --release`` gave ``SIGNOFF PASS
   host_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
@@ -110,8 +111,13 @@ but CI was not run again on them.
 Not run or left open
 --------------------
 
-* ``make signoff`` in full at 38da467 (the tagged commit); only the checks
-  above ran again there.
+* ``make signoff`` in full at 38da467 itself. The full run was made at
+  07157e6, which adds only documents and run records to 38da467, from a clean
+  checkout with an empty ``build/`` and 8 threads on a second machine of the
+  same kind. It took 2 h 10 min, gave ``SIGNOFF PASS`` and ended with
+  ``make signoff: every check passed``, with the figures of rel-1.0 to the
+  last digit (setup +14.505 ps, hold +0.126 ps, 38.673 mW and 29,238 cells
+  after synthesis). Release 1.0 therefore rebuilds from its commit.
 * The integration notes keep the fourth pass's figures for insertion delay,
   power, drop and the model check, each named with its run, except where
   this record gives the release run's.
