@@ -701,7 +701,8 @@ Each register group with a common enable of eight bits or more is clocked
 through a ``clock_gate``, which becomes an ``ICGx1`` at synthesis. That
 covers the stash entries, groups and read pointer, the pipeline stages, the
 key copies, the seed shares, the engine registers and the BIST status, 166
-gates in all. The enable of each gate is ORed with the synchronous reset of
+gates at the freeze and 167 since the drain read register took a gate of its
+own. The enable of each gate is ORed with the synchronous reset of
 its domain, which lets the reset clear the gated flops. The eight BIST
 result gates are the exception: the fail flags and first failing addresses
 are kept over a core reset and cleared when a run starts. ``scan_en`` drives

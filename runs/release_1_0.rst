@@ -118,6 +118,6 @@ Not run or left open
   ``make signoff: every check passed``, with the figures of rel-1.0 to the
   last digit (setup +14.505 ps, hold +0.126 ps, 38.673 mW and 29,238 cells
   after synthesis). Release 1.0 therefore rebuilds from its commit.
-* The integration notes keep the fourth pass's figures for insertion delay,
-  power, drop and the model check, each named with its run, except where
-  this record gives the release run's.
+* The integration notes kept the fourth pass's figures for insertion delay,
+  power, drop and the model check until commit e2c2d72, which gives this
+  run's.
