@@ -1,0 +1,357 @@
+Power recovery
+==============
+
+Release 1.0 (run rel-1.0, commit cf04719) reads 38.673 mW at TT over the
+whole workload run, 28.055 mW of it in the eight SRAMs, so 10.62 mW is left
+in the standard cells. Of that the clock network (buffers, clock gates and
+the TAP clock mux) takes 5.255 mW and the registers 2.425 mW, of which
+1.333 mW is the internal power of their clock pins (sign-off's
+``report.json`` of rel-1.0 for the first figures, the tables below for the
+split). Release 1.1 must take 15% of ``power_mw - macro_power_mw`` off in the
+full-rate window of ``test=workload``, and this record finds where the clock
+power goes. Unless a paragraph says otherwise, power is sign-off's per
+instance, ``power/instances.tsv`` of rel-1.0, at TT over the whole run.
+
+Cause
+-----
+
+Where the buffers come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/cts.tcl`` runs the tree builder with ``-root_buf BUFx24_ASAP7_75t_SL
+-buf_list {BUFx4 BUFx8 BUFx12f} -sink_clustering_enable -repair_clock_nets``
+and its comment counts on about 300 buffers. The builder found 170 clock
+nets, because the output of every clock gate is a clock net of its own, and
+it built an H-tree for each of them (``build/flow/8_cts.log`` of rel-1.0)::
+
+    [INFO CTS-0050] Root buffer is BUFx24_ASAP7_75t_SL.
+    [INFO CTS-0051] Sink buffer is BUFx8_ASAP7_75t_SL.
+    [INFO CTS-0049] Characterization buffer is BUFx12f_ASAP7_75t_SL.
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 167 sinks.
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 137 sinks.
+    [INFO CTS-0010]  Clock net "u_stash.g_entry\[0\].entry_clk" has 62 sinks.
+    [INFO CTS-0008] TritonCTS found 170 clock nets.
+    [INFO CTS-0019]  Total number of sinks after clustering: 42.
+    [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+    [INFO CTS-0036]  inserted 22 delay buffers
+
+The 167 sinks of ``core_clk`` are the clock gates, which the builder treats
+like macros and clusters four to a buffer. Every other net is split until a
+region holds at most 15 sinks. Each net's tree has its own root, and the
+level that drives the sinks is a buffer of the same master as the root,
+although BUFx24 is not in ``-buf_list``. Only the intermediate levels use
+the characterisation buffer, and only the 42 clusters of clock gates get the
+sink buffer. Every register net reports ``Leaf buffers 0``. The help text of
+``clock_tree_synthesis`` in this build lists the options and nothing more,
+and no CTS documentation or source is installed, so the master of each level
+is read from the database. ``-repair_clock_nets`` left no cell (no resizer
+message in the log, no cell on the clock network with a resizer's name), and
+``-dont_use_dummy_load`` kept ``clkload`` cells out. The flow's own steps added
+the port buffer, two leaf splits and the SRAM branch, and no TAP pad
+(``TAP leg: 0 pad buffers``). The late-tail trim removed no delay buffer.
+
+The clock network of ``8_cts.odb`` and of ``final.odb`` is the same cell for
+cell (1,921 cells, same masters and drivers), so the tables below are taken
+on ``final.odb``, whose names match ``instances.tsv``. Only 158 flops changed
+size or flavour after the clock-tree stage.
+
+==========================  ======  =======  =======  =====  =====  =====  =====  ========
+origin (name)               BUFx24  BUFx16f  BUFx12f  BUFx8  BUFx4  ICGx1  cells  total mW
+==========================  ======  =======  =======  =====  =====  =====  =====  ========
+CTS: last level             854                                            854    2.272
+CTS: branch                                  644                           644    0.583
+CTS: root of each net       170                                            170    0.663
+clock gates                                                         167    167    0.199
+CTS: gate clusters                                    42                   42     0.608
+CTS: latency balancing      22                                             22     0.575
+flow: SRAM branch                   4                 8      3             15     0.266
+flow: leaf split            2                                              2      0.035
+tck port buffer                                              1             1      0.000
+flow: core_clk port buffer  1                                              1      0.031
+CTS: register-net feed      1                                              1      0.022
+==========================  ======  =======  =======  =====  =====  =====  =====  ========
+
+The builder's 1,711 buffers are the 170 roots (``clkbuf_0_*``), 854 last-level
+buffers (``clkbuf_L_I__f_*``), 644 branch buffers (``clkbuf_L_I_0_*``), 42
+cluster buffers (``clkbuf_leaf_*``) and the feed of the register net. That is
+1,025 BUFx24, 644 BUFx12f and 42 BUFx8, all SLVT, for 8,840 flops, 168 lockup
+latches, 167 gates and 8 SRAMs. Below the gates 1,610 buffers serve 8,691
+sinks, and a leaf buffer drives 8.3 of them on average.
+
+The next table counts the ``core_clk`` tree by level, from the port buffer
+at level 0. The gates sit at levels 4 to 6, behind four to six cells of the
+ungated tree. "Gated" counts the cells behind a gate, and the fanout is that
+of the level's buffers and gates.
+
+=====  =======  ====  =======  =====  ======  ===  ===  ===========  ============  ==========
+level  buffers  ICGs  ungated  gated  fanout  min  max  internal mW  switching mW  leakage mW
+=====  =======  ====  =======  =====  ======  ===  ===  ===========  ============  ==========
+0      1        0     1        0      3.0     3    3    0.019        0.012         0.000
+1      2        0     2        0      3.5     1    6    0.041        0.020         0.000
+2      7        0     7        0      2.0     1    4    0.093        0.061         0.000
+3      14       0     14       0      4.1     1    15   0.136        0.145         0.000
+4      44       14    58       0      2.9     1    4    0.418        0.318         0.002
+5      28       141   155      14     1.2     1    4    0.355        0.138         0.007
+6      194      12    17       189    4.0     1    15   0.417        0.247         0.024
+7      640      0     4        636    5.0     2    19   1.090        0.464         0.055
+8      779      0     8        771    7.8     2    17   0.429        0.209         0.101
+9      17       0     17       0      8.0     3    16   0.331        0.098         0.001
+=====  =======  ====  =======  =====  ======  ===  ===  ===========  ============  ==========
+
+Only the 137 sinks of ``core_clk_regs``, 136 flops (the reset synchronizer's
+output among them) and one latch, hang on the ungated tree. Behind the gates
+are 8,525 flops and 166 latches, and the TAP's 179 flops and one latch are
+on ``tck``.
+
+Power by class
+~~~~~~~~~~~~~~
+
+The leaf buffers drive registers and latches only. The gated branches are
+the buffers between a gate and its leaves, the ungated tree above the gates
+is the gate-cluster buffers and the delay buffers, and the root and trunk is
+the rest of the ungated tree.
+
+============================  =====  ===========  ============  ==========  ========  ==========
+class                         cells  internal mW  switching mW  leakage mW  total mW  % of clock
+============================  =====  ===========  ============  ==========  ========  ==========
+root and trunk                20     0.223        0.184         0.001       0.408     7.8
+ungated tree above the gates  64     0.722        0.458         0.003       1.183     22.5
+clock gates (ICG)             167    0.161        0.034         0.005       0.199     3.8
+gated branches                563    0.429        0.215         0.053       0.698     13.3
+leaf buffers, ungated         17     0.331        0.098         0.001       0.431     8.2
+leaf buffers, gated           1047   1.361        0.558         0.127       2.046     38.9
+SRAM branch                   15     0.101        0.165         0.000       0.266     5.1
+TAP tree (tck)                28     0.017        0.006         0.002       0.025     0.5
+clock network                 1921   3.345        1.718         0.192       5.255     100.0
+register clock pins           9008   1.333                                  1.333
+registers, all pins           9008                                          2.425
+============================  =====  ===========  ============  ==========  ========  ==========
+
+The clock network's sum is sign-off's ``clock_power_mw`` to the last digit,
+and the registers' sum is its ``sequential_power_mw``. The register clock
+pins come from our own power run on the same database, parasitics and
+activity, once as sign-off annotated it and once with every register pin
+but the clock held at zero toggle rate. The first reproduces
+``instances.tsv`` for the 9,008 registers and latches within a relative
+2e-7. The clock pins count in ``sequential_power_mw``, not in
+``clock_power_mw``. The gated leaves and branches take 52% of the clock power,
+and the ungated part above the gates 22.5%, of which the 22 BUFx24 delay
+buffers take 0.575 mW and the 42 BUFx8 cluster buffers 0.608 mW.
+
+Energy per clock cycle by cell, from each cell's power divided by the clock
+rate at its input in sign-off's ``activity/activity.tcl``. Cells whose clock
+never toggled are left out, and the load is pins and wire at TT.
+
+==========  =====  =====  ======  =======  ===========  ============
+cell        role   cells  fanout  load fF  internal fJ  switching fJ
+==========  =====  =====  ======  =======  ===========  ============
+BUFx12f_SL  above  420    2.1     12.7     7.4          6.2
+BUFx12f_SL  leaf   224    8.3     12.0     7.3          5.9
+BUFx16f_SL  above  4      2.5     15.5     9.5          7.6
+BUFx24_SL   above  202    4.3     18.0     15.6         8.8
+BUFx24_SL   leaf   824    8.4     14.4     15.6         7.1
+BUFx4_L     above  4      1.0     2.0      2.1          1.0
+BUFx8_SL    above  50     3.3     14.7     5.2          7.2
+ICGx1_SL    above  167    1.0     2.8      0.8          0.2
+==========  =====  =====  ======  =======  ===========  ============
+
+A BUFx24 leaf spends twice as much inside itself as it takes to charge its
+load, and a BUFx8 driving the same load spends a third of that. A register's
+clock pin costs 1.17 fJ per cycle (SDFHx1_ASAP7_75t_L, 8,596 of them), a
+lockup latch 0.73 fJ, and a clock gate 0.8 fJ per cycle of its input.
+
+Wire and capacitance
+~~~~~~~~~~~~~~~~~~~~
+
+Routed length of the nets that each class drives in ``final.odb``, with pin
+and wire capacitance from sign-off's ``parasitics/TT.spef``:
+
+============================  =====  =====  =====  =====  =====  =====  =====  ========  ======  =======
+driver class                  M1 um  M2 um  M3 um  M4 um  M5 um  M6 um  M7 um  total um  pin fF  wire fF
+============================  =====  =====  =====  =====  =====  =====  =====  ========  ======  =======
+root and trunk                0      9      13     27     25     374    486    934       126     173
+ungated tree above the gates  0      21     59     71     80     650    599    1479      459     289
+clock gates (ICG)             0      66     43     92     6      26     8      241       425     47
+gated branches                0      116    236    641    672    10896  9190   21751     3663    4625
+leaf buffers, ungated         0      12     41     53     44     224    246    619       67      93
+leaf buffers, gated           0      759    2047   3153   3780   22231  18781  50752     4272    10238
+SRAM branch                   0      8      2      6      1      193    103    314       214     56
+TAP tree (tck)                0      21     66     86     49     241    160    623       153     95
+clock network                 0      1012   2507   4130   4659   34833  29573  76713     9379    15616
+============================  =====  =====  =====  =====  =====  =====  =====  ========  ======  =======
+
+=====================  ====  ======  ======  ======  =========  ======  ======  ======  =======
+leaf nets              nets  fanout  min um  10% um  median um  90% um  max um  pin fF  wire fF
+=====================  ====  ======  ======  ======  =========  ======  ======  ======  =======
+leaf buffers, ungated  17    8.0     10      11      33         70      118     3.9     5.5
+leaf buffers, gated    1047  8.3     5       18      45         86      133     4.1     9.8
+=====================  ====  ======  ======  ======  =========  ======  ======  ======  =======
+
+The clock network has 76.7 mm of wire, 84% of it on M6 and M7, and the gated
+leaf nets alone are 50.8 mm. Wire is 15.6 pF of the 25.0 pF that the clock
+drives, and on a leaf net it is 9.8 fF against 4.1 fF of clock pins. Note
+that ``flow/cts.tcl`` sizes the tree for M4's resistance and capacitance
+(``set_wire_rc -clock -layer M4``), because routing was expected to put
+nearly all clock wire on M4 and M5. In rel-1.0 those two layers carry 11% of
+it.
+
+Registers clocked without a change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Activity in the throughput window comes from our own Verilator build of the
+RTL bench (commit 07157e6, whose RTL, bench and cases are those of cf04719)
+with ``scripts/window_dump.sv`` bound in, run as ``+verilator+seed+1
++test=workload +period_ns=0.8``. It printed the window as 10477.6 to
+13037.6 ns, 3,200 cycles of ``core_clk``, and the bench passed. A group is
+one RTL register with its generate index folded. "Clocked" counts the rising
+edges of its gated clock in the window and "changed" the edges after which
+its value differs, both averaged over the group's copies.
+
+In the window 48 of the 167 gates are open in at least 95% of the cycles,
+against 37% of the whole run for the stash and bank gates (their output rate
+in ``activity.tcl``). About 1,780 flops see an edge in an average cycle, and
+at a third of those edges the register's value does not change. The largest
+always-clocked groups are the 21 copies of the S2 key (924 flops in
+``g_group[*].key_copy``, ``g_bank[*].u_bank.key_copy`` and
+``carry_key_copy``), which change in 3,190 of 3,192 cycles, so gating cannot
+save them. The following groups change seldom although their gate is open.
+
+=============================================  =====  ========================  =======  ===============  ===============================
+register group                                 flops  gate enable               clocked  changed          can change only on
+=============================================  =====  ========================  =======  ===============  ===============================
+``u_stash.g_group[*]`` hit, next hop, match    300    ``compare_load``          3192     131 to 133       ``|match | hit_q``
+``g_bank[*]`` way hit, next hop, valid         144    ``compare_load``          3192     319, 1754, 1219  ``match | hit``, or a probe
+``u_stash`` drain read register                61     ``occupied``              3200     92, 92, 0        ``!read_fresh``
+``u_engine`` carry hit and next hop            17     ``s2_read``               3192     0, 0             a valid carry or ``carry_hit``
+``u_hash.s1_ack_info``                         8      ``stage_load``            3196     8                ``slot_take & engine_ack``
+``u_merge.s2_ack_info``, ``s3_ack_info``       16     lookup or ack slot        3100     8                ``s1_ack``, ``s2_ack``
+=============================================  =====  ========================  =======  ===============  ===============================
+
+Each of these always_ff blocks loads its whole register whenever the gate
+is open, and the gate opens on every pipeline slot (``compare_load`` and
+``s2_read`` are both ``s2_lookup | s2_probe``). The last column is read from
+the RTL and from where each register is used. A next hop is only ever ORed
+into the result under its own hit, the way valid bits are read only by the
+engine's DECIDE step after a probe, the drain read register reloads the
+entry it already holds while ``read_fresh`` is high, and an acknowledgement
+field only travels with ``s1_ack``. The stash group's condition is exact but
+comes from the 44-bit compare. The last two rows share their gate with
+registers that change in every cycle, so they need a gate of their own.
+
+On the ungated tree every flop is clocked in all 3,200 cycles.
+
+==================================================  =====  =======  ===============================================
+register group                                      flops  changed  RTL load condition
+==================================================  =====  =======  ===============================================
+``u_engine.pending`` and its copies                 22     8, 4, 8  every IDLE cycle, and DECIDE
+``u_engine.entry_count``                            12     0        commit with ``count_up`` or ``count_down``
+``u_engine.job``, ``moving``, ``moves``             8      8, 0, 0  every IDLE cycle, and DECIDE with a carry load
+``u_engine.lfsr``, ``drain_index``                  15     96, 92   ``state == PROBE && slot_take``, ``drain_step``
+``u_engine.table_enable``, ``carry_table``          3      0, 0     commit with ``enable_write``, DECIDE
+``u_stash.free_index``, ``has_free``, ``occupied``  9      0        every cycle, following ``entry_valid``
+``g_bank[*].u_bank.cmp_fail``                       8      0        every cycle, nonzero only with ``cmp_en``
+``u_mbist`` control                                 15     0        every cycle, changing only around an MBIST run
+==================================================  =====  =======  ===============================================
+
+The copies of ``pending`` are the flops that synthesis named
+``stash_write_index`` and ``engine_ack_info[3:0]``. ``entry_valid`` changes
+only on an entry write or a flush. The MBIST group is the state,
+``settle_count``, ``mem_active``, ``flush_entries``, ``status_done``,
+``start_ack``, ``run_taken`` and ``hold_requests``. The other 44 flops must
+see every edge: the engine's state and ``slot_gap``, the pipeline's valid
+flags (``s1_*``, ``s2_*``, ``s3_*``, ``res_valid`` and ``read_fresh``), the
+front end's queue pointers, counts and flags, and six synchronizer flops.
+None of the groups in either table has a clock gate of its own today.
+
+Leakage
+~~~~~~~
+
+Standard-cell leakage is 0.291 mW at TT (sign-off's 1.323 mW less the
+SRAMs' 1.032 mW, ``instances.tsv``). SLVT cells have 0.255 mW of it and the
+clock network 0.192 mW. Taking all of it away would save 2.7% of the
+10.62 mW, against the 1.59 mW (15%) needed, so flavour swaps for leakage
+save little. The tree is SLVT for its insertion delay, because with LVT
+buffers the latest sink reached 357 ps at SS on the second pass (the comment
+in ``flow/cts.tcl``).
+
+What a power-oriented tree should change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures in this part are estimates from the energy table above, not
+from a run.
+
+* Leaf buffers: a BUFx8 instead of a BUFx24 at the present 14 fF saves about
+  10 fJ per leaf and cycle, about 1.0 mW of the 1.56 mW of internal power of
+  the 838 BUFx24 last-level buffers over the whole run, and more in the window.
+  We aim at 16 to 20 sinks and 25 to 30 fF per leaf instead of 8.3 sinks
+  and 14 fF, which halves the leaf count. BUFx8_SL's rise transition at TT
+  is 46.5 to 47.1 ps at 46 fF for 5 to 40 ps of input slew
+  (``asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122``), so such leaves stay under
+  the 58.35 ps that sign-off reports as ``clock_slew_ps`` today. The
+  slow-leaf split in ``flow/cts.tcl`` (55 ps at SS) still bounds the far
+  pins.
+* Gated branches: every gate drives a BUFx24 root and one or two more levels
+  (563 cells, 0.698 mW). Nets of up to about 30 sinks (the 12 stash and 8 bank
+  compare nets, the status, stage and index nets) need no more than the gate
+  and one to three leaves. The 167 BUFx24 roots alone have 0.39 mW of
+  internal power.
+* Delay buffers: the 22 BUFx24 on the ungated tree toggle in every cycle
+  and cost 0.575 mW. BUFx4-class cells spend 2.1 fJ per cycle against
+  15.6 fJ, so the same delay costs a fraction even at twice the cell count.
+  Any latency taken out below the gates has to come back on the shared
+  trunk, where it is paid once, to keep the mean register latency within
+  5 ps of 1.0.
+* The root buffer is used for both the root and the last level of every net,
+  so ``-root_buf`` decides 1,025 of the tree's cells. A smaller root buffer,
+  with the port buffer and the top root sized by the flow as now, would
+  change both at once.
+* Gates: the compare gates of the stash groups cost about 100 fJ per cycle
+  each (three BUFx24 and 26 clock pins) and are open in 3,192 of 3,200
+  window cycles for 131 to 133 changes, so an enable of ``|match | hit_q``
+  would save about 1.4 mW in the window. The bank compare gates (up to
+  0.9 mW), the drain read register (about 0.3 mW), the carry compare
+  (0.1 mW) and the ungated control groups (92 flops, at most about
+  0.45 mW) follow. A gate costs 0.8 fJ per cycle, far less than the about
+  4 fJ per flop and cycle of a leaf share and a clock pin. The match enable
+  comes from the 44-bit compare late in the cycle and must meet the gate's
+  setup at its early clock.
+* Flavour: SLVT stays where the insertion delay needs it. Leakage is not the
+  lever (0.19 mW in the whole clock network).
+
+How the tables were made
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run from the repository root, with ``RUN`` for the release run's build
+folder (``build`` of rel-1.0)::
+
+    openroad -no_init -no_splash -python -exit -threads 1 scripts/clock_tree_table.py $RUN/flow/final.odb tree.tsv
+    DATABASE=$RUN/flow/final.odb SPEF=$RUN/signoff/host_lookup/parasitics/TT.spef \
+      ACTIVITY=$RUN/signoff/host_lookup/activity/activity.tcl TREE=tree.tsv OUTPUT=tt \
+      openroad -no_init -no_splash -threads 1 -exit scripts/clock_pin_power.tcl
+    scripts/clock_power_table.py tree.tsv $RUN/signoff/host_lookup/power/instances.tsv \
+      --nets tt_nets.tsv --registers tt_registers.tsv --activity $RUN/signoff/host_lookup/activity/activity.tcl
+
+    verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+      -Wno-TIMESCALEMOD -Wno-ZERODLY --trace --cc --main --exe --top-module host_lookup_tb -o bench \
+      --x-initial unique --x-assign unique --Mdir OBJ -Itb -Irtl RTL_FILES tb/fakeram_256x64.sv \
+      tb/host_lookup_tb.sv scripts/window_dump.sv --build -j 4
+    OBJ/bench +verilator+seed+1 +test=workload +period_ns=0.8 +dump=window.vcd
+    scripts/register_activity.py window.vcd tree.tsv 13037.6 > groups.tsv
+
+``RTL_FILES`` are the RTL files of ``design.json`` in its order. The same
+table script takes a per-instance table of the window in place of
+``instances.tsv``. Each script stops with an error on missing input. The
+table script was run once on an ``instances.tsv`` without the 81 rows of
+``clkbuf_3_5__f_*`` and stopped with ``81 cells of the tree have no
+power``. The pin-power script stopped with ``9008 register pins have no
+activity`` on an activity file without its clock-pin lines, and the
+activity script stopped when given a window end before the first
+``core_clk`` edge.
+
+Not checked: the register clock-pin split rests on OpenSTA's treatment of
+a clock pin toggling with its data pins held (stock TT Liberty, which gives
+sign-off's register power exactly). The per-cycle energies assume that power
+scales with the clock rate at a cell's input. The window's own power per
+instance was not computed, so every power figure above is over the whole
+run, and the window enters only through the register groups and the gate
+open rates.
