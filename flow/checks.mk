@@ -1,4 +1,4 @@
-# Project checks: four-state reset simulation, clock insertion delay and SLVT share
+# Project checks: four-state reset simulation, clock insertion delay, SLVT share and power window
 
 CHECKS ?= build/checks
 SIM ?= build/sim
@@ -25,3 +25,11 @@ slvt-share:
 
 mutant-proofs:
 	python3 scripts/mutant_proof.py --work $(CHECKS)/mutant_proofs --jobs $(NUM_CORES)
+
+# The power window of the sign-off configuration against the RTL testbench
+.PHONY: power-window
+
+POWER_CONFIG ?= signoff/host_lookup.toml
+
+power-window:
+	python3 scripts/power_window.py --work $(CHECKS)/power_window --config $(POWER_CONFIG) --jobs 4
