@@ -109,7 +109,7 @@ if missing:
 print(f"{'':14} {'bench ns':>10} {'config ns':>10}")
 for key in ("loop_start_ns", "from_ns", "to_ns", "loop_end_ns"):
     configured = f"{expected[key]:10.3f}" if key in expected else f"{'':10}"
-    print(f"{key:14} {seen[key]:10.3f} {configured}")
+    print(f"{key:14} {seen[key]:10.3f} {configured}".rstrip())
 wrong = [key for key in expected if round(seen[key] * 1000) != round(expected[key] * 1000)]
 if wrong:
     fail(", ".join(f"[power] {key} is {expected[key]} ns and the bench gives {seen[key]:.3f} ns"
