@@ -133,4 +133,4 @@ include flow/back_end.mk
 include flow/checks.mk
 
 # hand-off checks in make signoff
-SIGNOFF_SCRIPTS += check-test-pins check-model mutant-proofs
+SIGNOFF_SCRIPTS += check-test-pins check-model mutant-proofs power-window

@@ -74,6 +74,7 @@ command, which the project needs and does not contain: only its
 | `make handoff` | GDS, abstract, final netlist, SPEF for the slow and fast corners, Liberty models at SS and FF, one SDC per mode and the test pin map, into `build/flow` |
 | `make check-model` | the timing models and abstract in a small parent against flat timing at SS and FF |
 | `make mutant-proofs` | proofs that the mutants no testbench run can catch change nothing at the ports in operation |
+| `make power-window` | the RTL testbench with a bound probe; fails unless cycles 200 and 3400 of the full-rate loop of `test=workload` fall at the `[power]` window of the sign-off configuration |
 | `make signoff` | every stage from a clean build to GDS and the hand-off views, then `signoff run signoff/host_lookup.toml` and the project's own checks |
 
 Stages are redone when the content of their inputs changes (each stage keeps
