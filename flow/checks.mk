@@ -33,3 +33,10 @@ POWER_CONFIG ?= signoff/host_lookup.toml
 
 power-window:
 	python3 scripts/power_window.py --work $(CHECKS)/power_window --config $(POWER_CONFIG) --jobs 4
+
+# Power of a trial database at TT by class, on the activity of a sign-off run
+# make power-estimate ESTIMATE_ODB=build/flow/8_cts.odb ESTIMATE_ACTIVITY=.../activity/activity.tcl
+.PHONY: power-estimate
+power-estimate:
+	ESTIMATE_ODB=$(ESTIMATE_ODB) ESTIMATE_SPEF=$(ESTIMATE_SPEF) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
+		openroad -no_init -no_splash -exit -threads 1 scripts/power_estimate.tcl | grep '^POWER'
