@@ -535,3 +535,79 @@ proofs take about 5.5 minutes with four threads.
      - ``make mutant-proofs``, ``slot_gap_reset``, cut ``u_engine``,
        ``u_frontend`` and ``u_mbist``
      - proved equivalent
+
+Review of the plan for release 1.1
+----------------------------------
+
+The plan for release 1.1, a recovery of clock-network power that keeps every
+result of release 1.0, was read against those results. The five faults below
+are each covered by a table or run of the record *Power recovery*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 27 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - K1
+     - A clock gate moved up the tree gets its clock earlier by the delay
+       of the buffers that it then drives, and that much comes off its
+       gating check. The stash gates' enable is a stash-wide broadcast
+       whose setup is already tight (+14.5 ps at SS in release 1.0).
+     - Serious
+     - A gate moves up only as far as its own gating-check slack at SS in
+       ``func`` and ``mbist`` allows on extraction. No gate was moved in
+       the trees tried so far.
+     - Worst gating-check slack in the trade table of each tried tree
+       (record *Power recovery*)
+     - open
+   * - K2
+     - Sign-off's power averages the whole workload run, of which the
+       full-rate part is about a fifth. Gating tuned on that activity can
+       lower the figure without lowering full-rate power, and the static
+       drop is judged on the full-rate workload.
+     - Serious
+     - The power check and the drop use the throughput window of
+       ``test=workload`` (10,477.6 to 13,037.6 ns), which ``make
+       power-window`` holds to the bench. Release 1.0 reads 20.193 mW
+       outside the macros there against 10.618 mW over the whole run, and
+       the goal is 17.16 mW. Clock-gate enables come from load conditions
+       in the RTL.
+     - Record *Power window* (runs rel-1.0-window, rel-1.0-whole,
+       rel-1.0-load); the study of ``test=load`` on release 1.1 is still
+       to run
+     - open
+   * - K3
+     - The parent balances its port flops to the slice's mean register
+       latency. A tree of other cells moves that mean while the slice's own
+       sign-off still passes.
+     - Serious
+     - The mean of ``core_clk`` in ``func`` and ``shift`` and of ``tck``
+       stays within 5 ps of release 1.0's at SS, TT and FF. The tree is
+       padded at the clock pin towards release 1.0's mean.
+     - Trade table (mean at SS and FF at the clock-tree stage) and the
+       release's ``clock_arrival_*`` figures
+     - open
+   * - K4
+     - Smaller leaves meet the 60 ps clock-pin slew limit first (58.35 ps
+       at TT in release 1.0), and a tree of other cells below the SRAM
+       branch changes the macro lead between SS and FF.
+     - Serious
+     - The tree is sized to a slew target at SS and keeps the leaf-net
+       split. Slew and macro lead are read on routed extraction.
+     - Trade table (clock-pin slew, macro lead at SS and FF)
+     - open
+   * - K5
+     - The worst hold path of release 1.0 (``scan_in[2]`` to
+       ``u_frontend.back_word[48]`` SI at FF in ``shift``) read +8.2 ps in
+       the ECO and +0.126 ps at sign-off, and it ends on a gated branch.
+     - Serious
+     - The ECO sessions read the parasitics before the SDC, so that the
+       port budgets count from the register that sign-off picks, and hold
+       is taken to 4 ps. Aim: +3 ps of hold at SS and FF in every mode.
+     - Record *Hold correlation*
+     - open
