@@ -9,8 +9,6 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 read_db $input
 source flow/kit.tcl
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
 
 # Parasitics of the routed database, from flow/extract.tcl. Flavour swaps change no wire, so
 # they serve every session.
@@ -19,13 +17,23 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 
+# The SDC must come after the parasitics. Its port budgets count from the register nearest the
+# mean clock arrival, and that register is picked while the SDC is read. Picked on pin loads alone
+# in run rel-1.0, it launched the scan inputs 8 ps later at FF than sign-off's, and hold read
+# +8.2 ps where sign-off read +0.1 ps.
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+
 # Targets in ps
-# Setup is taken to 5 ps and hold to 2 ps. A hold swap keeps 20 ps of setup through the cell, and
-# a setup swap keeps 2 ps of hold. SLVT stays under 20% of the cells, below the 25% limit.
+# Setup is taken to 5 ps and hold to 4 ps. A hold swap keeps 20 ps of setup through the cell, and
+# a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25% limit.
+# Hold aims at 3 ps at sign-off. The extra 1 ps covers the port paths, because one reference
+# register serves both corners here where sign-off picks one for each. On the rel-1.0 database
+# this read them up to 0.2 ps (FF) and 0.4 ps (SS) better than sign-off.
 set setup_target 5.0
-set hold_target 2.0
+set hold_target 4.0
 set setup_floor 20.0
-set hold_floor 2.0
+set hold_floor 4.0
 set slew_limit 320.0
 set slew_target 310.0
 set slvt_limit 0.20

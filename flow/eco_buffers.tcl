@@ -2,11 +2,12 @@
 
 read_db $::env(ECO_INPUT)
 source flow/kit.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/9_eco.spef
 }
+# constraints after the parasitics, so that the port budgets count from sign-off's register
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -22,8 +23,6 @@ foreach mode {func shift} {
     if {$line eq {}} continue
     if {[llength $line] != 3} { error "unreadable line in 9_eco_$mode.hold: $line" }
     lassign $line pin hold setup
-    # Above zero the swaps' 2 ps target is missed by less than a buffer's routing would risk
-    if {$hold >= 0.0} continue
     if {[dict exists $misses $pin]} {
       lassign [dict get $misses $pin] old_hold old_setup
       set hold [expr {min($hold, $old_hold)}]
@@ -46,11 +45,12 @@ source flow/eco_route.tcl
 eco_route_begin
 
 # buffers
-# A BUFx2 in RVT adds about 9 ps at FF beside its load. Each miss gets enough of them for 2 ps of
-# hold, at most four, and none where setup in either mode could not take 20 ps more than that.
+# A BUFx2 in RVT adds about 9 ps at FF beside its load. Each miss gets enough of them for the
+# swaps' 4 ps of hold, at most four, and none where setup in either mode could not take 20 ps more
+# than that.
 set buffer_cell BUFx2_ASAP7_75t_R
 set buffer_delay 9.0
-set hold_target 2.0
+set hold_target 4.0
 set added {}
 set touched_nets {}
 set count 0

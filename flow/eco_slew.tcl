@@ -8,11 +8,12 @@
 read_db $::env(ECO_INPUT)
 source flow/kit.tcl
 source flow/eco_route.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 foreach corner $corners {
   read_spef -corner $corner $::env(BUILD)/9_route.spef
 }
+# constraints after the parasitics, so that the port budgets count from sign-off's register
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
 set log [open $::env(BUILD)/9_eco_slew.changes w]

@@ -2,8 +2,6 @@
 
 read_db $::env(BUILD)/9_eco.odb
 source flow/kit.tcl
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
 
 # The ASAP7 technology LEF has no antenna rules, so this check has nothing to find and no diode
 # cell exists to repair with. It stays to catch a change of LEF.
@@ -29,7 +27,13 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $::env(BUILD)/
 # parasitics
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(BUILD)/final.spef
-read_spef $::env(BUILD)/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(BUILD)/final.spef
+}
+
+# constraints after the parasitics, so that the port budgets count from sign-off's register
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
 write_sdc $::env(BUILD)/final.sdc
 
 report_worst_slack -max
