@@ -609,5 +609,9 @@ are each covered by a table or run of the record *Power recovery*.
      - The ECO sessions read the parasitics before the SDC, so that the
        port budgets count from the register that sign-off picks, and hold
        is taken to 4 ps. Aim: +3 ps of hold at SS and FF in every mode.
-     - Record *Hold correlation*
-     - open
+     - Record *Hold correlation*: on copies of release 1.0's database the
+       fixed ECO gave sign-off hold +3.96 ps at FF in ``shift``, +4.83 ps
+       in ``func`` and ``mbist`` and +9.71 ps at SS (runs hold-corr-eco and
+       hold-corr-full). The clock-tree and global-route stages read the SDC
+       after their parasitics too (commit of the power-sized tree).
+     - fixed on 1.0's database; open until the release 1.1 run

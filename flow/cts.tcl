@@ -108,10 +108,9 @@ puts "lockup latches moved beside their flops: $latches"
 remove_buffers [$port_buffer getName]
 
 # tree
-# The tree's buffers and the clock gates are SLVT. With LVT buffers the latest sink reached
-# 357 ps at SS on the routed layout of the second pass, over the 350 ps limit, and the tail trim
-# below had no delay buffer left to take out. The tree has about 300 buffers, so the SLVT share
-# rises by about one point.
+# The builder makes an H-tree for each of the 170 clock nets, with its root buffer at the root and
+# the last level of each (1,025 BUFx24 in release 1.0) and BUFx12f between. They are sized down
+# below. The tree's buffers and the clock gates stay SLVT for the insertion limit.
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -sink_clustering_enable -repair_clock_nets \
@@ -145,6 +144,121 @@ puts "clock root at [ord::dbu_to_microns [expr {$x_sum / $loads}]] [ord::dbu_to_
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Tree buffer sizes
+# Release 1.0's BUFx24 levels loaded each other with their input pins. Level by level from the
+# leaves, each buffer takes the smallest SLVT size whose loads see at most 40 ps of slew at SS
+# (35 ps above the leaves) and that moves no sink below it more than 8 ps later than the
+# builder's tree had it, so the builder's balance holds. The buffers of a level try each size together, with the parasitics
+# estimated again between tries, because a swap drops the estimate of the nets that it touches.
+# The TAP tree keeps its cells, and so do the branches of the storage that is written a few times
+# in a thousand cycles: the 96 stash entries, the four queue entries of the front end and the
+# MBIST status. Those branches cost little power and hold 71% of the registers, and a sized
+# branch speeds up more at FF than at SS, which would move the mean latency off release 1.0's at
+# one corner or the other.
+set tree_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+  BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set leaf_slew 40.0
+set branch_slew 35.0
+set sink_shift 8.0
+
+proc tree_depth {inst} {
+  set depth 0
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return $depth }
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} { return $depth }
+    set inst [$driver getInst]
+    incr depth
+  }
+}
+
+# Clock pins below a buffer, through buffers only
+proc tree_sinks {inst} {
+  set found {}
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend found [$iterm getName]
+      }
+    }
+  }
+  return $found
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set worst [expr {max($worst, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+  }
+  return $worst
+}
+
+proc drives_sinks {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { return 1 }
+  }
+  return 0
+}
+
+set levels [dict create]
+set sinks_of [dict create]
+set first_arrival [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
+  if {[regexp {tap_clk|u_stash\.g_entry|u_frontend\.g_queue|u_mbist\.g_status} [$inst getName]]} continue
+  dict lappend levels [tree_depth $inst] $inst
+  dict set sinks_of $inst [tree_sinks $inst]
+  foreach pin [dict get $sinks_of $inst] {
+    if {![dict exists $first_arrival $pin]} { dict set first_arrival $pin [arrival $pin] }
+  }
+}
+
+proc latest_shift {inst} {
+  global sinks_of first_arrival
+  set worst -1e9
+  foreach pin [dict get $sinks_of $inst] {
+    set worst [expr {max($worst, [arrival $pin] - [dict get $first_arrival $pin])}]
+  }
+  return $worst
+}
+
+foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+  set pending [dict get $levels $depth]
+  set built [dict create]
+  foreach inst $pending { dict set built $inst [[$inst getMaster] getName] }
+  foreach size $tree_sizes {
+    if {![llength $pending]} break
+    foreach inst $pending { $inst swapMaster [$db findMaster $size] }
+    estimate_parasitics -placement
+    set larger {}
+    foreach inst $pending {
+      if {$size eq [dict get $built $inst]} continue
+      set slew_target [expr {[drives_sinks $inst] ? $leaf_slew : $branch_slew}]
+      if {[load_slew $inst] > $slew_target || [latest_shift $inst] > $sink_shift} { lappend larger $inst }
+    }
+    set pending $larger
+  }
+  foreach inst $pending { $inst swapMaster [$db findMaster [dict get $built $inst]] }
+  estimate_parasitics -placement
+}
+set sizes {}
+dict for {depth insts} $levels {
+  foreach inst $insts { dict incr sizes [[$inst getMaster] getName] }
+}
+puts "tree buffer sizes: $sizes"
+puts [format "register mean after sizing: %.1f ps" [mean_register_arrival]]
 
 # Slow leaf nets
 # The flops of a stash entry lie scattered over up to 100 um, and the builder stops its leaf
@@ -213,6 +327,78 @@ foreach net $slow_nets {
 }
 estimate_parasitics -placement
 puts "slow leaf nets split: $splits"
+
+# Root pad
+# The parent balances its port flops to the slice's mean register latency, 275.3 ps at this step
+# in release 1.0 (placement estimate at SS), so the sized tree is padded back towards it between
+# the clock pin and the port buffer, beside the pin. The sized branches come out faster at FF than
+# at SS against release 1.0's, and a pad adds 1.6 times as much at SS as at FF, so the mean cannot
+# match at both corners. Routing also made a fully sized tree (trial t1) about 6 ps slower at both
+# corners than the placement estimate, against 1 ps for release 1.0. The target therefore lies
+# 1 ps under release 1.0's mean at SS, which leaves the routed mean about 3 ps above it at SS and
+# 4 ps under it at FF, inside the 5 ps that the parent allows.
+set register_target 274.3
+set input_pin [[$input_buffer findITerm A] getName]
+lassign [$input_buffer getLocation] input_x input_y
+set pad_location [list [ord::dbu_to_microns $input_x] [ord::dbu_to_microns $input_y]]
+
+# One pad at a time, of the size that brings the mean nearest the target, while that helps. A
+# single size steps 15 to 20 ps at SS, too coarse for the 5 ps that the parent allows.
+proc try_pad {cell} {
+  global input_pin pad_location
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $input_pin]] \
+    -load_pins [get_pins $input_pin] -location $pad_location -buffer_name clock_root_pad -net_name clock_root_delayed
+  estimate_parasitics -placement
+}
+
+# remove_buffers would take the port buffer with the pad, so the pad is unhooked by hand
+proc remove_last_pad {} {
+  global input_buffer
+  set input [$input_buffer findITerm A]
+  set pad [[[$input getNet] getFirstOutput] getInst]
+  if {![string match clock_root_pad* [$pad getName]]} { error "expected a pad before [$input_buffer getName], found [$pad getName]" }
+  set pad_net [$input getNet]
+  set feed [[$pad findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  estimate_parasitics -placement
+}
+
+set root_pads 0
+while {$root_pads < 8} {
+  set error_now [expr {abs([mean_register_arrival] - $register_target)}]
+  set best {}
+  foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
+    try_pad $cell
+    set error_with [expr {abs([mean_register_arrival] - $register_target)}]
+    remove_last_pad
+    if {$error_with < $error_now && ($best eq {} || $error_with < [lindex $best 1])} { set best [list $cell $error_with] }
+  }
+  if {$best eq {}} break
+  try_pad [lindex $best 0]
+  incr root_pads
+}
+
+# A pad steps the mean by 11 ps or more, so the last few ps come from a smaller port buffer or a
+# larger root buffer.
+set best {}
+set root_sizes [lrange $tree_sizes [lsearch $tree_sizes [[$root getMaster] getName]] end]
+foreach input_cell {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} {
+  $input_buffer swapMaster [$db findMaster $input_cell]
+  foreach root_cell $root_sizes {
+    $root swapMaster [$db findMaster $root_cell]
+    estimate_parasitics -placement
+    set error_with [expr {abs([mean_register_arrival] - $register_target)}]
+    if {$best eq {} || $error_with < [lindex $best 2]} { set best [list $input_cell $root_cell $error_with] }
+  }
+}
+$input_buffer swapMaster [$db findMaster [lindex $best 0]]
+$root swapMaster [$db findMaster [lindex $best 1]]
+estimate_parasitics -placement
+puts [format "root pad: %d buffers, port buffer %s, root %s, register mean %.1f ps against %.1f ps" \
+  $root_pads [lindex $best 0] [lindex $best 1] [mean_register_arrival] $register_target]
 
 # Late tail
 # The builder balances each clock gate's pin, and the ungated registers behind a chain of delay
@@ -445,6 +631,32 @@ foreach net $clock_nets {
 }
 puts "clock nets: [llength $clock_nets]"
 
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Slow clock pins
+# Legalization and the leaf split move sinks after the sizing, so a sized buffer's far pins can
+# end up over its target. Every tree buffer whose loads see more than 48 ps of slew at SS takes
+# the next size up until they see less. Release 1.0 read 54 ps at SS at this stage and 58.35 ps
+# at TT once routed, against the 60 ps limit.
+set upsized 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set slow {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf|delaybuf|clock_split_buffer)_} [$inst getName]]} continue
+    if {[load_slew $inst] > 48.0} { lappend slow $inst }
+  }
+  if {![llength $slow]} break
+  foreach inst $slow {
+    set index [lsearch $tree_sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $tree_sizes] - 1} continue
+    $inst swapMaster [$db findMaster [lindex $tree_sizes [expr {$index + 1}]]]
+    incr upsized
+  }
+  estimate_parasitics -placement
+}
+puts "slow clock pins: $upsized buffer steps up"
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -4,8 +4,9 @@ read_db $::env(BUILD)/8_cts_func.odb
 source flow/kit.tcl
 set_wire_rc -clock -layer M4
 set ::clock_tree_built 1
-read_sdc constraints/shift.sdc
 estimate_parasitics -placement
+# after the parasitics, so that the port budgets count from the register sign-off picks
+read_sdc constraints/shift.sdc
 
 report_worst_slack -min
 report_tns -min

@@ -45,6 +45,8 @@ set route_options {-critical_nets_percentage 20 -resistance_aware}
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion.rpt -verbose {*}$route_options
 estimate_parasitics -global_routing
+# again after the parasitics, so that the port budgets count from the register sign-off picks
+read_sdc constraints/func.sdc
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
@@ -78,6 +80,8 @@ global_connect
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/9_congestion_repair.rpt {*}$route_options
 
 estimate_parasitics -global_routing
+# again after the parasitics, so that the port budgets count from the register sign-off picks
+read_sdc constraints/func.sdc
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

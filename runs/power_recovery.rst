@@ -355,3 +355,122 @@ scales with the clock rate at a cell's input. The window's own power per
 instance was not computed, so every power figure above is over the whole
 run, and the window enters only through the register groups and the gate
 open rates.
+
+Fixes
+-----
+
+Judging a tree before routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tried tree is built by ``flow/cts.tcl`` on release 1.0's own
+``7_scan_stitch.odb``, so placement, scan and the clock gates are the same,
+and judged at the clock-tree stage. Power comes from
+``scripts/power_estimate.tcl`` (``make power-estimate``): OpenSTA's power at
+TT on the pin activity of sign-off's run rel-1.0-window, with each new tree
+buffer given the activity of the gate or root that feeds its branch. On
+release 1.0's final database with sign-off's own TT parasitics it reads
+19.766 mW outside the macros against sign-off's 20.193 mW in the window
+(2.1% low) and 10.502 mW against 10.618 mW over the whole run (1.1% low),
+with the clock buffers at 5.056 mW against 5.055 mW. At the clock-tree stage
+it reads release 1.0 at 19.319 mW, on placement parasitics, and every tree
+below is compared with that figure. The latency and slew figures are
+``flow/cts_report.tcl`` at the clock-tree stage, on the placement estimate,
+in ``func``. The TT columns need the routed database and sign-off.
+
+What was tried
+~~~~~~~~~~~~~~
+
+* t1 sized every tree buffer to the smallest cell whose loads see 35 ps of
+  slew at SS (30 ps above the leaves), after the builder had balanced the
+  tree with its own cells. It saved the most power of the balanced-looking
+  trees, but the builder's balance was lost. At global route setup read
+  -95 ps before repair and -9.6 ps after (release 1.0: -76 and -6.4), with
+  the stash compare branch 87 ps later than the engine's write branch on the
+  worst path. Routed, its latest sink reached 353.4 ps at SS (my own
+  timing on its extraction, no derate), over the 350 ps limit, and its mean
+  moved 14.4 ps later at SS and 1.4 ps earlier at FF than release 1.0's on
+  the same reading. It was stopped there.
+* t2 was t1 with tighter slew targets (28 and 24 ps). It kept more large
+  cells and saved less.
+* t4 let the builder balance a tree of smaller cells itself (root buffer
+  BUFx12f, list BUFx4 to BUFx8). It is balanced but saves only 12.5%, and its
+  gating-check slack fell to 14.8 ps.
+* t5 sized level by level from the leaves, as t1, but refused any size that
+  moved a sink below the buffer more than 8 ps later than the builder had it,
+  so the builder's balance holds. It saves about as much as t1, and its
+  setup after the tree (-64.5 ps) was better than release 1.0's (-69.9 ps).
+  Its mean at FF came out 8.2 ps earlier than release 1.0's, outside K3.
+* t6 was t5 with the stash entries' branches left as the builder made them.
+  They are written a few times in a thousand cycles, so they cost little
+  power, but they hold two thirds of the registers, and a sized branch gets
+  faster at FF than at SS. The power estimate fell by only 0.1 mW against
+  t5, and the means moved towards release 1.0's at both corners.
+
+* t7 padded the root by trying each pad size and taking the best, but
+  ``remove_buffers`` on a trial pad removed two or three buffers each time
+  (``RSZ-0026 Removed 2 buffers``), the port buffer among them. The run was
+  stopped, and ``flow/cts.tcl`` now unhooks a trial pad by hand.
+* t8 also kept the branches of the front end's queue entries and the MBIST
+  status, and stepped up every tree buffer whose loads saw more than 48 ps
+  of slew at SS after legalization (79 steps). The worst clock pin fell
+  from 62.2 to 54.5 ps at SS, against release 1.0's 54.2 ps. No pad was
+  taken, because the smallest pad overshot the target by more than it
+  missed it.
+* t9 is ``flow/cts.tcl`` as committed: t8, then the port buffer's and the
+  root buffer's sizes tried for the last few ps (BUFx24 and BUFx24 taken).
+  Its mean is 0.8 ps under release 1.0's at SS and 4.4 ps under at FF, in
+  ``func`` and in ``shift``. Setup after repair at this stage is +1.3 ps
+  (release 1.0: +4.0 ps) and hold +5.1 ps (+5.0 ps).
+
+Clock gating in the RTL was tried beside the trees (run rtl-gating-trial,
+not on main). It put 186 flops behind eight new gates and narrowed two
+enables, each from the register's own load condition: the drain read
+register (loads only while ``!read_fresh``), the carry compare, the three
+acknowledgement fields, the engine's plan, draw and count registers, the
+stash's free-entry search and the MBIST control, 175 gates in all. The
+flops see 0 to 194 of the window's 3,200 edges instead of nearly all, about
+0.9 mW at the energy per flop and cycle above (an estimate, no power run).
+Sign-off's function checks passed (bench 16 of 16, coverage 99.25% of lines
+and 98.83% of branches, mutants 27 of 30 and 17 of 20), ``make power-window``
+passed, and a per-edge comparison of 1,579 signals against release 1.0's RTL
+agreed in all twelve bench runs. But the new netlist placed differently: at
+the repair stage the stash compare fell from +47.1 ps of setup at SS to
++2.3 ps, on paths that the change does not touch, and mutants 28 and 110
+newly survived. The stash and bank compare groups were left ungated, because
+their enable would come from the 44-bit compare late in the cycle at the
+gate's early clock. With the tree alone estimated inside the goal, the RTL
+change is held back as the next lever.
+
+A root pad of SLVT buffers at the clock pin moves the mean at SS about 1.6
+times as much as at FF (three BUFx4_SL pads: +62.8 ps at SS, +39.4 ps at FF
+on a trial tree). LVT and RVT pads scale more (1.8 and 2.0), so no pad can
+bring a tree that scales less than release 1.0's back at both corners. The
+tree itself must keep release 1.0's scaling in the branches that hold most
+registers.
+
+Trade table
+~~~~~~~~~~~
+
+Clock-tree stage, ``func``, placement estimate. Power is the estimate
+outside the macros in the window, against 19.319 mW for release 1.0 at the
+same stage. Lead is the SRAMs' lead over the register mean.
+
+=========  =======  ==========  ==========  ==========  =========  =========  ======  =======  ==========
+tree       latest   mean SS     mean FF     lead SS     lead FF    pin slew   gating  setup    power (mW)
+           SS (ps)  (ps)        (ps)        (ps)        (ps)       SS (ps)    (ps)    tree     
+=========  =======  ==========  ==========  ==========  =========  =========  ======  =======  ==========
+rel-1.0    306.4    280.3       189.7       52.1-54.5   35.8-43.5  54.2       37.7    -69.9    19.319
+t1         333.6    287.3       183.1       41.2-67.5   27.5-37.3  62.7       20.4    -81.5    15.292
+t2         324.4    288.3       189.6       61.7-65.2   37.2-45.4  58.9       24.2    -82.3    15.814
+t4         320.3    288.9       188.5       40.0-49.6   29.0-31.5  55.5       14.8    -76.7    16.897
+t5         323.2    281.5       181.5       59.7-62.4   34.2-42.1  62.2       28.5    -64.5    15.358
+t6         306.6    275.1       179.7       53.0-55.5   32.1-39.9  62.2       29.0    -66.7    15.455
+t8         306.6    275.0       180.5       52.9-55.4   32.9-40.7  54.5       40.6    -79.5    15.601
+t9         311.5    279.5       185.3       53.3-55.7   33.1-40.9  54.5       41.1    -78.8    15.603
+=========  =======  ==========  ==========  ==========  =========  =========  ======  =======  ==========
+
+Setup tree is the worst setup slack right after the tree, before repair.
+Pin slew is the worst clock pin at SS. K4's limit is 60 ps at TT, which
+release 1.0 met with 58.35 ps once routed; the sized trees read up to
+62.2 ps at SS on a few stash compare leaves, so ``flow/cts.tcl`` now steps
+up any tree buffer whose loads see more than 48 ps at SS after legalization.
