@@ -40,11 +40,31 @@ pass4-eco           d977b10  ECO          +8.5      0        -2.8 (FF)  n/a     
 pass4-signoff       d977b10  sign-off     +8.3      0        +8.05 (FF) n/a       0      57%         Closure: setup at SS
 rel-noslew          890424f  sign-off     +15.8     0        +0.64 (FF) n/a       0      51.5%       Release 1.0
 rel-1.0             cf04719  sign-off     +14.5     0        +0.13 (FF) n/a       0      51.5%       Release 1.0
+rel-1.0-window      791a2e2  power        n/a       n/a      n/a        n/a       n/a    n/a         Power window
+hold-corr-full      2bbcec6  ECO, timing  +14.5     0        +3.96 (FF) n/a       n/a    n/a         Hold correlation
+t1-cts              trial    clock tree   +2.3      0        +5.0       n/a       n/a    n/a         Power recovery
+t1-grt              trial    global rte   -9.6      -180.3   +8.7       0         n/a    n/a         Power recovery
+t1-drt              trial    det. route   n/a       n/a      n/a        0         0      n/a         Power recovery
+t2-cts              trial    clock tree   +0.9      0        +5.3       n/a       n/a    n/a         Power recovery
+t4-cts              trial    clock tree   +3.4      0        +5.1       n/a       n/a    n/a         Power recovery
+t5-cts              trial    clock tree   +4.0      0        +5.2       n/a       n/a    n/a         Power recovery
+t5-grt              trial    global rte   -9.4      -80.6    +6.7       0         n/a    n/a         Power recovery
+t6-cts              trial    clock tree   +2.0      0        +5.1       n/a       n/a    n/a         Power recovery
+t8-cts              trial    clock tree   +0.6      0        +5.0       n/a       n/a    n/a         Power recovery
+t9-cts              5f62d60  clock tree   +1.3      0        +5.0       n/a       n/a    n/a         Power recovery
 ==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
 swap, as the floorplan check measures it. ``n/a`` means the stage does not
 give the figure.
+
+The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
+and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages
+after it). A trial's commit column says ``trial`` where its ``flow/cts.tcl``
+was a variant that the record *Power recovery* describes and that was not
+committed. Their clock-tree figures are on placement parasitics; the
+clock-tree stage's timing is repaired at a 5 ps hold margin in ``func``
+and ``shift``.
 
 The clock-tree run (freeze-cts) has no record of its own yet. On its
 database ``make insertion-delay`` reads 357.6 ps at SS (limit 350 ps; mean

@@ -83,8 +83,27 @@ and calls `make ci`.
 
 ## Status
 
-Release 1.1 (clock-network power recovery) is in progress on main, and
-release 1.0 stays the release until 1.1 signs off.
+Release 1.0 (commit 38da467) is the current release. Main carries the work
+towards release 1.1, a recovery of clock-network power that keeps every other
+result of 1.0, and has not had a full run:
+
+* Power is now judged in the throughput window of `test=workload`
+  (`[power] from_ns` and `to_ns`, held to the bench by `make power-window`).
+  Release 1.0 reads 20.193 mW outside the macros there (10.618 mW over the
+  whole run), and the goal `logic_power_mw` is at most 17.16 mW (record
+  *Power window*). It stands in `signoff/pending` until a full run.
+* The clock tree of `flow/cts.tcl` is sized for power: 1,025 BUFx24 of the
+  tree builder come down to smaller cells where their loads allow without
+  moving any sink later, and the rarely clocked storage branches keep their
+  cells. At the clock-tree stage (trial t9 on release 1.0's placement) it is
+  estimated at 15.6 mW in the window against 19.3 mW for 1.0 at the same
+  stage, with the mean register latency 0.8 ps under 1.0's at SS and 4.4 ps
+  under at FF (record *Power recovery*). Routed extraction, TT and sign-off
+  figures of this tree are still to come.
+* The ECO and the final database read the parasitics before the SDC, so that
+  the port budgets count from the register that sign-off picks. On copies
+  of the 1.0 database this took sign-off hold from +0.126 ps to +3.96 ps at
+  FF (record *Hold correlation*).
 
 Release 1.0 is commit 38da467 with the database of run rel-1.0, which
 `make signoff` built from a clean checkout of commit cf04719.
@@ -116,9 +135,10 @@ mux (commit 2c92cde, `runs/rtl_change_drain_read.rst`) and a post-route ECO
 of threshold-voltage swaps and hold buffers (`runs/closure_setup.rst`,
 `runs/closure_hold.rst`), the insertion delay by an SLVT clock tree
 (`runs/closure_insertion.rst`), and data slew by buffers placed on the
-extracted routed database (`runs/closure_slew.rst`). The thinnest margin is
-hold at FF on the scan inputs (+0.13 ps in shift), where the ECO's own
-timing read +8.2 ps on its extraction. That gap was not traced.
+extracted routed database (`runs/closure_slew.rst`). The thinnest margin of
+1.0 is hold at FF on the scan inputs (+0.13 ps in shift). Its 8 ps gap to
+the ECO's own reading came from the order in which the ECO read SDC and
+parasitics (`runs/hold_correlation.rst`).
 
 CI (`.ci/run` with an empty `HOME`) passed on cf04719 in 1,332 s, with two
 full runs routing beside it. The later commits change nothing that CI's checks
