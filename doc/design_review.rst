@@ -578,8 +578,9 @@ are each covered by a table or run of the record *Power recovery*.
        the goal is 17.16 mW. Clock-gate enables come from load conditions
        in the RTL.
      - Record *Power window* (runs rel-1.0-window, rel-1.0-whole,
-       rel-1.0-load); the study of ``test=load`` on release 1.1 is still
-       to run
+       rel-1.0-load). Routed trial t5 reads 16.266 mW in the window
+       (record *Power recovery*). The study of ``test=load`` on release 1.1
+       is still to run.
      - open
    * - K3
      - The parent balances its port flops to the slice's mean register
@@ -590,7 +591,10 @@ are each covered by a table or run of the record *Power recovery*.
        stays within 5 ps of release 1.0's at SS, TT and FF. The tree is
        padded at the clock pin towards release 1.0's mean.
      - Trade table (mean at SS and FF at the clock-tree stage) and the
-       release's ``clock_arrival_*`` figures
+       release's ``clock_arrival_*`` figures. Routed trial t5, with every
+       branch sized, missed by 0.6 ps at FF and by up to 18.7 ps on ``tck``,
+       whose mean rides on the route of the TAP clock mux's output. The
+       committed tree leaves the storage branches alone for the first.
      - open
    * - K4
      - Smaller leaves meet the 60 ps clock-pin slew limit first (58.35 ps
@@ -599,7 +603,8 @@ are each covered by a table or run of the record *Power recovery*.
      - Serious
      - The tree is sized to a slew target at SS and keeps the leaf-net
        split. Slew and macro lead are read on routed extraction.
-     - Trade table (clock-pin slew, macro lead at SS and FF)
+     - Trade table (clock-pin slew, macro lead at SS and FF). Routed trial
+       t5 read 52.41 ps of clock-pin slew at TT against 58.35 ps for 1.0.
      - open
    * - K5
      - The worst hold path of release 1.0 (``scan_in[2]`` to

@@ -474,3 +474,72 @@ Pin slew is the worst clock pin at SS. K4's limit is 60 ps at TT, which
 release 1.0 met with 58.35 ps once routed; the sized trees read up to
 62.2 ps at SS on a few stash compare leaves, so ``flow/cts.tcl`` now steps
 up any tree buffer whose loads see more than 48 ps at SS after legalization.
+
+Routed trial t5
+~~~~~~~~~~~~~~~
+
+t5 (the balanced sizing with every branch sized) was routed at 6 threads
+(run t5-drt, 0 violations after 15 detailed-route passes) and given a final
+database without the post-route ECO, so setup, hold and data slew below are
+before flavour swaps, hold buffers and slew buffers. Sign-off's power,
+slack, clocks and electrical checks ran on it (``signoff run --only
+power,slack,clocks,electrical,goals``, run t5-signoff)::
+
+    PASS  power        4 of 4 items passed, 479 s
+            note: activity is counted from 10477.6 to 13037.6 ns of the run's 13219.2
+    PASS  clocks       21 of 21 items passed, 1002 s
+    FAIL  slack        52 of 54 items passed, 506 s
+            fail setup/func/SS: -0.018384 ns (at least 0), u_stash.read_select[59]$_SDFF_PN0_/QN to u_stash.read_key[23]$_SDFF_PN0_/D; 3 of 18607 endpoints miss, by 0.02474 ns in all
+    FAIL  electrical   16 of 19 items passed, 505 s
+            fail slew/func/SS: 4 pins over; worst _43854_/B1 0.356 ns (at most 0.32)
+
+In the window, by sign-off's power classes at TT:
+
+=======================  ================  ===============  ========
+class (mW)               rel-1.0-window    t5-signoff       change
+=======================  ================  ===============  ========
+clock network            8.241             4.317            -47.6%
+sequential               5.260             5.299            +0.7%
+combinational            6.692             6.650            -0.6%
+leakage                  1.319             1.215            -7.9%
+macros                   28.250            28.252
+``logic_power_mw``       20.193            16.266           -19.4%
+=======================  ================  ===============  ========
+
+The goal is 17.16 mW. The clock-tree stage's estimate for t5 had been
+15.358 mW against 19.319 mW for release 1.0 (20.5% less); sign-off found
+19.4% less, so the estimate reads the saving about one point high.
+
+The clocks and the mean register latency of sign-off (``clock_arrival_*``,
+in ps) against release 1.0 (K3, K4):
+
+=============================  ======  ======  ======
+figure                         1.0     t5      change
+=============================  ======  ======  ======
+core_clk func SS               263.3   267.7   +4.4
+core_clk func TT               207.2   205.7   -1.5
+core_clk func FF               178.0   172.4   -5.6
+core_clk shift SS              263.1   267.1   +4.0
+core_clk shift TT              206.6   205.0   -1.6
+core_clk shift FF              177.3   171.6   -5.7
+tck SS                         227.2   208.5   -18.7
+tck TT                         160.4   148.6   -11.8
+tck FF                         125.1   116.8   -8.3
+clock-pin slew TT              58.35   52.41
+=============================  ======  ======  ======
+
+With every branch sized, the mean misses K3 at FF by 0.6 ps, as the
+clock-tree stage predicted (4.4 ps over at SS and 5.6 ps under at FF once
+routed, against +1.2 and -8.2 ps there). Routing moved the sized tree
+3.2 ps later at SS and 2.6 ps at FF relative to release 1.0's. The tree of
+``flow/cts.tcl`` (t9) leaves the storage branches alone and reads -0.8 and
+-4.4 ps at the clock-tree stage, so with the same routing shift it should
+land near +2 ps at SS and -2 ps at FF. It has not been routed to the end.
+
+``tck`` is further off, although t5 kept the TAP tree's cells: the TAP clock
+mux (an ``AO21x1``) drives the TAP tree's ``BUFx24`` root, and that one net
+took 77.0 ps at SS in t5 against 90.9 ps in release 1.0. The clock-tree
+stage read the two alike (249.7 and 247.1 ps), so the difference is in how
+that net was routed. A weak driver on a large load makes the TAP's mean
+latency depend on one route; K3 needs it held, which the flow does not do
+yet.

@@ -98,8 +98,11 @@ result of 1.0, and has not had a full run:
   cells. At the clock-tree stage (trial t9 on release 1.0's placement) it is
   estimated at 15.6 mW in the window against 19.3 mW for 1.0 at the same
   stage, with the mean register latency 0.8 ps under 1.0's at SS and 4.4 ps
-  under at FF (record *Power recovery*). Routed extraction, TT and sign-off
-  figures of this tree are still to come.
+  under at FF (record *Power recovery*). A routed trial of the same sizing
+  with every branch sized (t5, no post-route ECO) gave 16.266 mW at
+  sign-off's power check, 19.4% under 1.0, and 52.4 ps of clock-pin slew at
+  TT, but its mean latency missed release 1.0's by 5.6 ps at FF and up to
+  18.7 ps on `tck`. The committed tree has not been routed to the end.
 * The ECO and the final database read the parasitics before the SDC, so that
   the port budgets count from the register that sign-off picks. On copies
   of the 1.0 database this took sign-off hold from +0.126 ps to +3.96 ps at
