@@ -144,8 +144,10 @@ the ECO's own reading came from the order in which the ECO read SDC and
 parasitics (`runs/hold_correlation.rst`).
 
 CI (`.ci/run` with an empty `HOME`) passed on cf04719 in 1,332 s, with two
-full runs routing beside it. The later commits change nothing that CI's checks
-judge, but CI was not run again on them.
+full runs routing beside it, and on d44739f, which carries the power-sized
+tree and the power window, in 1,546 s at 3 threads beside two trial
+runs. That clone lay outside the project's folder, so its lock check had no
+locked files to compare (N/A); the lock check passed at e02a7a8 in place.
 
 The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
 and has changed three times since: for the second design review (8cf2a78),
