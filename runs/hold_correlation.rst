@@ -2,7 +2,7 @@ Correlation: hold between the ECO and sign-off
 ==============================================
 
 Every port budget in our SDC counts from a register's clock pin. The
-constraints source sign-off's SDC helper, and its ``at_mean_arrival`` picks,
+constraints source sign-off's SDC procedure, and its ``at_mean_arrival`` picks,
 at the moment the SDC is read, the register whose clock arrival lies nearest
 the mean of all registers (see ``signoff help timing``). Sign-off reads the
 SPEF first and the SDC after it, one corner per session. The post-route ECO
@@ -83,10 +83,10 @@ What was compared and found equal in A and sign-off:
   same as with FF alone (steps B and C), so on this path no delay is mixed
   between corners
 
-Without parasitics the helper's mean in shift was 120.5 ps at FF and
+Without parasitics the procedure's mean in shift was 120.5 ps at FF and
 187.4 ps at SS, against 177.3 ps and 263.1 ps with them. Once the wires are
 in, the register it picked there lies 8.4 ps late of the mean at FF and
-12.1 ps late at SS (midway between early and late arrival, as the helper
+12.1 ps late at SS (midway between early and late arrival, as the procedure
 measures), while sign-off's registers lie on the mean. Their early arrivals
 differ by 8.05 ps at FF and by 11.6 ps at SS. Func behaves the same way.
 There the ECO read +8.2 ps at FF where sign-off read +0.998 ps, and with the
