@@ -578,9 +578,10 @@ are each covered by a table or run of the record *Power recovery*.
        the goal is 17.16 mW. Clock-gate enables come from load conditions
        in the RTL.
      - Record *Power window* (runs rel-1.0-window, rel-1.0-whole,
-       rel-1.0-load). Routed trial t5 reads 16.266 mW in the window
-       (record *Power recovery*). The study of ``test=load`` on release 1.1
-       is still to run.
+       rel-1.0-load). Routed trial t5 reads 16.266 mW in the window and
+       6.618 mW on ``test=load`` against 8.386 mW for 1.0 (record *Power
+       recovery*, runs t5-signoff and t5-load). Both are still to be shown
+       on the release 1.1 run.
      - open
    * - K3
      - The parent balances its port flops to the slice's mean register

@@ -506,6 +506,12 @@ macros                   28.250            28.252
 ``logic_power_mw``       20.193            16.266           -19.4%
 =======================  ================  ===============  ========
 
+The insert-heavy ``test=seed_enable+load+placement`` run, over its whole
+78,554.4 ns, draws 6.618 mW outside the macros on t5 (run t5-load, sign-off's
+power check with that workload and no window) against 8.386 mW on release
+1.0 (run rel-1.0-load), so the sized tree does not trade full-rate power for
+insert power (K2). Its clock network reads 2.496 mW against 4.268 mW.
+
 The goal is 17.16 mW. The clock-tree stage's estimate for t5 had been
 15.358 mW against 19.319 mW for release 1.0 (20.5% less); sign-off found
 19.4% less, so the estimate reads the saving about one point high.

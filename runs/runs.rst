@@ -51,6 +51,7 @@ t5-cts              trial    clock tree   +4.0      0        +5.2       n/a     
 t5-grt              trial    global rte   -9.4      -80.6    +6.7       0         n/a    n/a         Power recovery
 t5-drt              trial    det. route   n/a       n/a      n/a        0         0      n/a         Power recovery
 t5-signoff          trial    sign-off     -18.4     -24.7    +0.95 (FF) n/a       n/a    n/a         Power recovery
+t5-load             trial    power        n/a       n/a      n/a        n/a       n/a    n/a         Power recovery
 t6-cts              trial    clock tree   +2.0      0        +5.1       n/a       n/a    n/a         Power recovery
 t8-cts              trial    clock tree   +0.6      0        +5.0       n/a       n/a    n/a         Power recovery
 t9-cts              5f62d60  clock tree   +1.3      0        +5.0       n/a       n/a    n/a         Power recovery
