@@ -7,56 +7,56 @@ clocks, always with 5% derates, the macro's 10% typical-view derate and the
 specification's uncertainties. WNS and TNS are setup in ``func`` (``mbist``
 reads the same); hold is the worst of the three modes.
 
-==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
-run                 commit   stage        WNS (ps)  TNS      hold (ps)  overflow  DRC    area        record
-==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
-synth-64            72f295f  synthesis    n/a       n/a      n/a        n/a       n/a    23,384 c.   Stash sizing
-synth-96            42d12dd  synthesis    n/a       n/a      n/a        n/a       n/a    30,107 c.   Stash sizing
-trial-164x155       42d12dd  placement    +24.8     0        +39.7      n/a       n/a    46.4%       Trial placement
-outline-151x152     48ff049  placement    +7.0      0        +47.0      n/a       n/a    52%         Outline at RTL freeze
-freeze              8f6b13a  placement    +62.2     0        +21.4      n/a       n/a    51.0%       Outline at RTL freeze
-freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)  n/a       n/a    n/a         (table note)
-freeze-grt          ce4742b  global rte   -41.9     -368     -15.1      0         n/a    n/a         (table note)
-freeze-grt-repair   ce4742b  global rte   -73.2     -713     -27.8      0         n/a    n/a         (table note)
-freeze-grt-fresh    084732f  global rte   -18.5     -35.5    +2.1       0         n/a    n/a         (table note)
-freeze-drt          084732f  det. route   n/a       n/a      n/a        0         72614  n/a         (table note)
-review2-place       8cf2a78  placement    +57.5     0        +5.6       n/a       n/a    51.1%       RTL change after freeze
-pass1-grt           01b5be1  global rte   -14.3     -96.3    +3.1       0         n/a    n/a         First full pass
-pass1-drt           01b5be1  det. route   n/a       n/a      n/a        0         0      n/a         First full pass
-pass1-signoff       01b5be1  sign-off     -114.0    -5979    -3.9 (FF)  n/a       0      n/a         First full pass
-pass2-grt           5c69464  global rte   -13.8     -159.9   +6.5       0         n/a    51.4%       Second pass
-pass2-drt           5c69464  det. route   n/a       n/a      n/a        0         0      n/a         Second pass
-pass2-eco           5c69464  ECO (trial)  +0.37     0        -0.4 (FF)  n/a       n/a    n/a         Second pass
-pass2-signoff       210d729  sign-off     -26.8     -336.8   -0.4 (FF)  n/a       0      n/a         Second pass
-pass3-grt-a         bfd00ee  global rte   -11.1     -76.7    +13.8      0         n/a    n/a         Closure: setup at SS
-pass3-drt           a92531a  det. route   n/a       n/a      n/a        0         0      n/a         Closure: setup at SS
-pass3-eco           0b96081  ECO          +8.6      0        -1.6 (FF)  n/a       n/a    n/a         Closure: hold at FF
-pass3-eval          0b96081  sign-off     +8.6      0        -1.1 (FF)  n/a       0      n/a         Closure: data slew
-pass4-repair-40     01302d5  placement    +18.5     0        +3.8       n/a       n/a    n/a         Closure: data slew
-pass4-repair        772d952  placement    +38.9     0        +3.9       n/a       n/a    n/a         Closure: data slew
-pass4-grt           772d952  global rte   -15.6     -274.3   +11.5      0         n/a    n/a         Closure: setup at SS
-pass4-drt           d977b10  det. route   n/a       n/a      n/a        0         0      n/a         Closure: setup at SS
-pass4-eco           d977b10  ECO          +8.5      0        -2.8 (FF)  n/a       0      n/a         Closure: hold at FF
-pass4-signoff       d977b10  sign-off     +8.3      0        +8.05 (FF) n/a       0      57%         Closure: setup at SS
-rel-noslew          890424f  sign-off     +15.8     0        +0.64 (FF) n/a       0      51.5%       Release 1.0
-rel-1.0             cf04719  sign-off     +14.5     0        +0.13 (FF) n/a       0      51.5%       Release 1.0
-rel-1.0-window      791a2e2  power        n/a       n/a      n/a        n/a       n/a    n/a         Power window
-hold-corr-full      2bbcec6  ECO, timing  +14.5     0        +3.96 (FF) n/a       n/a    n/a         Hold correlation
-t1-cts              trial    clock tree   +2.3      0        +5.0       n/a       n/a    n/a         Power recovery
-t1-grt              trial    global rte   -9.6      -180.3   +8.7       0         n/a    n/a         Power recovery
-t1-drt              trial    det. route   n/a       n/a      n/a        0         0      n/a         Power recovery
-t2-cts              trial    clock tree   +0.9      0        +5.3       n/a       n/a    n/a         Power recovery
-t4-cts              trial    clock tree   +3.4      0        +5.1       n/a       n/a    n/a         Power recovery
-t5-cts              trial    clock tree   +4.0      0        +5.2       n/a       n/a    n/a         Power recovery
-t5-grt              trial    global rte   -9.4      -80.6    +6.7       0         n/a    n/a         Power recovery
-t5-drt              trial    det. route   n/a       n/a      n/a        0         0      n/a         Power recovery
-t5-signoff          trial    sign-off     -18.4     -24.7    +0.95 (FF) n/a       n/a    n/a         Power recovery
-t5-load             trial    power        n/a       n/a      n/a        n/a       n/a    n/a         Power recovery
-t6-cts              trial    clock tree   +2.0      0        +5.1       n/a       n/a    n/a         Power recovery
-t8-cts              trial    clock tree   +0.6      0        +5.0       n/a       n/a    n/a         Power recovery
-t9-cts              5f62d60  clock tree   +1.3      0        +5.0       n/a       n/a    n/a         Power recovery
-t9-grt              5f62d60  global rte   -9.5      -36.5    +3.9       0         n/a    n/a         Power recovery
-==================  =======  ===========  ========  =======  =========  ========  =====  ==========  =======================
+==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
+run                 commit   stage        WNS (ps)  TNS      hold (ps)   overflow  DRC    area        record
+==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
+synth-64            72f295f  synthesis    n/a       n/a      n/a         n/a       n/a    23,384 c.   Stash sizing
+synth-96            42d12dd  synthesis    n/a       n/a      n/a         n/a       n/a    30,107 c.   Stash sizing
+trial-164x155       42d12dd  placement    +24.8     0        +39.7       n/a       n/a    46.4%       Trial placement
+outline-151x152     48ff049  placement    +7.0      0        +47.0       n/a       n/a    52%         Outline at RTL freeze
+freeze              8f6b13a  placement    +62.2     0        +21.4       n/a       n/a    51.0%       Outline at RTL freeze
+freeze-cts          8f6b13a  clock tree   -4.1      -4.1     +5.0 (FF)   n/a       n/a    n/a         (table note)
+freeze-grt          ce4742b  global rte   -41.9     -368     -15.1       0         n/a    n/a         (table note)
+freeze-grt-repair   ce4742b  global rte   -73.2     -713     -27.8       0         n/a    n/a         (table note)
+freeze-grt-fresh    084732f  global rte   -18.5     -35.5    +2.1        0         n/a    n/a         (table note)
+freeze-drt          084732f  det. route   n/a       n/a      n/a         0         72614  n/a         (table note)
+review2-place       8cf2a78  placement    +57.5     0        +5.6        n/a       n/a    51.1%       RTL change after freeze
+pass1-grt           01b5be1  global rte   -14.3     -96.3    +3.1        0         n/a    n/a         First full pass
+pass1-drt           01b5be1  det. route   n/a       n/a      n/a         0         0      n/a         First full pass
+pass1-signoff       01b5be1  sign-off     -114.0    -5979    -3.9 (FF)   n/a       0      n/a         First full pass
+pass2-grt           5c69464  global rte   -13.8     -159.9   +6.5        0         n/a    51.4%       Second pass
+pass2-drt           5c69464  det. route   n/a       n/a      n/a         0         0      n/a         Second pass
+pass2-eco           5c69464  ECO (trial)  +0.37     0        -0.4 (FF)   n/a       n/a    n/a         Second pass
+pass2-signoff       210d729  sign-off     -26.8     -336.8   -0.4 (FF)   n/a       0      n/a         Second pass
+pass3-grt-a         bfd00ee  global rte   -11.1     -76.7    +13.8       0         n/a    n/a         Closure: setup at SS
+pass3-drt           a92531a  det. route   n/a       n/a      n/a         0         0      n/a         Closure: setup at SS
+pass3-eco           0b96081  ECO          +8.6      0        -1.6 (FF)   n/a       n/a    n/a         Closure: hold at FF
+pass3-eval          0b96081  sign-off     +8.6      0        -1.1 (FF)   n/a       0      n/a         Closure: data slew
+pass4-repair-40     01302d5  placement    +18.5     0        +3.8        n/a       n/a    n/a         Closure: data slew
+pass4-repair        772d952  placement    +38.9     0        +3.9        n/a       n/a    n/a         Closure: data slew
+pass4-grt           772d952  global rte   -15.6     -274.3   +11.5       0         n/a    n/a         Closure: setup at SS
+pass4-drt           d977b10  det. route   n/a       n/a      n/a         0         0      n/a         Closure: setup at SS
+pass4-eco           d977b10  ECO          +8.5      0        -2.8 (FF)   n/a       0      n/a         Closure: hold at FF
+pass4-signoff       d977b10  sign-off     +8.3      0        +8.05 (FF)  n/a       0      57%         Closure: setup at SS
+rel-noslew          890424f  sign-off     +15.8     0        +0.64 (FF)  n/a       0      51.5%       Release 1.0
+rel-1.0             cf04719  sign-off     +14.5     0        +0.13 (FF)  n/a       0      51.5%       Release 1.0
+rel-1.0-window      791a2e2  power        n/a       n/a      n/a         n/a       n/a    n/a         Power window
+hold-corr-full      2bbcec6  ECO, timing  +14.5     0        +3.96 (FF)  n/a       n/a    n/a         Hold correlation
+t1-cts              trial    clock tree   +2.3      0        +5.0        n/a       n/a    n/a         Power recovery
+t1-grt              trial    global rte   -9.6      -180.3   +8.7        0         n/a    n/a         Power recovery
+t1-drt              trial    det. route   n/a       n/a      n/a         0         0      n/a         Power recovery
+t2-cts              trial    clock tree   +0.9      0        +5.3        n/a       n/a    n/a         Power recovery
+t4-cts              trial    clock tree   +3.4      0        +5.1        n/a       n/a    n/a         Power recovery
+t5-cts              trial    clock tree   +4.0      0        +5.2        n/a       n/a    n/a         Power recovery
+t5-grt              trial    global rte   -9.4      -80.6    +6.7        0         n/a    n/a         Power recovery
+t5-drt              trial    det. route   n/a       n/a      n/a         0         0      n/a         Power recovery
+t5-signoff          trial    sign-off     -18.4     -24.7    +0.95 (FF)  n/a       n/a    n/a         Power recovery
+t5-load             trial    power        n/a       n/a      n/a         n/a       n/a    n/a         Power recovery
+t6-cts              trial    clock tree   +2.0      0        +5.1        n/a       n/a    n/a         Power recovery
+t8-cts              trial    clock tree   +0.6      0        +5.0        n/a       n/a    n/a         Power recovery
+t9-cts              5f62d60  clock tree   +1.3      0        +5.0        n/a       n/a    n/a         Power recovery
+t9-grt              5f62d60  global rte   -9.5      -36.5    +3.9        0         n/a    n/a         Power recovery
+==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
 swap, as the floorplan check measures it. ``n/a`` means the stage does not
