@@ -549,3 +549,20 @@ stage read the two alike (249.7 and 247.1 ps), so the difference is in how
 that net was routed. A weak driver on a large load makes the TAP's mean
 latency depend on one route; K3 needs it held, which the flow does not do
 yet.
+
+Not run or left open
+~~~~~~~~~~~~~~~~~~~~
+
+* The committed tree (t9) was routed globally only (run t9-grt: setup
+  -9.5 ps after repair, hold +3.9 ps, no overflow). Its detailed route,
+  the post-route ECO and sign-off were not run, so its routed latency, slew,
+  power and the macro lead at TT are not known.
+* The mean latency of ``tck`` rides on the route of the TAP clock mux's
+  output into the TAP tree's root (77.0 against 90.9 ps at SS in t5 and
+  release 1.0). Placing that root beside the mux and padding the ``tck`` leg
+  of the mux to release 1.0's mean is the next change to try; it has not
+  been tried.
+* The RTL clock gating is held back (see above); its setup loss on the stash
+  compare was not traced beyond the placement of group 0's input logic.
+* No clean ``make signoff`` of the new tree was run, so release 1.1 has no
+  run, no ``--release`` verdict, no layout pictures and no record yet.
