@@ -17,6 +17,10 @@ proc eco_destroy_wire {net} {
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
+# Nets named in ::eco_keep_nets keep their wires here: a clock net whose routed delay a session
+# has trimmed against.
+set ::eco_keep_nets {}
+
 # wires of the nets on every cell within 3 um of this one, its own included
 proc eco_destroy_near {cell} {
   set reach [ord::microns_to_dbu 3.0]
@@ -27,6 +31,7 @@ proc eco_destroy_near {cell} {
     if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] in $::eco_keep_nets} continue
       eco_destroy_wire [$iterm getNet]
     }
   }

@@ -1,4 +1,5 @@
-# Post-route data-slew repair: buffers on the nets whose extracted slew comes near the limit
+# Post-route data-slew repair: buffers on the nets whose extracted slew comes near the limit, and
+# the trim of tck's mean latency (flow/eco_latency.tcl), routed together
 # Estimates at placement and global route read the broadcast nets across the stash far below
 # extraction (150 ps against 396 ps on one drain-select load), as the router takes them low and
 # round congestion. So the nets are chosen here, on the routed database's own parasitics, and the
@@ -70,6 +71,11 @@ foreach line [split $text \n] {
   set net [get_nets -of_objects $pin]
   dict set nets [get_full_name $net] $net
 }
+
+# The trim of tck's latency is chosen before the incremental route begins and made after the
+# slew buffers (flow/eco_latency.tcl).
+source flow/eco_latency.tcl
+set tck_choice [tck_latency_choose $log]
 
 set count 0
 set added {}
@@ -161,9 +167,14 @@ dict for {net_name net} $nets {
   }
 }
 
+# mean latency of tck, trimmed to release 1.0's (flow/eco_latency.tcl)
+lassign [tck_latency_apply $tck_choice $log] pads pad_nets
+lappend added {*}$pads
+lappend touched_nets {*}$pad_nets
+
 flush $log
 
-if {$count == 0} {
+if {[llength $added] == 0} {
   puts "ECO slew: no net to repair"
   puts $log "# no net to repair"
   close $log

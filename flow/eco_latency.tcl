@@ -1,0 +1,216 @@
+# Mean clock latency of tck on the routed database, trimmed to release 1.0's
+# The parent balances the slice's TAP ports to the mean register latency of tck, so that mean stays
+# within 5 ps of release 1.0's at SS, TT and FF. The TAP clock mux (an AO21x1) drives the TAP
+# tree's root over about 50 um, and that one route set the mean: 77.0 ps from the mux's input to
+# the root at SS in routed trial t5 against 90.9 ps in release 1.0, with the same placement
+# estimate. So the mean is read here on the routed database's own extraction, which gave
+# sign-off's figures to 0.02 ps on both databases, and trimmed on the tck leg of the mux: buffers
+# beside the tck port buffer, ahead of the mux, when the mean is early, and a faster flavour of the
+# mux when it is late. A flavour keeps the cell's footprint and pins, so the mux's wires stay. The
+# mux's other leg carries core_clk in shift, where the pads are not on the path.
+# Sourced by flow/eco_slew.tcl, whose incremental route then takes the new cells. The mux's output
+# net keeps its wires there (::eco_keep_nets), and the pads' nets are marked as clock nets, so
+# that the later flavour sessions leave the pads alone.
+
+# Release 1.0's sign-off means of tck in func, ps (run rel-1.0)
+set tck_target {slow 227.19 fast 125.07}
+# Release 1.0's sign-off means of core_clk in func, ps (run rel-1.0), reported only
+set core_target {slow 263.32 fast 178.04}
+# A trim is made only when the mean is this far off at either corner, ps
+set tck_tolerance 1.0
+
+# The mean at each corner, ps, as sign-off's clock_arrival measure takes it (the register's active
+# edge, midway between early and late), over the registers that tck reached when first read. The
+# first reading runs the measure itself over every register; later ones read only those.
+proc tck_means {} {
+  sta::delays_invalid
+  if {![info exists ::tck_pins]} {
+    lassign [::clock_arrival::measure tck] name pins means
+    if {![dict size $means]} { error "tck reaches no register" }
+    set ::tck_pins [dict keys $pins]
+    set means [dict map {corner seconds} $means { sta::time_sta_ui $seconds }]
+    set again [tck_means]
+    dict for {corner value} $means {
+      if {abs($value - [dict get $again $corner]) > 0.01} { error "tck mean: $value ps by the measure, [dict get $again $corner] ps over its registers" }
+    }
+    return $means
+  }
+  sta::worst_slack_cmd max
+  set sums {}
+  foreach pin $::tck_pins {
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    set found [::clock_arrival::at_vertex $vertex $edge]
+    if {![dict exists $found tck]} { error "tck no longer reaches [sta::get_full_name $pin]" }
+    dict for {corner seconds} [dict get $found tck] { dict lappend sums $corner $seconds }
+  }
+  return [dict map {corner values} $sums { sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }]
+}
+
+# the worst distance from the target at SS and FF
+proc tck_error {means} {
+  global tck_target
+  set worst 0.0
+  dict for {corner target} $tck_target {
+    set worst [expr {max($worst, abs([dict get $means $corner] - $target))}]
+  }
+  return $worst
+}
+
+proc tck_format {means} {
+  global tck_target
+  set words {}
+  dict for {corner target} $tck_target {
+    set value [dict get $means $corner]
+    lappend words [format "%s %.2f (%+.2f)" $corner $value [expr {$value - $target}]]
+  }
+  return [join $words ", "]
+}
+
+# The mux pin that tck's port buffer drives: the only load of that buffer
+proc tck_leg_pin {} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm tck]
+  if {$port eq "NULL"} { error "no port tck" }
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1} { error "tck's port net has [llength $loads] loads, expected its port buffer" }
+  set buffer [[lindex $loads 0] getInst]
+  set out {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} { set out [$iterm getNet] }
+  }
+  set pins {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} { lappend pins $iterm }
+  }
+  if {[llength $pins] != 1} { error "tck's port buffer [$buffer getName] drives [llength $pins] pins, expected the TAP clock mux" }
+  set mux [[lindex $pins 0] getInst]
+  if {![string match AO21x* [[$mux getMaster] getName]]} {
+    error "tck's port buffer drives [[$mux getMaster] getName] [$mux getName], expected the AO21 TAP clock mux"
+  }
+  return [lindex $pins 0]
+}
+
+proc tck_pad_add {mux_pin location cell index} {
+  set pin [get_pins [string map {[ \\[ ] \\]} [[$mux_pin getInst] getName]/[[$mux_pin getMTerm] getName]]]
+  if {[llength $pin] != 1} { error "TAP clock mux pin not found" }
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location $location -buffer_name tck_leg_pad_$index -net_name tck_leg_delayed_$index
+  set pad [[[$mux_pin getNet] getFirstOutput] getInst]
+  # the resizer may add a suffix to the name
+  if {![string match tck_leg_pad_$index* [$pad getName]]} { error "pad $index not found before the TAP clock mux, found [$pad getName]" }
+  return $pad
+}
+
+# remove_buffers could take the port buffer with a pad, so a pad is unhooked by hand
+proc tck_pad_remove {mux_pin} {
+  set pad [[[$mux_pin getNet] getFirstOutput] getInst]
+  if {![string match tck_leg_pad_* [$pad getName]]} { error "expected a pad before the TAP clock mux, found [$pad getName]" }
+  set pad_net [$mux_pin getNet]
+  set feed [[$pad findITerm A] getNet]
+  $mux_pin disconnect
+  $mux_pin connect $feed
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
+
+# The trim that brings the mean nearest release 1.0's, found by trying each candidate and taking it
+# out again. It runs before the incremental route begins, and leaves the netlist as it found it.
+# Returns {mux_master pad_count pad_cell error}, with a pad count of 0 for no pad.
+proc tck_latency_choose {log} {
+  global core_target tck_tolerance
+  set db [ord::get_db]
+  set mux_pin [tck_leg_pin]
+  set mux [$mux_pin getInst]
+  set mux_master [[$mux getMaster] getName]
+  set port_buffer [[[$mux_pin getNet] getFirstOutput] getInst]
+  lassign [$port_buffer getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+  foreach corner [dict keys $core_target] {
+    puts $log [format "# core_clk mean at %s: %.2f ps against release 1.0's %.2f ps (not trimmed here)" \
+      $corner [mean_clock_arrival core_clk $corner] [dict get $core_target $corner]]
+  }
+  set start [tck_means]
+  puts $log "# tck mean before the trim: [tck_format $start]"
+  if {[tck_error $start] <= $tck_tolerance} {
+    puts $log "# tck: no trim, within $tck_tolerance ps at both corners"
+    return [list $mux_master 0 {} [tck_error $start]]
+  }
+
+  # Candidates: the mux in each flavour, and up to three equal pads of BUFx2 in each flavour. Each
+  # is timed on the extraction; the unrouted pad nets are a few um long.
+  regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $mux_master -> stem
+  set muxes [lmap flavour {R L SL} { string cat $stem $flavour }]
+  set pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+  set tried {}
+  set pads {}
+  for {set count 0} {$count <= 3} {incr count} {
+    if {$count > 0} { lappend pads [tck_pad_add $mux_pin $location [lindex $pad_cells 0] $count] }
+    foreach cell [expr {$count ? $pad_cells : {{}}}] {
+      foreach pad $pads { $pad swapMaster [$db findMaster $cell] }
+      foreach master $muxes {
+        $mux swapMaster [$db findMaster $master]
+        lappend tried [list $master $count $cell [tck_means]]
+      }
+    }
+  }
+  foreach pad $pads { tck_pad_remove $mux_pin }
+  $mux swapMaster [$db findMaster $mux_master]
+
+  # The port buffer's net has lost its extracted wire once a pad went in, and the pads' nets have
+  # none yet. Routed, they come to about that wire, so its delay at each corner, read now with the
+  # netlist as it was, is added to every trial with pads.
+  set ::tck_wire [dict map {corner value} [tck_means] { expr {[dict get $start $corner] - $value} }]
+  puts $log [format "# tck: the port buffer's extracted wire adds %s ps" [join [dict values $::tck_wire] " and "]]
+  set scored {}
+  foreach entry $tried {
+    lassign $entry master count cell means
+    if {$count} { set means [dict map {corner value} $means { expr {$value + [dict get $::tck_wire $corner]} }] }
+    set changes [expr {$count + ($master ne $mux_master)}]
+    lappend scored [list [tck_error $means] $changes $master $count $cell]
+    puts $log [format "  tried mux %s, %d pads %s: %s" $master $count $cell [tck_format $means]]
+  }
+  set tried $scored
+
+  # the smallest error, and within 0.5 ps of it the fewest changes
+  set best_error [lindex [lsort -real -index 0 $tried] 0 0]
+  set near {}
+  foreach entry $tried {
+    if {[lindex $entry 0] <= $best_error + 0.5} { lappend near $entry }
+  }
+  lassign [lindex [lsort -integer -index 1 [lsort -real -index 0 $near]] 0] error changes master count cell
+  return [list $master $count $cell $error]
+}
+
+# The chosen trim, made after the incremental route has begun. Returns {added touched_nets}: the
+# new cells and the nets that lost or gained a pin.
+proc tck_latency_apply {choice log} {
+  set db [ord::get_db]
+  lassign $choice master count cell error
+  set mux_pin [tck_leg_pin]
+  set mux [$mux_pin getInst]
+  set mux_master [[$mux getMaster] getName]
+  set feed_name [[$mux_pin getNet] getName]
+  set port_buffer [[[$mux_pin getNet] getFirstOutput] getInst]
+  lassign [$port_buffer getLocation] x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  if {$master eq $mux_master && $count == 0} { return [list {} {}] }
+
+  set pads {}
+  for {set index 1} {$index <= $count} {incr index} { lappend pads [tck_pad_add $mux_pin $location $cell $index] }
+  $mux swapMaster [$db findMaster $master]
+  set means [tck_means]
+  if {$count} { set means [dict map {corner value} $means { expr {$value + [dict get $::tck_wire $corner]} }] }
+  if {abs([tck_error $means] - $error) > 0.01} { error "tck trim: the chosen trim reads [tck_format $means] when made" }
+  puts $log "tck: mux $mux_master -> $master, $count pads $cell: [tck_format $means]"
+  puts [format "tck trim: mux %s, %d pads %s, mean %s" $master $count $cell [tck_format $means]]
+  set touched [list $feed_name]
+  foreach pad $pads {
+    set out [[$pad findITerm Y] getNet]
+    $out setSigType CLOCK
+    lappend touched [$out getName]
+  }
+  lappend ::eco_keep_nets [[[$mux findITerm Y] getNet] getName]
+  return [list $pads $touched]
+}
