@@ -27,7 +27,7 @@ ORFS_RESULTS = $(ORFS_WORK)/results/asap7/host_lookup
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
 	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan pdn place scan_swap repair ir picture flow-ci check-place check-floorplan early FORCE
+.PHONY: synth floorplan pdn place scan_swap repair ir picture pictures flow-ci check-place check-floorplan early FORCE
 
 synth: $(BUILD)/1_synth.odb $(BUILD)/1_synth_cells.txt
 floorplan: $(BUILD)/2_floorplan.odb
@@ -106,6 +106,11 @@ $(BUILD)/7_ir.log: $(BUILD)/7_ir.key | $(BUILD)/6_repair.odb
 $(BUILD)/host_lookup.png: $(BUILD)/6_repair.odb flow/picture.py
 	openroad -no_init -no_splash -python -exit flow/picture.py $< $@
 
+# Pictures of the final database: cells by top-level unit, and the clock network by level
+pictures: $(BUILD)/host_lookup_units.png
+$(BUILD)/host_lookup_units.png: $(BUILD)/final.odb flow/pictures.py
+	openroad -no_init -no_splash -python -exit flow/pictures.py $< $@ $(BUILD)/host_lookup_clock.png
+
 # CI flow
 check-place: $(BUILD)/5_scan_swap.odb
 	for mode in $(MODES); do \
@@ -133,4 +138,4 @@ include flow/back_end.mk
 include flow/checks.mk
 
 # hand-off checks in make signoff
-SIGNOFF_SCRIPTS += check-test-pins check-model mutant-proofs power-window
+SIGNOFF_SCRIPTS += check-test-pins check-model mutant-proofs power-window latency-match

@@ -1,4 +1,5 @@
-# Project checks: four-state reset simulation, clock insertion delay, SLVT share and power window
+# Project checks: four-state reset simulation, clock insertion delay, SLVT share, power window and
+# mean clock latency
 
 CHECKS ?= build/checks
 SIM ?= build/sim
@@ -40,3 +41,11 @@ power-window:
 power-estimate:
 	ESTIMATE_ODB=$(ESTIMATE_ODB) ESTIMATE_SPEF=$(ESTIMATE_SPEF) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
 		openroad -no_init -no_splash -exit -threads 1 scripts/power_estimate.tcl | grep '^POWER'
+
+# Mean register latency of every clock, mode and corner against release 1.0's, from sign-off's report
+.PHONY: latency-match
+LATENCY_REPORT ?= build/signoff/host_lookup/report.json
+
+latency-match:
+	@mkdir -p $(CHECKS)
+	python3 scripts/latency_match.py $(LATENCY_REPORT) | tee $(CHECKS)/latency_match.log
