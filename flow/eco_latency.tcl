@@ -14,7 +14,7 @@
 
 # Release 1.0's sign-off means of tck in func, ps (run rel-1.0)
 set tck_target {slow 227.19 fast 125.07}
-# Release 1.0's sign-off means of core_clk in func, ps (run rel-1.0), reported only
+# Release 1.0's sign-off means of core_clk in func, ps (run rel-1.0)
 set core_target {slow 263.32 fast 178.04}
 # A trim is made only when the mean is this far off at either corner, ps
 set tck_tolerance 1.0
@@ -127,10 +127,6 @@ proc tck_latency_choose {log} {
   lassign [$port_buffer getLocation] x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 
-  foreach corner [dict keys $core_target] {
-    puts $log [format "# core_clk mean at %s: %.2f ps against release 1.0's %.2f ps (not trimmed here)" \
-      $corner [mean_clock_arrival core_clk $corner] [dict get $core_target $corner]]
-  }
   set start [tck_means]
   puts $log "# tck mean before the trim: [tck_format $start]"
   if {[tck_error $start] <= $tck_tolerance} {
@@ -213,4 +209,162 @@ proc tck_latency_apply {choice log} {
   }
   lappend ::eco_keep_nets [[[$mux findITerm Y] getNet] getName]
   return [list $pads $touched]
+}
+
+# Mean clock latency of core_clk on the routed database, trimmed towards release 1.0's
+# The power-sized tree comes out of routing a few ps from the clock-tree stage's estimate, and not
+# always the same way: trial t5 routed 3.2 ps later at SS than that estimate, and the committed
+# tree, in run rel-1.1-candidate, 3.3 ps earlier, which left it 4.1 ps under release 1.0's mean at
+# SS and 6.7 ps under at FF. Its wires have the same RC at every corner and its cells slow down
+# by about 1.5 from FF to SS, so the mean has drifted further at FF. The trim is made where every
+# sink of core_clk shares the path, so no skew and no macro lead changes: a pad between the
+# clock port and its port buffer, and the port buffer's size, which also sets the load on the
+# port's driving cell. Each pairing is timed on the extraction, and the one that leaves the mean
+# nearest at the worse of SS and FF is made.
+
+set core_tolerance 2.0
+
+proc core_means {} {
+  sta::delays_invalid
+  set means {}
+  foreach corner {slow fast} { dict set means $corner [mean_clock_arrival core_clk $corner] }
+  return $means
+}
+
+proc core_error {means} {
+  global core_target
+  set worst 0.0
+  dict for {corner target} $core_target {
+    set worst [expr {max($worst, abs([dict get $means $corner] - $target))}]
+  }
+  return $worst
+}
+
+proc core_format {means} {
+  global core_target
+  set words {}
+  dict for {corner target} $core_target {
+    set value [dict get $means $corner]
+    lappend words [format "%s %.2f (%+.2f)" $corner $value [expr {$value - $target}]]
+  }
+  return [join $words ", "]
+}
+
+proc core_port_buffer {} {
+  set port [[ord::get_db_block] findBTerm core_clk]
+  if {$port eq "NULL"} { error "no port core_clk" }
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1} { error "core_clk's port net has [llength $loads] loads, expected its port buffer" }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} { error "core_clk's port drives [[$buffer getMaster] getName], expected a buffer" }
+  return $buffer
+}
+
+proc core_pad_add {buffer cell} {
+  lassign [$buffer getLocation] x y
+  set pin [get_pins [$buffer getName]/A]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name core_clock_pad -net_name core_clock_delayed
+  set pad [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+  if {![string match core_clock_pad* [$pad getName]]} { error "core_clk pad not found before [$buffer getName], found [$pad getName]" }
+  return $pad
+}
+
+proc core_pad_remove {buffer} {
+  set input [$buffer findITerm A]
+  set pad [[[$input getNet] getFirstOutput] getInst]
+  if {![string match core_clock_pad* [$pad getName]]} { error "expected a pad before [$buffer getName], found [$pad getName]" }
+  set pad_net [$input getNet]
+  set feed [[$pad findITerm A] getNet]
+  $input disconnect
+  $input connect $feed
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+}
+
+# Returns {port_buffer_master pad_cell error}, pad_cell empty for no pad; leaves the netlist as it
+# found it.
+proc core_latency_choose {log} {
+  global core_tolerance
+  set db [ord::get_db]
+  set buffer [core_port_buffer]
+  set master [[$buffer getMaster] getName]
+  set start [core_means]
+  puts $log "# core_clk mean before the trim: [core_format $start]"
+  if {[core_error $start] <= $core_tolerance} {
+    puts $log "# core_clk: no trim, within $core_tolerance ps at both corners"
+    return [list $master {} [core_error $start]]
+  }
+  set sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+  set pads {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+  set tried {}
+  foreach size $sizes {
+    $buffer swapMaster [$db findMaster $size]
+    lappend tried [list $size {} [core_means]]
+  }
+  foreach cell $pads {
+    set pad [core_pad_add $buffer $cell]
+    foreach size $sizes {
+      $buffer swapMaster [$db findMaster $size]
+      lappend tried [list $size $cell [core_means]]
+    }
+    core_pad_remove $buffer
+  }
+  $buffer swapMaster [$db findMaster $master]
+  # The port net has lost its extracted wire once a pad went in; routed, the pad's two nets come
+  # to about that wire, so its delay is added back to every trial with a pad.
+  set ::core_wire [dict map {corner value} [core_means] { expr {[dict get $start $corner] - $value} }]
+  puts $log [format "# core_clk: the port net's extracted wire adds %s ps" [join [dict values $::core_wire] " and "]]
+  set scored {}
+  foreach entry $tried {
+    lassign $entry size cell means
+    if {$cell ne {}} { set means [dict map {corner value} $means { expr {$value + [dict get $::core_wire $corner]} }] }
+    set changes [expr {($cell ne {}) + ($size ne $master)}]
+    lappend scored [list [core_error $means] $changes $size $cell]
+    puts $log [format "  tried port buffer %s, pad %s: %s" $size [expr {$cell eq {} ? "none" : $cell}] [core_format $means]]
+  }
+  set best_error [lindex [lsort -real -index 0 $scored] 0 0]
+  set near {}
+  foreach entry $scored {
+    if {[lindex $entry 0] <= $best_error + 0.3} { lappend near $entry }
+  }
+  lassign [lindex [lsort -integer -index 1 [lsort -real -index 0 $near]] 0] error changes size cell
+  return [list $size $cell $error]
+}
+
+# The chosen trim, after the incremental route has begun. Returns {added touched_nets}.
+proc core_latency_apply {choice log} {
+  set db [ord::get_db]
+  lassign $choice size cell error
+  set buffer [core_port_buffer]
+  set master [[$buffer getMaster] getName]
+  if {$size eq $master && $cell eq {}} { return [list {} {}] }
+  set added {}
+  set touched {}
+  if {$size ne $master} {
+    $buffer swapMaster [$db findMaster $size]
+    lappend added $buffer
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} { lappend touched [[$iterm getNet] getName] }
+    }
+  }
+  if {$cell ne {}} {
+    lappend touched [[[$buffer findITerm A] getNet] getName]
+    set pad [core_pad_add $buffer $cell]
+    set out [[$pad findITerm Y] getNet]
+    $out setSigType CLOCK
+    lappend touched [$out getName]
+    lappend added $pad
+  }
+  set means [core_means]
+  if {$cell ne {}} { set means [dict map {corner value} $means { expr {$value + [dict get $::core_wire $corner]} }] }
+  if {abs([core_error $means] - $error) > 0.01} { error "core_clk trim: the chosen trim reads [core_format $means] when made" }
+  puts $log "core_clk: port buffer $master -> $size, pad [expr {$cell eq {} ? "none" : $cell}]: [core_format $means]"
+  puts [format "core_clk trim: port buffer %s, pad %s, mean %s" $size [expr {$cell eq {} ? "none" : $cell}] [core_format $means]]
+  # the clock nets that the trim does not touch keep their wires in the incremental route
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getName] ni $touched} { lappend ::eco_keep_nets [$net getName] }
+  }
+  return [list $added [lsort -unique $touched]]
 }

@@ -1,5 +1,5 @@
 # Post-route data-slew repair: buffers on the nets whose extracted slew comes near the limit, and
-# the trim of tck's mean latency (flow/eco_latency.tcl), routed together
+# the trims of the mean latency of tck and core_clk (flow/eco_latency.tcl), routed together
 # Estimates at placement and global route read the broadcast nets across the stash far below
 # extraction (150 ps against 396 ps on one drain-select load), as the router takes them low and
 # round congestion. So the nets are chosen here, on the routed database's own parasitics, and the
@@ -76,6 +76,7 @@ foreach line [split $text \n] {
 # slew buffers (flow/eco_latency.tcl).
 source flow/eco_latency.tcl
 set tck_choice [tck_latency_choose $log]
+set core_choice [core_latency_choose $log]
 
 set count 0
 set added {}
@@ -171,6 +172,10 @@ dict for {net_name net} $nets {
 lassign [tck_latency_apply $tck_choice $log] pads pad_nets
 lappend added {*}$pads
 lappend touched_nets {*}$pad_nets
+# and core_clk's (flow/eco_latency.tcl)
+lassign [core_latency_apply $core_choice $log] cells cell_nets
+lappend added {*}$cells
+lappend touched_nets {*}$cell_nets
 
 flush $log
 
