@@ -9,8 +9,8 @@
 # mux when it is late. A flavour keeps the cell's footprint and pins, so the mux's wires stay. The
 # mux's other leg carries core_clk in shift, where the pads are not on the path.
 # Sourced by flow/eco_slew.tcl, whose incremental route then takes the new cells. The mux's output
-# net keeps its wires there (::eco_keep_nets), and the pads' nets are marked as clock nets, so
-# that the later flavour sessions leave the pads alone.
+# net keeps its wires there, as every untouched clock net does (flow/eco_route.tcl), and the pads'
+# nets are marked as clock nets, so that the later flavour sessions leave the pads alone.
 
 # Release 1.0's sign-off means of tck in func, ps (run rel-1.0)
 set tck_target {slow 227.19 fast 125.07}
@@ -207,7 +207,6 @@ proc tck_latency_apply {choice log} {
     $out setSigType CLOCK
     lappend touched [$out getName]
   }
-  lappend ::eco_keep_nets [[[$mux findITerm Y] getNet] getName]
   return [list $pads $touched]
 }
 
@@ -362,9 +361,5 @@ proc core_latency_apply {choice log} {
   if {abs([core_error $means] - $error) > 0.01} { error "core_clk trim: the chosen trim reads [core_format $means] when made" }
   puts $log "core_clk: port buffer $master -> $size, pad [expr {$cell eq {} ? "none" : $cell}]: [core_format $means]"
   puts [format "core_clk trim: port buffer %s, pad %s, mean %s" $size [expr {$cell eq {} ? "none" : $cell}] [core_format $means]]
-  # the clock nets that the trim does not touch keep their wires in the incremental route
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK" && [$net getName] ni $touched} { lappend ::eco_keep_nets [$net getName] }
-  }
   return [list $added [lsort -unique $touched]]
 }

@@ -17,8 +17,11 @@ proc eco_destroy_wire {net} {
   if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 
-# Nets named in ::eco_keep_nets keep their wires here: a clock net whose routed delay a session
-# has trimmed against.
+# Nets named in ::eco_keep_nets keep their wires here. eco_route_end puts every clock net there
+# that lost or gained no pin: clock nets carry the tree's non-default rule (double spacing), and
+# the latency trims of flow/eco_latency.tcl are timed on their routed wires. In run
+# rel-1.1-candidate, clock leaf nets in the stash that had lost their wires were among the nets
+# of the 1,037 markers that 64 iterations of the router left.
 set ::eco_keep_nets {}
 
 # wires of the nets on every cell within 3 um of this one, its own included
@@ -63,13 +66,18 @@ proc eco_route_end {added touched_nets drc_report changes} {
   foreach name [lsort -unique $touched_nets] {
     eco_destroy_wire [$block findNet $name]
   }
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getName] ni $touched_nets} { lappend ::eco_keep_nets [$net getName] }
+  }
   foreach cell $added {
     eco_destroy_near $cell
   }
   global_route -end_incremental
 
-  # A pin that loses its access point during routing (DRT-1231) stops the router. The nets of its
-  # cell and of the cells within 3 um of it then lose their wires, and the router runs again. The
+  # A pin that loses its access point during routing (DRT-1231) stops the router, also on a cell
+  # far from any change (a stash flop 38 um from the nearest new cell in run rel-1.1-candidate).
+  # The nets of that cell then lose their wires, clock nets excepted, and the router runs again.
+  # The cells around it keep theirs: with those taken too, that run ended with 1,037 markers. The
   # error names only its code, so the pin is read from the router's messages.
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -84,8 +92,12 @@ proc eco_route_end {added touched_nets drc_report changes} {
     set pin_name [lindex $found end]
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL"} { error "ECO detailed route: $message, pin $pin_name not found" }
-    puts $changes "rerouted around $pin_name after: $message"
-    eco_destroy_near [$iterm getInst]
+    puts $changes "rerouted the nets of [[$iterm getInst] getName] after: $message"
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
+      if {[[$other getNet] getName] in $::eco_keep_nets} continue
+      eco_destroy_wire [$other getNet]
+    }
   }
 
   set markers 0
