@@ -76,28 +76,40 @@ proc eco_route_end {added touched_nets drc_report changes} {
 
   # A pin that loses its access point during routing (DRT-1231) stops the router, also on a cell
   # far from any change (a stash flop 38 um from the nearest new cell in run rel-1.1-candidate).
-  # The nets of that cell then lose their wires, clock nets excepted, and the router runs again.
-  # The cells around it keep theirs: with those taken too, that run ended with 1,037 markers. The
-  # error names only its code, so the pin is read from the router's messages.
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 \
-                         -droute_end_iter 64 -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} break
+  # Routing again in the same session does not recover: that run took the wires of the cells
+  # within 3 um of the flop and routed again, and 64 iterations left 1,037 markers spread over the
+  # die. So the session names the cell in DRC_REPORT.access and stops, and the make recipe starts
+  # the session again from its input database, which first takes the wires of the cells named
+  # there (their clock nets excepted).
+  set access_file $drc_report.access
+  if {[file exists $access_file]} {
+    set file [open $access_file]
+    foreach name [split [string trim [read $file]] \n] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { error "ECO: cell $name of $access_file not found" }
+      puts $changes "cleared the wires of $name before routing, named in $access_file"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getName] in $::eco_keep_nets} continue
+        eco_destroy_wire [$iterm getNet]
+      }
+    }
+    close $file
+  }
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -drc_report_iter_step 10 \
+                       -droute_end_iter 64 -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
     set found [regexp -all -inline {Pin (\S+) does not have access point} $output]
-    if {$attempt == 4 || ![llength $found]} {
-      error "ECO detailed route: $message"
-    }
-    set pin_name [lindex $found end]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL"} { error "ECO detailed route: $message, pin $pin_name not found" }
-    puts $changes "rerouted the nets of [[$iterm getInst] getName] after: $message"
-    foreach other [[$iterm getInst] getITerms] {
-      if {[$other getSigType] in {POWER GROUND} || [$other getNet] eq "NULL"} continue
-      if {[[$other getNet] getName] in $::eco_keep_nets} continue
-      eco_destroy_wire [$other getNet]
-    }
+    if {![llength $found]} { error "ECO detailed route: $message" }
+    set iterm [$block findITerm [lindex $found end]]
+    if {$iterm eq "NULL"} { error "ECO detailed route: $message, pin [lindex $found end] not found" }
+    set file [open $access_file a]
+    puts $file [[$iterm getInst] getName]
+    close $file
+    puts $changes "stopped: [lindex $found end] has no access point; [[$iterm getInst] getName] added to $access_file"
+    error "ECO detailed route: [lindex $found end] has no access point; its cell is named in $access_file for the next attempt"
   }
 
   set markers 0
