@@ -20,8 +20,8 @@ proc eco_destroy_wire {net} {
 # Nets named in ::eco_keep_nets keep their wires here. eco_route_end puts every clock net there
 # that lost or gained no pin: clock nets carry the tree's non-default rule (double spacing), and
 # the latency trims of flow/eco_latency.tcl are timed on their routed wires. In run
-# rel-1.1-candidate, clock leaf nets in the stash that had lost their wires were among the nets
-# of the 1,037 markers that 64 iterations of the router left.
+# rel-1.1-candidate, clock leaf nets in the stash were among the nets of the 1,037 markers that
+# 64 iterations of the router left.
 set ::eco_keep_nets {}
 
 # wires of the nets on every cell within 3 um of this one, its own included

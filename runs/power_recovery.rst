@@ -550,19 +550,98 @@ that net was routed. A weak driver on a large load makes the TAP's mean
 latency depend on one route; K3 needs it held, which the flow does not do
 yet.
 
+Latency trims on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage cannot hold the mean to 5 ps once routed, because
+routing moves it by a few ps either way: t5 came out 3.2 ps later at SS than
+its clock-tree estimate, the committed tree 3.3 ps earlier (run
+rel-1.1-candidate below). So the slew session of the ECO now reads the mean
+of ``tck`` and of ``core_clk`` on the routed database's own extraction and
+trims both towards release 1.0's sign-off means (``flow/eco_latency.tcl``).
+The flow's extraction of the final database gives sign-off's means to
+0.02 ps: on rel-1.0's final database 227.19 and 125.07 ps for ``tck`` and
+263.32 and 178.04 ps for ``core_clk`` at SS and FF, on t5's 208.54, 116.80,
+267.70 and 172.43 ps, each equal to sign-off's ``clock_arrival_*`` figure.
+
+* ``tck``: up to three BUFx2 pads (R, L or SL) between the ``tck`` port buffer
+  and the TAP clock mux, and the mux in each flavour (same footprint, so its
+  long output keeps its wires). On t5's final database the trim chose one
+  BUFx2 (L): from -18.65 and -8.27 ps to -1.15 and +1.53 ps at SS and FF.
+  On rel-1.0's it made no change (within 1 ps).
+* ``core_clk``: a pad between the clock port and the port buffer (BUFx2 to
+  BUFx12f, SLVT) and the port buffer's size (BUFx24 to BUFx8). Every sink of
+  ``core_clk`` shares that path, so skew and macro lead stay as they are. A
+  flavour swap of the port or root buffer was read first and rejected: it
+  moves SS four to five times as much as FF (port buffer LVT: +4.0 ps at SS,
+  +0.9 ps at FF), while the routed tree needs more at FF than at SS.
+* Pads are timed with their two short nets unextracted; the extracted delay
+  of the net that they split is added back to each trial with a pad (1.27 and
+  0.79 ps for ``tck``, 0.41 and 0.30 ps for ``core_clk`` at SS and FF on
+  rel-1.1-candidate).
+
+Release run of the committed tree (rel-1.1-candidate)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One ``make signoff`` from a clean checkout of 09f7475 (the committed tree
+with the ``tck`` trim), an empty ``build/`` and 8 threads. Through scan
+stitching its databases are byte for byte release 1.0's, and its clock-tree
+stage repeated t9's log line for line.
+
+======================================  ==================  ===================
+figure                                  release 1.0         rel-1.1-candidate
+======================================  ==================  ===================
+clock tree: mean SS / FF (ps)           280.3 / 189.7       279.5 / 185.3
+clock tree: latest sink SS (ps)         306.4               311.5
+clock tree: worst clock pin SS (ps)     54.2                54.5
+clock tree: gating-check slack (ps)     37.7                41.1
+clock tree: SRAM lead SS / FF (ps)      52.1-54.5 /         53.3-55.7 /
+                                        35.8-43.5           33.1-40.9
+global route: setup after repair (ps)   -6.4                -9.5
+global route: hold after repair (ps)    n/a                 +3.9
+global route: overflow                  0                   0
+detailed route: violations              0                   0
+routed: core_clk mean SS / FF (ps)      263.32 / 178.04     259.19 / 171.37
+routed: tck mean SS / FF (ps)           227.19 / 125.07     211.19 / 117.98
+power estimate, routed (mW)             19.766 (final)      16.056
+======================================  ==================  ===================
+
+The routed means are the slew session's reading on the flow's extraction of
+``9_route.odb``; release 1.0's are sign-off's. The power estimate is
+``make power-estimate`` on ``9_route.odb`` with the flow's extraction and the
+activity of run rel-1.0-window (release 1.0's figure is on its final database
+with sign-off's TT parasitics; the estimate read 2.1% under sign-off there).
+
+The ``tck`` trim chose one BUFx2 (SL) ahead of the mux: -1.64 ps at SS and
++1.67 ps at FF. The mean of ``core_clk`` was 4.1 ps under release 1.0's at SS
+and 6.7 ps under at FF, outside K3 at FF, and that session had no trim for
+it yet. The run then stopped in the same session: the router lost the access
+point of a stash flop's SE pin (DRT-1231) 38 um from the nearest new cell,
+the flow's retry in the same session took the wires of every cell within
+3 um of that flop and routed again, and 64 iterations left 1,037 markers
+spread over the die, some of them on the stash's clock leaf nets (``make
+signoff`` exit 2 after 2 h 50 min). Sign-off did not run.
+
+Fixes from that run, both in the ECO's slew session:
+
+* the ``core_clk`` trim above; on the candidate's routed database it chose a
+  BUFx6f pad and a BUFx16f port buffer, +2.93 ps at SS and -2.49 ps at FF
+  (bb0a098);
+* every clock net that no edit touches keeps its wires in the incremental
+  route (6b74b6f);
+* a pin without access point stops the session, which is started again from
+  its input database and first clears that cell's wires, clock nets excepted
+  (5e76fca).
+
 Not run or left open
 ~~~~~~~~~~~~~~~~~~~~
 
-* The committed tree (t9) was routed globally only (run t9-grt: setup
-  -9.5 ps after repair, hold +3.9 ps, no overflow). Its detailed route,
-  the post-route ECO and sign-off were not run, so its routed latency, slew,
-  power and the macro lead at TT are not known.
-* The mean latency of ``tck`` rides on the route of the TAP clock mux's
-  output into the TAP tree's root (77.0 against 90.9 ps at SS in t5 and
-  release 1.0). Placing that root beside the mux and padding the ``tck`` leg
-  of the mux to release 1.0's mean is the next change to try; it has not
-  been tried.
+* Run rel-1.1-trim takes rel-1.1-candidate's routed database through the
+  fixed ECO, the final database and sign-off at 5e76fca (``make signoff`` in
+  a copy of that run's ``build/``, so the stages up to routing were not
+  run again). It is not a clean run. Its result is in the record *Release
+  1.1* once it ends.
 * The RTL clock gating is held back (see above); its setup loss on the stash
   compare was not traced beyond the placement of group 0's input logic.
-* No clean ``make signoff`` of the new tree was run, so release 1.1 has no
-  run, no ``--release`` verdict, no layout pictures and no record yet.
+* No clean ``make signoff`` of the fixed flow has run, so release 1.1 has no
+  ``--release`` verdict yet.

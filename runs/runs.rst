@@ -56,6 +56,10 @@ t6-cts              trial    clock tree   +2.0      0        +5.1        n/a    
 t8-cts              trial    clock tree   +0.6      0        +5.0        n/a       n/a    n/a         Power recovery
 t9-cts              5f62d60  clock tree   +1.3      0        +5.0        n/a       n/a    n/a         Power recovery
 t9-grt              5f62d60  global rte   -9.5      -36.5    +3.9        0         n/a    n/a         Power recovery
+rel-1.1-cand-cts    09f7475  clock tree   +1.3      0        +5.0        n/a       n/a    n/a         Power recovery
+rel-1.1-cand-grt    09f7475  global rte   -9.5      -36.5    +3.9        0         n/a    n/a         Power recovery
+rel-1.1-cand-drt    09f7475  det. route   n/a       n/a      n/a         0         0      n/a         Power recovery
+rel-1.1-cand-eco    09f7475  ECO          stopped   n/a      n/a         n/a       1037   n/a         Power recovery
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
