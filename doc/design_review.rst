@@ -590,12 +590,18 @@ are each covered by a table or run of the record *Power recovery*.
      - Serious
      - The mean of ``core_clk`` in ``func`` and ``shift`` and of ``tck``
        stays within 5 ps of release 1.0's at SS, TT and FF. The tree is
-       padded at the clock pin towards release 1.0's mean.
+       padded at the clock pin towards release 1.0's mean, and the ECO's
+       slew session trims both means on the routed database's own
+       extraction (``flow/eco_latency.tcl``). ``make latency-match`` fails
+       when a mean of sign-off's report is more than 5 ps off.
      - Trade table (mean at SS and FF at the clock-tree stage) and the
        release's ``clock_arrival_*`` figures. Routed trial t5, with every
        branch sized, missed by 0.6 ps at FF and by up to 18.7 ps on ``tck``,
-       whose mean rides on the route of the TAP clock mux's output. The
-       committed tree leaves the storage branches alone for the first.
+       whose mean rides on the route of the TAP clock mux's output. Run
+       rel-1.1-candidate read ``core_clk`` -4.1 ps at SS and -6.7 ps at FF
+       and ``tck`` -16.0 ps at SS once routed; its trims chose +2.93 and
+       -2.49 ps, and -1.64 and +1.67 ps (record *Power recovery*).
+       ``make latency-match`` fails on t5's report (9 of 15 figures).
      - open
    * - K4
      - Smaller leaves meet the 60 ps clock-pin slew limit first (58.35 ps

@@ -75,6 +75,9 @@ command, which the project needs and does not contain: only its
 | `make check-model` | the timing models and abstract in a small parent against flat timing at SS and FF |
 | `make mutant-proofs` | proofs that the mutants no testbench run can catch change nothing at the ports in operation |
 | `make power-window` | the RTL testbench with a bound probe; fails unless cycles 200 and 3400 of the full-rate loop of `test=workload` fall at the `[power]` window of the sign-off configuration |
+| `make latency-match` | the mean register latency of every clock, mode and corner in sign-off's report against release 1.0's (`scripts/latency_reference.tsv`); fails beyond 5 ps |
+| `make power-estimate` | power at TT by class of any stage's database on a sign-off run's activity, for judging a tree before routing |
+| `make pictures` | two pictures of the final database: cells by top-level unit, and the clock network by level |
 | `make signoff` | every stage from a clean build to GDS and the hand-off views, then `signoff run signoff/host_lookup.toml` and the project's own checks |
 
 Stages are redone when the content of their inputs changes (each stage keeps
@@ -85,24 +88,38 @@ and calls `make ci`.
 
 Release 1.0 (commit 38da467) is the current release. Main carries the work
 towards release 1.1, a recovery of clock-network power that keeps every other
-result of 1.0, and has not had a full run:
+result of 1.0. Release 1.1 has no clean run that reached sign-off yet, so it
+is not released:
 
 * Power is now judged in the throughput window of `test=workload`
   (`[power] from_ns` and `to_ns`, held to the bench by `make power-window`).
   Release 1.0 reads 20.193 mW outside the macros there (10.618 mW over the
   whole run), and the goal `logic_power_mw` is at most 17.16 mW (record
-  *Power window*). It stands in `signoff/pending` until a full run.
+  *Power window*). It stands in `signoff/pending` until a full run meets it.
 * The clock tree of `flow/cts.tcl` is sized for power: 1,025 BUFx24 of the
   tree builder come down to smaller cells where their loads allow without
   moving any sink later, and the rarely clocked storage branches keep their
-  cells. At the clock-tree stage (trial t9 on release 1.0's placement) it is
-  estimated at 15.6 mW in the window against 19.3 mW for 1.0 at the same
-  stage, with the mean register latency 0.8 ps under 1.0's at SS and 4.4 ps
-  under at FF (record *Power recovery*). A routed trial of the same sizing
-  with every branch sized (t5, no post-route ECO) gave 16.266 mW at
-  sign-off's power check, 19.4% under 1.0, and 52.4 ps of clock-pin slew at
-  TT, but its mean latency missed release 1.0's by 5.6 ps at FF and up to
-  18.7 ps on `tck`. The committed tree has not been routed to the end.
+  cells (record *Power recovery*). One clean `make signoff` of that tree
+  (run rel-1.1-candidate, commit 09f7475, 8 threads) repeated release 1.0's
+  databases through scan stitching, routed with no overflow and no
+  violations, and is estimated at 16.056 mW in the window on its routed
+  database (`make power-estimate`, which read 2.1% under sign-off on 1.0).
+  It stopped in the post-route ECO on a pin without access point
+  (DRT-1231), so sign-off did not run.
+* On that run's extraction the mean register latency of `core_clk` was
+  4.1 ps under release 1.0's at SS and 6.7 ps under at FF, outside the 5 ps
+  that the parent allows (K3), and that of `tck` 16.0 ps under at SS. The
+  ECO's slew session now trims both on the routed database's own extraction
+  (`flow/eco_latency.tcl`: a pad and the port buffer's size for `core_clk`,
+  a pad or the mux's flavour on the `tck` leg of the TAP clock mux), and
+  `make latency-match`, part of `make signoff`, fails when any mean of
+  sign-off's report is more than 5 ps from release 1.0's. A pin without
+  access point now restarts the ECO session, which first clears that cell's
+  wires.
+* Run rel-1.1-trim takes rel-1.1-candidate's routed database through the
+  fixed ECO and sign-off (commit 5e76fca). It is not a clean run, and its
+  result goes into the record *Power recovery*. The release needs one
+  clean `make signoff` of the fixed flow.
 * The ECO and the final database read the parasitics before the SDC, so that
   the port budgets count from the register that sign-off picks. On copies
   of the 1.0 database this took sign-off hold from +0.126 ps to +3.96 ps at
@@ -144,9 +161,10 @@ the ECO's own reading came from the order in which the ECO read SDC and
 parasitics (`runs/hold_correlation.rst`).
 
 CI (`.ci/run` with an empty `HOME`) passed on cf04719 in 1,332 s, with two
-full runs routing beside it, and on d44739f, which carries the power-sized
+full runs routing beside it, on d44739f, which carries the power-sized
 tree and the power window, in 1,546 s at 3 threads beside two trial
-runs. That clone lay outside the project's folder, so its lock check had no
+runs, and on 09f7475 (the power-sized tree, the `tck` trim and the latency
+check) in 1,762 s at 3 threads beside run rel-1.1-candidate. That clone lay outside the project's folder, so its lock check had no
 locked files to compare (N/A); the lock check passed at e02a7a8 in place.
 
 The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
