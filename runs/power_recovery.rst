@@ -633,6 +633,33 @@ Fixes from that run, both in the ECO's slew session:
   its input database and first clears that cell's wires, clock nets excepted
   (5e76fca).
 
+Run rel-1.1-trim
+~~~~~~~~~~~~~~~~
+
+``make signoff`` at 5e76fca in a copy of rel-1.1-candidate's ``build/``
+with 8 threads: the stages up to routing kept their keys and were not run
+again, so this is not a clean run. The ECO and everything after it ran.
+
+* Slew session, attempt 1: the trims chose as on the candidate (``tck``:
+  one BUFx2 SL pad, -1.64 and +1.67 ps at SS and FF; ``core_clk``: BUFx6f
+  pad and BUFx16f port buffer, +2.93 and -2.49 ps), two slew buffers were
+  added, and the router stopped on the same pin as in the candidate
+  (``u_stash.g_entry[74].key_q[14]`` SE, DRT-1231).
+* Attempt 2 started from ``9_route.odb`` again, cleared that flop's wires
+  first, made the same choices and routed with 0 violations (2,916 markers
+  after the first iteration, 13 after the fifth).
+* On the second extraction the means were, against release 1.0's sign-off
+  figures: ``tck`` 227.27 ps at SS (+0.08) and 127.52 ps at FF (+2.45);
+  ``core_clk`` 267.31 ps at SS (+3.99) and 176.37 ps at FF (-1.67). Routing
+  the pads and the new port buffer added about 1 ps at SS and 0.8 ps at FF
+  to ``core_clk`` beyond the trim's estimate, which leaves 1 ps of K3's
+  5 ps at SS. The trim's allowance for the pads' wires (the split net's
+  extracted delay) is that much short.
+* Flavour sessions: setup +5.0 ps at SS in ``func`` before and after (the
+  ECO's target; release 1.0's ECO read +14.5 ps), hold +2.3 ps before and
+  +6.5 ps after two swaps on scan-input port buffers; ``shift`` hold
+  +5.6 ps with no swap. No hold buffer was needed.
+
 Not run or left open
 ~~~~~~~~~~~~~~~~~~~~
 
