@@ -61,6 +61,9 @@ rel-1.1-cand-grt    09f7475  global rte   -9.5      -36.5    +3.9        0      
 rel-1.1-cand-drt    09f7475  det. route   n/a       n/a      n/a         0         0      n/a         Power recovery
 rel-1.1-cand-eco    09f7475  ECO          stopped   n/a      n/a         n/a       1037   n/a         Power recovery
 rel-1.1-trim-eco    5e76fca  ECO          +5.0      0        +5.6        n/a       0      n/a         Power recovery
+rel-1.1-trim        5e76fca  sign-off     +5.0      0        +5.90 (FF)  n/a       0      51.5%       Power recovery
+rel-1.1-trim-whole  5e76fca  power        n/a       n/a      n/a         n/a       n/a    n/a         Power recovery
+rel-1.1-trim-load   5e76fca  power        n/a       n/a      n/a         n/a       n/a    n/a         Power recovery
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
