@@ -563,8 +563,11 @@ are each covered by a table or run of the record *Power recovery*.
        ``func`` and ``mbist`` allows on extraction. No gate was moved in
        the trees tried so far.
      - Worst gating-check slack in the trade table of each tried tree
-       (record *Power recovery*)
-     - open
+       (record *Power recovery*). No gate was moved in the committed tree.
+       On sign-off's SS extraction the worst clock-gate enable keeps
+       82.2 ps in run rel-1.1-trim against 61.3 ps in release 1.0 (the
+       record's own timing, ``func`` and ``mbist``).
+     - met in run rel-1.1-trim; open until the release run
    * - K2
      - Sign-off's power averages the whole workload run, of which the
        full-rate part is about a fifth. Gating tuned on that activity can
@@ -580,9 +583,11 @@ are each covered by a table or run of the record *Power recovery*.
      - Record *Power window* (runs rel-1.0-window, rel-1.0-whole,
        rel-1.0-load). Routed trial t5 reads 16.266 mW in the window and
        6.618 mW on ``test=load`` against 8.386 mW for 1.0 (record *Power
-       recovery*, runs t5-signoff and t5-load). Both are still to be shown
-       on the release 1.1 run.
-     - open
+       recovery*, runs t5-signoff and t5-load). Run rel-1.1-trim reads
+       16.487 mW in the window, 8.604 mW over the whole run and 6.787 mW on
+       ``test=load``, with 1.001% of static drop in the window against
+       1.008% for 1.0.
+     - met in run rel-1.1-trim; open until the release run
    * - K3
      - The parent balances its port flops to the slice's mean register
        latency. A tree of other cells moves that mean while the slice's own
@@ -601,8 +606,10 @@ are each covered by a table or run of the record *Power recovery*.
        rel-1.1-candidate read ``core_clk`` -4.1 ps at SS and -6.7 ps at FF
        and ``tck`` -16.0 ps at SS once routed; its trims chose +2.93 and
        -2.49 ps, and -1.64 and +1.67 ps (record *Power recovery*).
-       ``make latency-match`` fails on t5's report (9 of 15 figures).
-     - open
+       ``make latency-match`` fails on t5's report (9 of 15 figures). In run
+       rel-1.1-trim every mean is inside 5 ps; the closest is ``core_clk``
+       at SS, +4.0 ps.
+     - met in run rel-1.1-trim; open until the release run
    * - K4
      - Smaller leaves meet the 60 ps clock-pin slew limit first (58.35 ps
        at TT in release 1.0), and a tree of other cells below the SRAM
@@ -612,7 +619,9 @@ are each covered by a table or run of the record *Power recovery*.
        split. Slew and macro lead are read on routed extraction.
      - Trade table (clock-pin slew, macro lead at SS and FF). Routed trial
        t5 read 52.41 ps of clock-pin slew at TT against 58.35 ps for 1.0.
-     - open
+       Run rel-1.1-trim: 55.81 ps at TT, SRAM lead 52.5 to 61.5 ps at SS
+       and 39.7 to 45.8 ps at FF (1.0: 49.5 to 59.7 and 40.2 to 45.2 ps).
+     - met in run rel-1.1-trim; open until the release run
    * - K5
      - The worst hold path of release 1.0 (``scan_in[2]`` to
        ``u_frontend.back_word[48]`` SI at FF in ``shift``) read +8.2 ps in
@@ -625,5 +634,7 @@ are each covered by a table or run of the record *Power recovery*.
        fixed ECO gave sign-off hold +3.96 ps at FF in ``shift``, +4.83 ps
        in ``func`` and ``mbist`` and +9.71 ps at SS (runs hold-corr-eco and
        hold-corr-full). The clock-tree and global-route stages read the SDC
-       after their parasitics too (commit of the power-sized tree).
-     - fixed on 1.0's database; open until the release 1.1 run
+       after their parasitics too (commit of the power-sized tree). Run
+       rel-1.1-trim: hold +5.90 ps at FF in ``shift``, +7.09 ps in
+       ``func``, +17.6 ps at SS.
+     - met in run rel-1.1-trim; open until the release run
