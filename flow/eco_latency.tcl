@@ -47,25 +47,26 @@ proc tck_means {} {
   return [dict map {corner values} $sums { sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] }]
 }
 
-# the worst distance from the target at SS and FF
-proc tck_error {means} {
-  global tck_target
+# the worst distance of means from targets ({corner ps}), at SS and FF, and both written out
+proc latency_error {means targets} {
   set worst 0.0
-  dict for {corner target} $tck_target {
+  dict for {corner target} $targets {
     set worst [expr {max($worst, abs([dict get $means $corner] - $target))}]
   }
   return $worst
 }
 
-proc tck_format {means} {
-  global tck_target
+proc latency_format {means targets} {
   set words {}
-  dict for {corner target} $tck_target {
+  dict for {corner target} $targets {
     set value [dict get $means $corner]
     lappend words [format "%s %.2f (%+.2f)" $corner $value [expr {$value - $target}]]
   }
   return [join $words ", "]
 }
+
+proc tck_error {means} { return [latency_error $means $::tck_target] }
+proc tck_format {means} { return [latency_format $means $::tck_target] }
 
 # The mux pin that tck's port buffer drives: the only load of that buffer
 proc tck_leg_pin {} {
@@ -230,24 +231,8 @@ proc core_means {} {
   return $means
 }
 
-proc core_error {means} {
-  global core_target
-  set worst 0.0
-  dict for {corner target} $core_target {
-    set worst [expr {max($worst, abs([dict get $means $corner] - $target))}]
-  }
-  return $worst
-}
-
-proc core_format {means} {
-  global core_target
-  set words {}
-  dict for {corner target} $core_target {
-    set value [dict get $means $corner]
-    lappend words [format "%s %.2f (%+.2f)" $corner $value [expr {$value - $target}]]
-  }
-  return [join $words ", "]
-}
+proc core_error {means} { return [latency_error $means $::core_target] }
+proc core_format {means} { return [latency_format $means $::core_target] }
 
 proc core_port_buffer {} {
   set port [[ord::get_db_block] findBTerm core_clk]
