@@ -667,7 +667,17 @@ Sign-off of run rel-1.1-trim
 signoff``: 26 checks passed, and ``goals`` failed on one item only, the
 pending row of ``logic_power_mw``, which the run made stale by meeting the
 goal (16.487 mW against at most 17.16 mW). The row was removed (ab6943e).
-``lock`` was N/A because the run's folder lay outside the project's.
+``lock`` was N/A because the run's folder lay outside the project's. The
+project's checks that ``make signoff`` runs after sign-off all passed on
+that database: ``make insertion-delay`` (latest sink 320.8 ps at SS),
+``slvt-share`` (19.04%), ``reset-sim`` (RTL and netlist), ``scan-sim`` (16
+chains and 8 macros over 1,194 shift cycles on ``final.v``),
+``chain-lengths`` (552 to 553 flops, 168 lockup latches),
+``check-floorplan``, ``check-test-pins`` (``doc/test_pins.rst`` matches),
+``check-model``, ``mutant-proofs`` (4 equivalent), ``power-window`` and
+``latency-match`` (15 of 15 within 5 ps). ``make signoff`` ended
+``failed: signoff`` for the goals item alone, after 2 h 46 min from the
+ECO on.
 
 Power in the window at TT, by class, from sign-off's per-instance table
 (rel-1.0-window is release 1.0's database with the same window):

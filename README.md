@@ -114,11 +114,15 @@ so release 1.1 is not released yet:
   mean register latency within 5 ps of 1.0's (`core_clk` at SS +4.0 ps);
   setup +5.0 ps at SS (1.0: +14.5 ps), hold +5.90 ps at FF (1.0:
   +0.13 ps), clock-pin slew 55.81 ps at TT, latest sink 320.8 ps at SS.
-  The project's checks in that run are listed in the record.
+  Every project check of `make signoff` passed in that run (insertion
+  delay, SLVT share, reset and scan simulation, chain lengths, floorplan,
+  test pin map, timing model, mutant proofs, power window, latency match).
 * Release 1.1 needs one clean `make signoff` at the current commit and
   `signoff run signoff/host_lookup.toml --release`. The stages up to
   routing are those of run rel-1.1-candidate, which repeated release 1.0's
-  databases through scan stitching.
+  databases through scan stitching. On this machine such a run takes about
+  5 hours at 8 threads: 2 h 10 min to the routed database and 2 h 46 min
+  from the ECO on (run rel-1.1-trim, whose slew session ran twice).
 * The ECO and the final database read the parasitics before the SDC, so that
   the port budgets count from the register that sign-off picks. On copies
   of the 1.0 database this took sign-off hold from +0.126 ps to +3.96 ps at
@@ -163,7 +167,9 @@ CI (`.ci/run` with an empty `HOME`) passed on cf04719 in 1,332 s, with two
 full runs routing beside it, on d44739f, which carries the power-sized
 tree and the power window, in 1,546 s at 3 threads beside two trial
 runs, and on 09f7475 (the power-sized tree, the `tck` trim and the latency
-check) in 1,762 s at 3 threads beside run rel-1.1-candidate. That clone lay outside the project's folder, so its lock check had no
+check) in 1,762 s at 3 threads beside run rel-1.1-candidate, and on
+346564e (the latency trims and the ECO's restart on a pin without access
+point) in 1,708 s at 3 threads beside run rel-1.1-trim. That clone lay outside the project's folder, so its lock check had no
 locked files to compare (N/A); the lock check passed at e02a7a8 in place.
 
 The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
