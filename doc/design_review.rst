@@ -566,8 +566,9 @@ are each covered by a table or run of the record *Power recovery*.
        (record *Power recovery*). No gate was moved in the committed tree.
        On sign-off's SS extraction the worst clock-gate enable keeps
        82.2 ps in run rel-1.1-trim against 61.3 ps in release 1.0 (the
-       record's own timing, ``func`` and ``mbist``).
-     - met in run rel-1.1-trim; open until the release run
+       record's own timing, ``func`` and ``mbist``). Release run rel-1.1
+       built the same database (record *Release 1.1*).
+     - closed by release 1.1 (run rel-1.1)
    * - K2
      - Sign-off's power averages the whole workload run, of which the
        full-rate part is about a fifth. Gating tuned on that activity can
@@ -586,8 +587,9 @@ are each covered by a table or run of the record *Power recovery*.
        recovery*, runs t5-signoff and t5-load). Run rel-1.1-trim reads
        16.487 mW in the window, 8.604 mW over the whole run and 6.787 mW on
        ``test=load``, with 1.001% of static drop in the window against
-       1.008% for 1.0.
-     - met in run rel-1.1-trim; open until the release run
+       1.008% for 1.0. Release run rel-1.1 and its study runs rel-1.1-whole
+       and rel-1.1-load read the same (record *Release 1.1*).
+     - closed by release 1.1 (run rel-1.1)
    * - K3
      - The parent balances its port flops to the slice's mean register
        latency. A tree of other cells moves that mean while the slice's own
@@ -608,8 +610,9 @@ are each covered by a table or run of the record *Power recovery*.
        -2.49 ps, and -1.64 and +1.67 ps (record *Power recovery*).
        ``make latency-match`` fails on t5's report (9 of 15 figures). In run
        rel-1.1-trim every mean is inside 5 ps; the closest is ``core_clk``
-       at SS, +4.0 ps.
-     - met in run rel-1.1-trim; open until the release run
+       at SS, +4.0 ps. Release run rel-1.1 read the same, and its ``make
+       latency-match`` passed.
+     - closed by release 1.1 (run rel-1.1)
    * - K4
      - Smaller leaves meet the 60 ps clock-pin slew limit first (58.35 ps
        at TT in release 1.0), and a tree of other cells below the SRAM
@@ -619,9 +622,10 @@ are each covered by a table or run of the record *Power recovery*.
        split. Slew and macro lead are read on routed extraction.
      - Trade table (clock-pin slew, macro lead at SS and FF). Routed trial
        t5 read 52.41 ps of clock-pin slew at TT against 58.35 ps for 1.0.
-       Run rel-1.1-trim: 55.81 ps at TT, SRAM lead 52.5 to 61.5 ps at SS
-       and 39.7 to 45.8 ps at FF (1.0: 49.5 to 59.7 and 40.2 to 45.2 ps).
-     - met in run rel-1.1-trim; open until the release run
+       Runs rel-1.1-trim and rel-1.1 (release 1.1): 55.81 ps at TT, SRAM
+       lead 52.5 to 61.5 ps at SS and 39.7 to 45.8 ps at FF (1.0: 49.5 to
+       59.7 and 40.2 to 45.2 ps).
+     - closed by release 1.1 (run rel-1.1)
    * - K5
      - The worst hold path of release 1.0 (``scan_in[2]`` to
        ``u_frontend.back_word[48]`` SI at FF in ``shift``) read +8.2 ps in
@@ -635,6 +639,6 @@ are each covered by a table or run of the record *Power recovery*.
        in ``func`` and ``mbist`` and +9.71 ps at SS (runs hold-corr-eco and
        hold-corr-full). The clock-tree and global-route stages read the SDC
        after their parasitics too (commit of the power-sized tree). Run
-       rel-1.1-trim: hold +5.90 ps at FF in ``shift``, +7.09 ps in
-       ``func``, +17.6 ps at SS.
-     - met in run rel-1.1-trim; open until the release run
+       rel-1.1-trim and release run rel-1.1: hold +5.90 ps at FF in
+       ``shift``, +7.09 ps in ``func``, +17.6 ps at SS.
+     - closed by release 1.1 (run rel-1.1)

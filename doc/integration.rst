@@ -9,12 +9,16 @@ east edge, and the TAP, scan and clock pins are on the south edge. The slice
 has its own power mesh up to M9, which is fed by the chip's bumps directly
 above it, so the parent routes nothing over it.
 
-Release 1.0 is commit 38da467 with the database of run rel-1.0, which
-``make signoff`` built from a clean checkout of commit cf04719 (*Runs*,
-Release 1.0). That run gives the setup, hold, slew and pin map figures in
-these notes, and also the clock, power, drop and model check figures. The pin
-positions, straps and wire lengths come from the second full pass (commit
-210d729), whose floorplan and grid are the same. Each table names its run.
+Release 1.1 is the commit that adds the record *Release 1.1*, with the
+database of run rel-1.1, which
+``make signoff`` built from a clean checkout of commit 1bff6d5 (*Runs*,
+Release 1.1). That run gives the clock, latency, power, drop and model check
+figures in these notes, with release 1.0's (run rel-1.0, clean checkout of
+cf04719) beside them where the parent needs both. Release 1.1 changed only
+the clock tree and the post-route ECO, so the ports, pins, floorplan, grid,
+test pin map and constraints are those of release 1.0. The pin positions,
+straps and wire lengths come from the second full pass (commit 210d729),
+whose floorplan and grid are the same. Each table names its run.
 
 Ports
 -----
@@ -138,8 +142,9 @@ Clocks
 
 ``core_clk`` runs at 1.25 GHz in ``func`` and ``mbist`` and at most 100 MHz
 in ``shift``. One tree serves every mode. Its root is at the die centre, fed
-from the pin in the middle of the south edge through a ``BUFx24`` beside the
-pin. The insertion delay and sign-off's timing both take the SDC's ``BUFx4``
+from the pin in the middle of the south edge through a ``BUFx6f`` and a
+``BUFx16f`` beside the pin (one ``BUFx24`` in release 1.0; release 1.1 chose
+the two to keep the mean register latency at release 1.0's). The insertion delay and sign-off's timing both take the SDC's ``BUFx4``
 driver on that pin (19 ps of slew at SS in the second pass), and a slower edge
 from the parent adds to the delay.
 ``tck`` (50 MHz, asynchronous to ``core_clk``) has a small tree of its own at
@@ -153,7 +158,7 @@ The specification limits ``core_clk`` to 350 ps at every sink at SS, macro
 clock pins included. ``make insertion-delay`` measures each sink on the routed
 layout with sign-off's extraction and without OCV derates, and takes the later
 of the rising and the falling edge. The table gives its result for run
-rel-1.0 (database of cf04719).
+rel-1.1 (release 1.1, database of 1bff6d5).
 
 .. list-table::
    :header-rows: 1
@@ -169,49 +174,50 @@ rel-1.0 (database of cf04719).
    * - func, mbist
      - SS
      - 9,003
-     - 310.1
-     - 142.8
-     - 285.7
-     - 49.8 to 59.7
+     - 320.8
+     - 140.3
+     - 289.3
+     - 52.5 to 61.5
    * - func, mbist
      - TT
      - 9,003
-     - 243.8
-     - 111.9
-     - 222.2
-     - 45.6 to 46.9
+     - 249.5
+     - 107.9
+     - 222.7
+     - 46.4 to 49.0
    * - func, mbist
      - FF
      - 9,003
-     - 209.3
-     - 95.6
-     - 188.9
-     - 40.9 to 45.2
+     - 211.5
+     - 90.7
+     - 187.1
+     - 39.7 to 45.8
    * - shift
      - SS
      - 9,183
-     - 310.1
-     - 142.8
-     - 285.4
-     - 49.5 to 59.4
+     - 320.8
+     - 140.3
+     - 288.7
+     - 51.9 to 61.0
    * - shift
      - TT
      - 9,183
-     - 243.8
-     - 111.9
-     - 221.7
-     - 45.1 to 46.3
+     - 249.5
+     - 107.9
+     - 222.0
+     - 45.7 to 48.3
    * - shift
      - FF
      - 9,183
-     - 209.3
-     - 95.6
-     - 188.2
-     - 40.2 to 44.5
+     - 211.5
+     - 90.7
+     - 186.4
+     - 38.9 to 45.0
 
-The latest sinks are stash flops inside the slice, 39.9 ps under the limit
-at SS. The tree's buffers and clock gates are SLVT, and the second pass,
-with LVT buffers, had reached 357.0 ps.
+The latest sinks are stash flops inside the slice, 29.2 ps under the limit
+at SS (release 1.0: 310.1 ps, mean 285.7 ps). The tree's buffers and clock
+gates are SLVT. Release 1.1 sized them for power, which made the latest sink
+10.7 ps later; the second pass, with LVT buffers, had reached 357.0 ps.
 
 Macro lead
 ~~~~~~~~~~
@@ -221,8 +227,9 @@ clock-tree script pads until they arrive about 50 ps ahead of the register mean
 at SS. The lead gives the macro read the
 time that it takes from the address path, and at FF it covers part of the
 macro's 50 ps hold time. It is wholly inside the slice and changes nothing at
-the ports. In run rel-1.0 it was 49.8 to 59.7 ps at SS and 40.9 to 45.2 ps
-at FF in ``func`` and ``mbist``.
+the ports. In run rel-1.1 it was 52.5 to 61.5 ps at SS and 39.7 to 45.8 ps
+at FF in ``func`` and ``mbist`` (release 1.0: 49.8 to 59.7 and 40.9 to
+45.2 ps).
 
 Balancing the parser and the action stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -240,26 +247,31 @@ on the other.
    :header-rows: 1
    :widths: 34 22 22 22
 
-   * - Mean register latency, run rel-1.0 (cf04719)
+   * - Mean register latency, release 1.1 (run rel-1.1) and 1.0
      - SS (ps)
      - TT (ps)
      - FF (ps)
    * - ``core_clk`` in ``func`` and ``mbist``
-     - 263.3
-     - 207.2
-     - 178.0
+     - 267.3 (1.0: 263.3)
+     - 208.0 (207.2)
+     - 176.4 (178.0)
    * - ``core_clk`` in ``shift``
-     - 263.1
-     - 206.6
-     - 177.3
+     - 266.9 (263.1)
+     - 207.4 (206.6)
+     - 175.6 (177.3)
    * - ``tck`` in ``func`` and ``mbist``
-     - 227.2
-     - 160.4
-     - 125.1
+     - 227.3 (227.2)
+     - 162.1 (160.4)
+     - 127.5 (125.1)
 
-In the same run the 183 ``core_clk`` port registers of the slice sit within
-25.6 ps of the ``core_clk`` mean at SS (16.6 ps at FF) against sign-off's
-40 ps limit. The requirement gives 350 ps as the figure that the parser and
+Release 1.1 holds every mean within 5 ps of release 1.0's, so that a parent
+balanced to release 1.0 keeps its port budgets within that much; ``make
+latency-match`` fails beyond it. The figures are sign-off's
+``clock_arrival_*`` of each run.
+
+In run rel-1.1 the 183 ``core_clk`` port registers of the slice sit within
+26.1 ps of the ``core_clk`` mean at SS (20.6 ps at FF; release 1.0: 25.6 and
+16.6 ps) against sign-off's 40 ps limit. The requirement gives 350 ps as the figure that the parser and
 the action stage balance their trees to. The port budgets need more than
 that, namely the parent's port flops at the mean above, and any difference
 from it comes out of the budgets.
@@ -440,58 +452,91 @@ pins of the abstract. The parent adds no strap of its own over the slice.
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's power check of run rel-1.0 (database of cf04719) measured the
-power at TT (0.7 V) over the whole ``test=workload`` run of the testbench,
-13,219 ns at 0.8 ns, and the static drop at that power with ideal sources at
-the bump points. The figures are therefore the average of the whole run,
-which covers the reset, the stash fill, 300 inserts, a lookup of every
-stored route and about 3,600 cycles at full rate. The full-rate part is
-about a fifth of the run. A figure for the full-rate part alone will come
-with release 1.1, which measures power in that window.
+Sign-off's power check measures the power at TT (0.7 V) in the full-rate
+window of the ``test=workload`` run of the testbench, 10,477.6 to
+13,037.6 ns at 0.8 ns (cycles 200 to 3,400 of its full-rate loop, 2,560 ns),
+and the static drop at that power with ideal sources at the bump points.
+Release 1.0 was judged over the whole run (13,219 ns), which also covers the
+reset, the stash fill, 300 inserts and a lookup of every stored route, and of
+which the full-rate part is about a fifth. The table gives both for both
+releases: the window figures of release 1.1 are its sign-off (run rel-1.1),
+its whole-run figures a study run of the same check without the window (run
+rel-1.1-whole), and release 1.0's come from runs rel-1.0-window and rel-1.0
+(record *Power window*).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 32 17 17 17 17
 
-   * - Run rel-1.0 (cf04719), TT, whole workload run
-     - One slice
-     - Eight slices
+   * - TT, one slice (mW)
+     - 1.1, window
+     - 1.1, whole run
+     - 1.0, window
+     - 1.0, whole run
    * - Macros (estimate, see Estimates)
-     - 28.05 mW
-     - 224.4 mW
+     - 28.25
+     - 28.05
+     - 28.25
+     - 28.05
    * - Clock network
-     - 5.26 mW
-     - 42.0 mW
+     - 4.54
+     - 3.24
+     - 8.24
+     - 5.26
    * - Sequential cells
-     - 2.43 mW
-     - 19.4 mW
+     - 5.28
+     - 2.43
+     - 5.26
+     - 2.43
    * - Combinational cells
-     - 2.94 mW
-     - 23.5 mW
+     - 6.67
+     - 2.93
+     - 6.69
+     - 2.94
    * - Total
-     - 38.673 mW
-     - 309.4 mW
+     - 44.737
+     - 36.658
+     - 48.443
+     - 38.673
+   * - Outside the macros
+     - 16.487
+     - 8.604
+     - 20.193
+     - 10.618
    * - Leakage, included in the rows above
-     - 1.32 mW, of which 1.03 mW in the macros
-     - 10.6 mW
+     - 1.30
+     - 1.30
+     - 1.32
+     - 1.32
 
-That is about 55 mA on each rail of one slice at 0.7 V. In the fourth pass
-(d977b10) the SLVT clock tree had put 1.5 mW more into the clock network than
-the second pass's tree.
+The macros hold 1.03 mW of the leakage in every column. Eight slices take
+357.9 mW at full rate in release 1.1 (387.5 mW in 1.0), which is about 64 mA
+on each rail of one slice at 0.7 V. The figures come from the figures
+``power_mw``, ``macro_power_mw``, ``clock_power_mw``,
+``sequential_power_mw``, ``combinational_power_mw`` and
+``leakage_power_mw`` of each run's ``report.json``, and the macros' leakage
+from its per-instance table. In the fourth pass (d977b10) the SLVT clock
+tree had put 1.5 mW more into the clock network than the second pass's tree;
+release 1.1's power-sized tree takes 3.7 mW out of it in the window.
 
 ====  ==========  ========  =========  ==================================
 Rail  Worst drop  Of 0.7 V  Of the 3%  Where (um)
 ====  ==========  ========  =========  ==================================
-VDD   4.56 mV     0.65%     22%        clock buffer at (84.5, 12.7)
-VSS   5.82 mV     0.83%     28%        clock buffer at (19.7, 1.6)
+VDD   6.77 mV     0.97%     32%        clock buffer at (84.0, 129.3)
+VSS   7.01 mV     1.00%     33%        clock buffer at (84.0, 108.5)
 ====  ==========  ========  =========  ==================================
+
+The table gives the static drop of run rel-1.1 in the window; release 1.0
+read 7.04 mV (1.01%) on VDD and 7.05 mV (1.01%) on VSS in the same window
+(run rel-1.0-window), and 4.56 and 5.82 mV over its whole run. The worst
+nodes are the clock buffers beside the bucket banks' compare stages.
 
 The specification limits the static drop to 3% per rail. In a hierarchy that
 limit is divided between the levels, because their drops add. The drop in the
 package, the bumps and the parent's connection down to M9 comes on top of the
-figures above, so if the chip holds the whole path to 3%, the parent has 2.2
-points left on VSS and 2.3 on VDD. The specification also states the limit as
-18.9 mV at SS (0.63 V), and against that the VSS drop uses 31%. Power and drop
+figures above, so if the chip holds the whole path to 3%, the parent has 2.0
+points left on each rail. The specification also states the limit as
+18.9 mV at SS (0.63 V), and against that the VSS drop uses 37%. Power and drop
 both rest on the macro estimate below.
 
 Placement
@@ -599,11 +644,12 @@ rather than kit data.
   FF the same view is used with a 10% derate, twice the 5% of the kit's cells.
   Every path to or from a macro, the macro hold margin at FF and the timing
   models built from the layout therefore rest on that view.
-* Each macro is counted at what its view gives on the workload, 3.50 to
-  3.51 mW in run rel-1.0, most of it the 1.345 pJ of internal energy on each
-  clock edge. That is at least the 3.5 mW per macro that the requirements
-  count, so nothing is added. The macros make 28.05 of the 38.673 mW, and the
-  static drop rests on the same figure.
+* Each macro is counted at what its view gives on the workload, 3.51 to
+  3.55 mW in the window of run rel-1.1 (3.50 to 3.51 mW over the whole run
+  of rel-1.0), most of it the 1.345 pJ of internal energy on each clock edge.
+  That is at least the 3.5 mW per macro that the requirements count, so
+  nothing is added. The macros make 28.25 of the 44.737 mW in the window, and
+  the static drop rests on the same figure.
 
 The activity for power comes from a simulation without cell delays, so
 glitch power is not included.
@@ -615,7 +661,7 @@ Hand-off views
 the final database, and none of them is committed. The figures in this
 section were measured on the final database of the second full pass (commit
 210d729), except the table of the model check and the parent's latencies
-in it, which come from run rel-1.0.
+in it, which come from run rel-1.1.
 
 .. list-table::
    :header-rows: 1
@@ -710,7 +756,7 @@ Test pin map
 ~~~~~~~~~~~~
 
 The map is written again from ``final.odb`` (16 chains of 552 to 553 flops
-with 168 lockup latches in release 1.0), and ``make check-test-pins`` fails if the committed
+with 168 lockup latches in releases 1.0 and 1.1), and ``make check-test-pins`` fails if the committed
 *Test pins and scan chains* differs from it. It passed, and it failed on a copy
 with one chain length changed.
 
@@ -725,8 +771,9 @@ uncertainties of ``constraints/func.sdc``, a ``BUFx4`` driver on each input,
 arrive 320 ps and results are due 360 ps from the clock, and the TAP pins
 have 40% of the ``tck`` period against its rising edge. The parent's
 registers are virtual clocks whose latency is the mean register clock
-arrival inside the block, measured by the flat run (in run rel-1.0
-``core_clk`` 263.0 ps at SS and 177.8 ps at FF, ``tck`` 227.0 and 125.0 ps),
+arrival inside the block, measured by the flat run (in run rel-1.1
+``core_clk`` 267.0 ps at SS and 176.2 ps at FF, ``tck`` 227.0 and 127.4 ps;
+in run rel-1.0 263.0, 177.8, 227.0 and 125.0 ps),
 so the budgets count from that mean as in the block's own constraints.
 Neither run has derates, since the models carry none.
 
@@ -750,65 +797,71 @@ be read.
    * - SS
      - Request
      - setup / hold
-     - 86.5 / 72.7
-     - 88.5 / 73.6
-     - +2.1 / +1.3
+     - 73.3 / 82.3
+     - 75.4 / 82.2
+     - +2.2 / -1.1
      - 5 / 5
    * - SS
      - Result
      - setup / hold
-     - 189.9 / 71.3
-     - 194.8 / 86.0
-     - +4.9 / +15.3
+     - 186.7 / 74.5
+     - 190.5 / 89.4
+     - +3.9 / +14.9
      - 10 / 25
    * - SS
      - TAP inputs
      - setup / hold
-     - 11,755.6 / 64.2
-     - 11,756.2 / 64.3
-     - +0.6 / +0.5
+     - 11,755.3 / 60.9
+     - 11,756.0 / 61.0
+     - +0.7 / +0.4
      - 5 / 5
    * - SS
      - TAP outputs
      - setup / hold
-     - 1,808.3 / 10,128.1
-     - 1,812.8 / 10,138.0
-     - +4.5 / +9.9
+     - 1,802.5 / 10,127.2
+     - 1,806.9 / 10,137.6
+     - +4.4 / +10.4
      - 10 / 25
    * - FF
      - Request
      - setup / hold
-     - 260.1 / 32.3
-     - 261.2 / 32.5
-     - +1.1 / -0.3
+     - 243.6 / 40.3
+     - 244.5 / 40.2
+     - +1.0 / -0.6
      - 5 / 5
    * - FF
      - Result
      - setup / hold
-     - 300.1 / 29.7
-     - 302.0 / 37.9
-     - +2.0 / +8.2
+     - 306.4 / 29.0
+     - 308.1 / 36.6
+     - +1.7 / +7.6
      - 10 / 25
    * - FF
      - TAP inputs
      - setup / hold
-     - 11,863.5 / 28.3
-     - 11,863.6 / 28.5
+     - 11,863.6 / 26.2
+     - 11,863.7 / 26.4
      - +0.1 / +0.2
      - 5 / 5
    * - FF
      - TAP outputs
      - setup / hold
-     - 1,891.5 / 10,063.2
-     - 1,893.6 / 10,068.8
-     - +2.1 / +5.5
+     - 1,890.0 / 10,061.7
+     - 1,892.0 / 10,067.5
+     - +2.0 / +5.8
      - 10 / 25
 
-The table gives run rel-1.0 (database of cf04719). The largest difference is
-+15.26 ps, on ``res_data[8]`` hold at SS against a tolerance of 25 ps::
+The table gives run rel-1.1 (release 1.1). The largest difference is
++14.86 ps, on ``res_data[8]`` hold at SS against a tolerance of 25 ps::
 
-    slow    result    hold       71.28      85.96      +15.26  res_data[8]      25.0  ok
+    slow    result    hold       74.51      89.35      +14.86  res_data[8]      25.0  ok
     CHECK-MODEL PASS: build/checks/model
+
+In release 1.0 (run rel-1.0) it was +15.26 ps on the same pin, and the flat
+run read the request inputs' setup at SS 86.5 ps and at FF 260.1 ps, against
+73.3 and 243.6 ps in release 1.1. The parent's request budget is the same in
+both, so release 1.1 leaves the parser 13.2 ps less of setup margin at SS on
+the worst request pin than release 1.0 did, still 73.3 ps.
 
 The check had passed before on the databases of the second pass (210d729)
 and the fourth pass (d977b10).
@@ -866,16 +919,17 @@ and the abstract's obstructions and supply pins. Pin positions, strap counts
 and clock-net layers were read from the final database of that pass with a
 short database query, which is not part of the repository.
 
-The clock, power, drop and model check figures were read from the reports of
-run rel-1.0: its ``make insertion-delay`` logs, the figures and port-skew
-items of its sign-off report, the per-instance power table of the power
-check (for the leakage of the macros), the logs and node voltages of the IR
-check (for the worst nodes), and the tables and log of ``make check-model``.
+The clock, latency, power, drop and model check figures were read from the
+reports of run rel-1.1: its ``make insertion-delay`` logs, the figures and
+port-skew items of its sign-off report, the per-instance power table of the
+power check (for the leakage of the macros), the items of the IR check (for
+the worst nodes), and the tables and log of ``make check-model``. Release
+1.0's figures beside them come from the same reports of runs rel-1.0 and
+rel-1.0-window.
 
 We did not run timing with the parent's clocks or drivers, and no figure here
 was measured on a mirrored slice. The GDS and the parasitics were not
 opened. The chip's bump map and package are not known here, and neither the
-power of an MBIST run nor that of the full-rate part of the workload alone
-was measured. Sign-off's DRC ran on 52 of the die's 256
+power of an MBIST run nor that of an idle slice was measured. Sign-off's DRC ran on 52 of the die's 256
 windows and treated the macros as black boxes with their LEF pins, and the kit
 has no LVS deck, so the layout was traced to the cells' pins only.

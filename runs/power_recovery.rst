@@ -756,21 +756,18 @@ the launching flop's (this record's own timing of the flow's final
 extraction). In
 release 1.0 the worst setup slack was +14.5 ps.
 
-Pictures of this database (``make pictures``, ``flow/pictures.py``):
-``runs/rel_1_1_trim_units.png`` colours the cells by top-level unit (front end
-red, hash orange, bucket banks and SRAMs blue, merge green, engine purple,
-stash brown, MBIST pink, TAP cyan; logic cells take the unit of most of their
-neighbours, and 1,995 cells that no pass reached stay grey), and
-``runs/rel_1_1_trim_clock.png`` the clock network by level from the clock
-ports (black, purple and blue near the root, through green and yellow, to
-orange and dark red at the leaves; registers light grey).
+Pictures of this database (``make pictures``, ``flow/pictures.py``) are
+``runs/release_1_1_units.png`` and ``runs/release_1_1_clock.png``: the
+release run rel-1.1 built the same ``final.odb`` byte for byte and gave the
+same pictures, so they are kept once under the release's name (record
+*Release 1.1*, which says what the colours mean).
 
 Not run or left open
 ~~~~~~~~~~~~~~~~~~~~
 
 * Run rel-1.1-trim is not a clean run: it started from rel-1.1-candidate's
-  routed database. Release 1.1 needs one clean ``make signoff`` of the
-  fixed flow and ``--release``; neither has run.
+  routed database. The clean run of the same flow is the release run
+  rel-1.1 (record *Release 1.1*), which built the same final database.
 * The margins that the power-sized tree leaves are thinner than release
   1.0's: setup +5.0 ps at SS against +14.5 ps, and the mean of ``core_clk``
   at SS 4.0 ps from release 1.0's against K3's 5 ps. The trim's allowance

@@ -64,6 +64,9 @@ rel-1.1-trim-eco    5e76fca  ECO          +5.0      0        +5.6        n/a    
 rel-1.1-trim        5e76fca  sign-off     +5.0      0        +5.90 (FF)  n/a       0      51.5%       Power recovery
 rel-1.1-trim-whole  5e76fca  power        n/a       n/a      n/a         n/a       n/a    n/a         Power recovery
 rel-1.1-trim-load   5e76fca  power        n/a       n/a      n/a         n/a       n/a    n/a         Power recovery
+rel-1.1             1bff6d5  sign-off     +5.0      0        +5.90 (FF)  n/a       0      51.5%       Release 1.1
+rel-1.1-whole       1bff6d5  power        n/a       n/a      n/a         n/a       n/a    n/a         Release 1.1
+rel-1.1-load        1bff6d5  power        n/a       n/a      n/a         n/a       n/a    n/a         Release 1.1
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

@@ -14,33 +14,42 @@ functional SRAM ports and an 1149.1-style TAP.
 
 ## Targets and measured results
 
-Figures come from release 1.0, which is commit 38da467 with the database of
-run rel-1.0, unless another run is named. That run was one `make signoff`
-from a clean checkout of commit cf04719 with an empty `build/` and 8 threads
-(*Runs*, and the record *Release 1.0*). A full rebuild at commit 07157e6
-gave the same figures (see Status). Figures that rest on the SRAM's
-typical-only model are estimates.
+Figures come from release 1.1, which is the commit that adds the record
+*Release 1.1*, with the database of
+run rel-1.1, unless another run is named. That run was one `make signoff`
+from a clean checkout of commit 1bff6d5 with an empty `build/` and 8 threads
+(*Runs*, and the record *Release 1.1*). Release 1.0's figures stand beside
+them where 1.1 changed them. Figures that rest on the SRAM's typical-only
+model are estimates.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| lookup throughput | at least 1.19 G lookups/s | 1.209 G/s (96.75 lookups per 100 cycles at 0.8 ns) | sign-off bench |
-| key-to-result latency | at most 8 cycles | 6 cycles (5 without an engine slot) | sign-off bench |
-| R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | sign-off bench |
-| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | sign-off coverage |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors proved equivalent in operation | sign-off mutants, `make mutant-proofs` |
-| cells | about 30,000 (ceiling 60,000) | 29,238 after synthesis at `STASH_ENTRIES` 96 | sign-off size |
-| die area | at most 22,952 um2 | 22,952 um2 (151 x 152 um) | sign-off goals |
-| utilization after scan swap | 52% | 51.5% on 151 x 152 um | `make check-floorplan` |
-| die aspect | at most 1.3 | 1.007 | sign-off goals |
-| setup at 0.8 ns | no negative slack | +14.5 ps at SS in func and mbist, +162 ps TT, +222 ps FF; shift +451 ps at SS | sign-off slack |
-| hold at SS and FF | no negative slack | +9.7 ps SS, +0.13 ps FF (shift, on `scan_in[2]`), every mode | sign-off slack |
-| insertion delay | at most 350 ps at SS | 310.1 ps at the latest sink, mean 285.7 ps; macro lead 49.5 to 59.7 ps at SS, 40.2 to 45.2 ps at FF | `make insertion-delay` |
-| clock-pin slew | at most 60 ps | 58.35 ps at TT | sign-off clocks |
-| data slew | at most 320 ps | 293.5 ps at SS, 297.2 ps at FF, every mode | sign-off electrical |
-| scan chains | 16, within 2% | 16 of 552 to 553 flops, 168 lockup latches; shift simulation passes | `make chain-lengths`, `make scan-sim` |
-| SLVT share | at most 25% | 18.75% of cells | `make slvt-share` |
-| static IR drop | at most 3% per rail | 0.65% VDD, 0.83% VSS at 38.67 mW on the workload (TT) | sign-off ir |
-| DRC, LVS, routing | clean | 0 judged DRC markers (deck on 52 of 256 windows, as the command chooses), LVS passes, 0 opens and 0 router violations | sign-off drc, lvs, routing |
+| target | specification | measured, release 1.1 | release 1.0 | run |
+|---|---|---|---|---|
+| lookup throughput | at least 1.19 G lookups/s | 1.209 G/s (96.75 lookups per 100 cycles at 0.8 ns) | same | sign-off bench |
+| key-to-result latency | at most 8 cycles | 6 cycles (5 without an engine slot) | same | sign-off bench |
+| R1 delete burst | at least 30 lookups per 100 cycles | 61.5, `req_ready` low at most 3 cycles | same | sign-off bench |
+| coverage | 90% of lines and branches | 99.2% lines, 98.8% branches | same | sign-off coverage |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20; the four survivors proved equivalent in operation | same | sign-off mutants, `make mutant-proofs` |
+| cells | about 30,000 (ceiling 60,000) | 29,238 after synthesis at `STASH_ENTRIES` 96; 34,550 placed | 29,238; 34,531 placed | sign-off size |
+| die area | at most 22,952 um2 | 22,952 um2 (151 x 152 um) | same | sign-off goals |
+| utilization after scan swap | 52% | 51.5% on 151 x 152 um | same | `make check-floorplan` |
+| die aspect | at most 1.3 | 1.007 | same | sign-off goals |
+| power outside the macros | 1.1: at most 17.16 mW in the full-rate window (0.85 of 1.0) | 16.487 mW in the window (-18.4%); 8.604 mW over the whole `test=workload` run (-19.0%) | 20.193 mW; 10.618 mW | sign-off power and goals; study run rel-1.1-whole |
+| setup at 0.8 ns | no negative slack | +5.0 ps at SS in func and mbist, +149 ps TT, +214 ps FF; shift +445 ps at SS | +14.5 ps SS, +162 ps TT, +222 ps FF | sign-off slack |
+| hold at SS and FF | no negative slack | +17.6 ps SS, +5.90 ps FF (shift, on `scan_in[10]`), every mode | +9.7 ps SS, +0.13 ps FF | sign-off slack |
+| insertion delay | at most 350 ps at SS | 320.8 ps at the latest sink, mean 289.3 ps; macro lead 51.9 to 61.5 ps at SS, 38.9 to 45.8 ps at FF | 310.1 ps; 49.5 to 59.7 and 40.2 to 45.2 ps | `make insertion-delay` |
+| mean register latency | 1.1: within 5 ps of 1.0's | `core_clk` 267.3, 208.0, 176.4 ps at SS, TT, FF; `tck` 227.3, 162.1, 127.5 ps | 263.3, 207.2, 178.0; 227.2, 160.4, 125.1 ps | `make latency-match` |
+| clock-pin slew | at most 60 ps | 55.81 ps at TT | 58.35 ps | sign-off clocks |
+| data slew | at most 320 ps | 285.2 ps at SS, 286.7 ps at FF, every mode | 293.5, 297.2 ps | sign-off electrical |
+| scan chains | 16, within 2% | 16 of 552 to 553 flops, 168 lockup latches; shift simulation passes | same | `make chain-lengths`, `make scan-sim` |
+| SLVT share | at most 25% | 19.04% of cells | 18.75% | `make slvt-share` |
+| static IR drop | at most 3% per rail | 0.97% VDD, 1.00% VSS at 44.74 mW in the full-rate window (TT) | 1.01%, 1.01% in the window | sign-off ir |
+| DRC, LVS, routing | clean | 0 judged DRC markers (deck on 52 of 256 windows, as the command chooses), LVS passes, 0 opens and 0 router violations | same | sign-off drc, lvs, routing |
+
+The power goal and the latency bound are release 1.1's own bars, set in
+`signoff/host_lookup.toml` and `make latency-match`; the other bars are the
+specification's. Release 1.0 judged power over the whole workload run; its
+window figures come from run rel-1.0-window on its database (record *Power
+window*).
 
 ## Layout of the repository
 
@@ -86,97 +95,77 @@ and calls `make ci`.
 
 ## Status
 
-Release 1.0 (commit 38da467) is the current release. Main carries the work
-towards release 1.1, a recovery of clock-network power that keeps every other
-result of 1.0. Its flow has passed sign-off once, but not from a clean run,
-so release 1.1 is not released yet:
+Release 1.1, the commit that adds the record *Release 1.1*, is the current
+release. It keeps the function, bench and every sign-off result of release
+1.0 and takes 18.4% less power outside the macros in the full-rate window
+(record *Power recovery* for the work, *Release 1.1* for the release run).
 
-* Power is now judged in the throughput window of `test=workload`
-  (`[power] from_ns` and `to_ns`, held to the bench by `make power-window`).
-  Release 1.0 reads 20.193 mW outside the macros there (10.618 mW over the
-  whole run), and the goal `logic_power_mw` is at most 17.16 mW (record
-  *Power window*).
-* The clock tree of `flow/cts.tcl` is sized for power: 1,025 BUFx24 of the
-  tree builder come down to smaller cells where their loads allow without
+| release | commit | database | verdict |
+|---|---|---|---|
+| 1.1 | the commit that adds the record *Release 1.1* | run rel-1.1: `make signoff` from a clean checkout of 1bff6d5, empty `build/`, 8 threads, sign-off verdict 4 h 12 min after the start | `SIGNOFF PASS` in the run; `--release` in the record *Release 1.1* |
+| 1.0 | 38da467 | run rel-1.0: `make signoff` from a clean checkout of cf04719 | `--release` gave `SIGNOFF PASS` at 38da467; a clean `make signoff` of 07157e6 (documents only beyond 38da467) gave the same figures to the last digit |
+
+Commits after 1bff6d5 up to the release change documents and run records
+only, and none is an input of a flow stage, so `make signoff` there rebuilds
+the release database. A released design rebuilds from its own commit:
+check out 38da467 for release 1.0.
+
+What release 1.1 changed:
+
+* The clock tree of `flow/cts.tcl` is sized for power. The tree builder's
+  1,025 BUFx24 come down to smaller cells where their loads allow without
   moving any sink later, and the rarely clocked storage branches keep their
-  cells. The ECO's slew session trims the mean register latency of
-  `core_clk` and `tck` to release 1.0's on the routed database's own
-  extraction (`flow/eco_latency.tcl`), and `make latency-match`, part of
-  `make signoff`, fails when any mean is more than 5 ps from release 1.0's
-  (record *Power recovery*).
-* Run rel-1.1-trim (commit 5e76fca, 8 threads) took the routed database of
-  run rel-1.1-candidate, a clean `make signoff` of 09f7475 that had stopped
-  in the ECO, through the fixed ECO, the final database and sign-off.
-  Sign-off passed every check but `goals`, which failed only on the pending
-  row of the power goal that the run had met, since removed. It reads
-  16.487 mW outside the macros in the window (-18.4% against 1.0), 8.604 mW
-  over the whole run (-19.0%) and 6.787 mW on `test=load` (-19.1%); every
-  mean register latency within 5 ps of 1.0's (`core_clk` at SS +4.0 ps);
-  setup +5.0 ps at SS (1.0: +14.5 ps), hold +5.90 ps at FF (1.0:
-  +0.13 ps), clock-pin slew 55.81 ps at TT, latest sink 320.8 ps at SS.
-  Every project check of `make signoff` passed in that run (insertion
-  delay, SLVT share, reset and scan simulation, chain lengths, floorplan,
-  test pin map, timing model, mutant proofs, power window, latency match).
-* Release 1.1 needs one clean `make signoff` at the current commit and
-  `signoff run signoff/host_lookup.toml --release`. The stages up to
-  routing are those of run rel-1.1-candidate, which repeated release 1.0's
-  databases through scan stitching. On this machine such a run takes about
-  5 hours at 8 threads: 2 h 10 min to the routed database and 2 h 46 min
-  from the ECO on (run rel-1.1-trim, whose slew session ran twice).
+  cells. The clock network takes 4.54 mW in the window against 8.24 mW.
+* The ECO's slew session trims the mean register latency of `core_clk` and
+  `tck` to release 1.0's on the routed database's own extraction
+  (`flow/eco_latency.tcl`), because the parent balances its port flops to
+  that mean. `make latency-match`, part of `make signoff`, fails when any
+  mean is more than 5 ps from release 1.0's.
+* Power is judged in the full-rate window of `test=workload`
+  (`[power] from_ns` and `to_ns`, held to the bench by `make power-window`),
+  with the goal `logic_power_mw` of at most 17.16 mW (record *Power window*).
 * The ECO and the final database read the parasitics before the SDC, so that
-  the port budgets count from the register that sign-off picks. On copies
-  of the 1.0 database this took sign-off hold from +0.126 ps to +3.96 ps at
-  FF (record *Hold correlation*).
+  the port budgets count from the register that sign-off picks: hold at FF
+  went from +0.13 ps to +5.90 ps (record *Hold correlation*).
+* The ECO's incremental route restarts from its input database when the
+  router finds a pin without access point (DRT-1231), clearing that cell's
+  wires first (up to three attempts).
 
-Release 1.0 is commit 38da467 with the database of run rel-1.0, which
-`make signoff` built from a clean checkout of commit cf04719.
-`signoff run signoff/host_lookup.toml --release` on that database at
-38da467 gave `SIGNOFF PASS`, with nothing in `signoff/pending`. The project's
-scripts passed on the same database: insertion delay, SLVT share, four-state
-reset simulation on RTL and netlist, scan shift simulation on `final.v`,
-floorplan, timing model and mutant proofs in the run itself, and chain
-lengths and test pin map at 38da467.
+Open on main, none of which fails a check:
 
-The release run's own `signoff run --record` at cf04719 failed on one item
-only, the row for data slew that `signoff/pending` still held and that the
-new slew buffers had made stale. Its chain-length and test-pin-map scripts
-failed on the committed pin map, which was still the fourth pass's. Both
-files were brought up to date (844818e, 38da467), and neither is an input of
-a flow stage. What ran again on the release database at 38da467 is listed in
-the record *Release 1.0*.
+* Setup at SS is +5.0 ps in `func` and `mbist`, against +14.5 ps in 1.0.
+  The worst path ends at the stash's drain read register, whose clock the
+  power-sized tree delivers 49.6 ps before the launching flop's, and the
+  ECO's threshold-voltage swaps stop at their 5 ps target.
+* The mean of `core_clk` at SS is 4.0 ps above release 1.0's, against the
+  5 ps bound. The trim's allowance for the wires of its pads was about 1 ps
+  short.
+* When the ECO's route restarts on a pin without access point, the slew
+  session repeats its latency search (about 14 minutes); release run
+  rel-1.1 met it once and routed clean on the second attempt.
+* Clock gating in the RTL for registers that load on every cycle without
+  need was tried and held back: its setup loss on the stash compare was not
+  traced (record *Power recovery*). The release has no RTL change.
+* The parent keeps 73.3 ps of setup at SS on the worst request input in the
+  timing-model check, against 86.5 ps in release 1.0 (*Integration notes*,
+  Timing model against flat timing).
+* The code that unhooks a clock pad stands three times in `flow/cts.tcl`
+  and `flow/eco_latency.tcl`; it was left so that the release's flow files
+  are those that ran.
 
-Release 1.0 rebuilds from its commit. One `make signoff` from a clean
-checkout of commit 07157e6, which adds only documents and run records to
-38da467, ran with an empty `build/` and 8 threads on a second machine of the
-same kind. It took 2 h 10 min, gave `SIGNOFF PASS` and ended with
-`make signoff: every check passed`. Its figures match run rel-1.0 to the
-last digit: setup +14.505 ps, hold +0.126 ps, 38.673 mW and 29,238 cells
-after synthesis.
-
-Setup at SS was closed by a register at the end of the stash's drain read
-mux (commit 2c92cde, `runs/rtl_change_drain_read.rst`) and a post-route ECO
-of threshold-voltage swaps and hold buffers (`runs/closure_setup.rst`,
-`runs/closure_hold.rst`), the insertion delay by an SLVT clock tree
-(`runs/closure_insertion.rst`), and data slew by buffers placed on the
-extracted routed database (`runs/closure_slew.rst`). The thinnest margin of
-1.0 is hold at FF on the scan inputs (+0.13 ps in shift). Its 8 ps gap to
-the ECO's own reading came from the order in which the ECO read SDC and
-parasitics (`runs/hold_correlation.rst`).
-
-CI (`.ci/run` with an empty `HOME`) passed on cf04719 in 1,332 s, with two
-full runs routing beside it, on d44739f, which carries the power-sized
-tree and the power window, in 1,546 s at 3 threads beside two trial
-runs, and on 09f7475 (the power-sized tree, the `tck` trim and the latency
-check) in 1,762 s at 3 threads beside run rel-1.1-candidate, and on
-346564e (the latency trims and the ECO's restart on a pin without access
-point) in 1,708 s at 3 threads beside run rel-1.1-trim. That clone lay outside the project's folder, so its lock check had no
-locked files to compare (N/A); the lock check passed at e02a7a8 in place.
+CI (`.ci/run` with an empty `HOME`) on the release commit: see the record
+*Release 1.1*.
+Earlier it passed on cf04719 (release 1.0's run commit) in 1,332 s, and on
+the 1.1 work at d44739f, 09f7475 and 346564e in 1,546, 1,762 and 1,708 s
+at 3 threads beside full runs, and at 1bff6d5 in 1,342 s. A clone outside
+the project's folder has no locked files to compare, so its lock check is
+N/A; the lock check passes in place.
 
 The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
 and has changed three times since: for the second design review (8cf2a78),
 for the drain read register (2c92cde) and for a simulation-only check in the
-insert engine (1a1dd15, no netlist change). The design has one level, so its
-sign-off timing is the flat timing.
+insert engine (1a1dd15, no netlist change). Release 1.1 changes no RTL. The
+design has one level, so its sign-off timing is the flat timing.
 
 ## Hand-off views
 
