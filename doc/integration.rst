@@ -9,8 +9,7 @@ east edge, and the TAP, scan and clock pins are on the south edge. The slice
 has its own power mesh up to M9, which is fed by the chip's bumps directly
 above it, so the parent routes nothing over it.
 
-Release 1.1 is the commit that adds the record *Release 1.1*, with the
-database of run rel-1.1, which
+Release 1.1 is commit 5bd4e35 with the database of run rel-1.1, which
 ``make signoff`` built from a clean checkout of commit 1bff6d5 (*Runs*,
 Release 1.1). That run gives the clock, latency, power, drop and model check
 figures in these notes, with release 1.0's (run rel-1.0, clean checkout of

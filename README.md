@@ -14,8 +14,7 @@ functional SRAM ports and an 1149.1-style TAP.
 
 ## Targets and measured results
 
-Figures come from release 1.1, which is the commit that adds the record
-*Release 1.1*, with the database of
+Figures come from release 1.1, which is commit 5bd4e35 with the database of
 run rel-1.1, unless another run is named. That run was one `make signoff`
 from a clean checkout of commit 1bff6d5 with an empty `build/` and 8 threads
 (*Runs*, and the record *Release 1.1*). Release 1.0's figures stand beside
@@ -95,19 +94,19 @@ and calls `make ci`.
 
 ## Status
 
-Release 1.1, the commit that adds the record *Release 1.1*, is the current
-release. It keeps the function, bench and every sign-off result of release
-1.0 and takes 18.4% less power outside the macros in the full-rate window
+Release 1.1 (commit 5bd4e35) is the current release. It keeps the
+function, bench and every sign-off result of release 1.0 and takes 18.4% less power outside the macros in the full-rate window
 (record *Power recovery* for the work, *Release 1.1* for the release run).
 
 | release | commit | database | verdict |
 |---|---|---|---|
-| 1.1 | the commit that adds the record *Release 1.1* | run rel-1.1: `make signoff` from a clean checkout of 1bff6d5, empty `build/`, 8 threads, sign-off verdict 4 h 12 min after the start | `SIGNOFF PASS` in the run; `--release` in the record *Release 1.1* |
+| 1.1 | 5bd4e35 | run rel-1.1: `make signoff` from a clean checkout of 1bff6d5, empty `build/`, 8 threads, 4 h 49 min, `make signoff: every check passed` | `--release` gave `SIGNOFF PASS` at 5bd4e35 |
 | 1.0 | 38da467 | run rel-1.0: `make signoff` from a clean checkout of cf04719 | `--release` gave `SIGNOFF PASS` at 38da467; a clean `make signoff` of 07157e6 (documents only beyond 38da467) gave the same figures to the last digit |
 
-Commits after 1bff6d5 up to the release change documents and run records
-only, and none is an input of a flow stage, so `make signoff` there rebuilds
-the release database. A released design rebuilds from its own commit:
+Commits after 1bff6d5 up to 5bd4e35 change documents and run records only,
+and none is an input of a flow stage, so `make signoff` at 5bd4e35 rebuilds
+the release database. Later commits on main add only the records of the
+release verdict and CI. A released design rebuilds from its own commit:
 check out 38da467 for release 1.0.
 
 What release 1.1 changed:
@@ -153,9 +152,9 @@ Open on main, none of which fails a check:
   and `flow/eco_latency.tcl`; it was left so that the release's flow files
   are those that ran.
 
-CI (`.ci/run` with an empty `HOME`) on the release commit: see the record
-*Release 1.1*.
-Earlier it passed on cf04719 (release 1.0's run commit) in 1,332 s, and on
+CI (`.ci/run` with an empty `HOME`) passed on 5bd4e35 in 1,662 s at 3
+threads, beside the release run's last checks and `--release`. Earlier it
+passed on cf04719 (release 1.0's run commit) in 1,332 s, and on
 the 1.1 work at d44739f, 09f7475 and 346564e in 1,546, 1,762 and 1,708 s
 at 3 threads beside full runs, and at 1bff6d5 in 1,342 s. A clone outside
 the project's folder has no locked files to compare, so its lock check is
