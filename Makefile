@@ -42,11 +42,11 @@ picture: $(BUILD)/host_lookup.png
 # A key holds the hash of its stage's inputs, chained to the previous key, and is rewritten only
 # when that hash changes. The build folder is shared between checkouts, so dates alone must
 # never start a stage again.
-inputs_1_synth = design.json $(RTL_FILES) flow/config.mk flow/clock_gate.v
+inputs_1_synth = design.json $(RTL_FILES) flow/config.mk flow/clock_gate.v flow/spare_group.v
 inputs_1_synth_cells = $(BUILD)/1_synth.key flow/cell_count.tcl
 inputs_2_floorplan = $(BUILD)/1_synth.key flow/kit.tcl flow/floorplan.tcl
 inputs_3_pdn = $(BUILD)/2_floorplan.key flow/kit.tcl flow/pdn.tcl
-inputs_4_place = $(BUILD)/3_pdn.key flow/kit.tcl flow/place.tcl $(SDC)
+inputs_4_place = $(BUILD)/3_pdn.key flow/kit.tcl flow/place.tcl flow/spares.tcl $(SDC)
 inputs_5_scan_swap = $(BUILD)/4_place.key flow/kit.tcl flow/scan_swap.tcl
 inputs_6_repair = $(BUILD)/5_scan_swap.key flow/kit.tcl flow/repair.tcl flow/report_timing.tcl $(SDC)
 inputs_7_ir = $(BUILD)/6_repair.key flow/kit.tcl flow/ir.tcl
@@ -106,10 +106,12 @@ $(BUILD)/7_ir.log: $(BUILD)/7_ir.key | $(BUILD)/6_repair.odb
 $(BUILD)/host_lookup.png: $(BUILD)/6_repair.odb flow/picture.py
 	openroad -no_init -no_splash -python -exit flow/picture.py $< $@
 
-# Pictures of the final database: cells by top-level unit, and the clock network by level
+# Pictures of the final database: cells by top-level unit, the clock network by level, and the
+# spare cells over the units
 pictures: $(BUILD)/host_lookup_units.png
 $(BUILD)/host_lookup_units.png: $(BUILD)/final.odb flow/pictures.py
-	openroad -no_init -no_splash -python -exit flow/pictures.py $< $@ $(BUILD)/host_lookup_clock.png
+	openroad -no_init -no_splash -python -exit flow/pictures.py $< $@ $(BUILD)/host_lookup_clock.png \
+		$(BUILD)/host_lookup_spares.png
 
 # CI flow
 check-place: $(BUILD)/5_scan_swap.odb

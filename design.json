@@ -17,6 +17,7 @@
     "rtl/insert_engine.sv",
     "rtl/mbist_ctrl.sv",
     "rtl/tap_ctrl.sv",
+    "rtl/spare_group.sv",
     "rtl/host_lookup.sv"
   ],
   "inc": [],

@@ -51,8 +51,9 @@ foreach inst [$block getInsts] {
   if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt_cells }
 }
 
-# A cell that may change flavour: not on a clock net, not a clock gate or latch
+# A cell that may change flavour: not on a clock net, not a clock gate, latch or spare
 proc swappable {inst} {
+  if {[regexp {^(g_spare|spare_logic_)} [$inst getName]]} { return 0 }
   set master [[$inst getMaster] getName]
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $master]} { return 0 }
   if {[string match ICG* $master] || [string match DLL* $master] || [string match TAPCELL* $master]} { return 0 }

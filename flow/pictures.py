@@ -1,7 +1,8 @@
-# Two small pictures of the final database, for the run record:
+# Small pictures of the final database, for the run record:
 #   units: cells coloured by top-level unit, so that the data flow can be read from the layout
 #   clock: the clock network, its buffers and clock gates coloured by level from the clock port
-# Usage: openroad -python flow/pictures.py FINAL.odb UNITS.png CLOCK.png
+#   spares: the units paled, with the spare groups in black and the logic clusters in dark red
+# Usage: openroad -python flow/pictures.py FINAL.odb UNITS.png CLOCK.png SPARES.png
 #
 # Flat synthesis keeps the unit in the names of registers, macros, clock gates and scan cells only.
 # A logic cell without one takes the unit that most of its neighbours on signal nets of up to 16
@@ -17,7 +18,7 @@ from openroad import Tech, Design
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from png import Canvas as DieCanvas  # noqa: E402
 
-source, units_target, clock_target = sys.argv[-3], sys.argv[-2], sys.argv[-1]
+source, units_target, clock_target, spares_target = sys.argv[-4:]
 tech = Tech()
 design = Design(tech)
 design.readDb(source)
@@ -43,12 +44,18 @@ BACKGROUND = (255, 255, 255)
 
 
 def unit_of(name):
+    if is_spare(name):
+        return None
     head = name.split(".", 1)[0]
     if head.startswith("g_bank"):
         return "g_bank"
     if head.startswith("u_tap"):
         return "u_tap"
     return head if head in UNITS else None
+
+
+def is_spare(name):
+    return name.startswith(("g_spare", "spare_logic_"))
 
 
 def Canvas():
@@ -95,15 +102,25 @@ while True:
     label.update(found)
 
 units = Canvas()
+spares = Canvas()
 for inst in insts:
     master = inst.getMaster()
     unit = label.get(inst.getName())
     colour = UNITS[unit] if unit else UNLABELLED
     if master.isBlock():
         units.fill(inst.getBBox(), SRAM_SHADE)
+        spares.fill(inst.getBBox(), SRAM_SHADE)
         continue
     units.fill(inst.getBBox(), colour)
+    spares.fill(inst.getBBox(), tuple(255 - (255 - c) // 3 for c in colour))
 units.write(units_target)
+
+# Spares drawn a little larger than they are, so that a group of 2.7 x 0.8 um shows
+for inst in insts:
+    name = inst.getName()
+    if is_spare(name):
+        spares.fill(inst.getBBox(), (0, 0, 0) if name.startswith("g_spare") else (150, 0, 30), grow=0.6)
+spares.write(spares_target)
 counts = collections.Counter(label.get(inst.getName(), "none") for inst in insts)
 print(f"units: {named} cells named, {len(label) - named} inferred in {passes} passes, "
       + ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items())))

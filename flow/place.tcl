@@ -15,6 +15,11 @@ global_connect
 # clumps that the router could not serve.
 global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
 
+# Spare cells go in at the control registers' trial places, fixed, and placement carries on
+# from there around them.
+source flow/spares.tcl
+global_placement -incremental -timing_driven -density 0.45 -pad_left 1 -pad_right 1
+
 # Port buffers go back beside their pins, just inside the core, before legalisation
 set block [ord::get_db_block]
 set die [$block getDieArea]

@@ -59,6 +59,25 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: [llength $flops] on [dict size $branches] clock branches"
 
+# The TAP's spare groups are stitched right behind the TAP's own branch, whose clock their gates
+# take, so that a chain enters and leaves them on the TAP's clock.
+set followers {}
+foreach branch [dict keys $branches] { dict set followers $branch {} }
+foreach branch [dict keys $branches] {
+  set driver [[$block findNet $branch] getFirstOutput]
+  if {$driver eq "NULL" || ![string match g_spare_tap* [[$driver getInst] getName]]} continue
+  set parent [[[$driver getInst] findITerm CLK] getNet]
+  while {true} {
+    set feed [$parent getFirstOutput]
+    if {$feed eq "NULL" || ![regexp {^(BUF|HB|INV|CKINV)} [[[$feed getInst] getMaster] getName]]} break
+    set parent [[[$feed getInst] findITerm A] getNet]
+  }
+  if {[dict exists $followers [$parent getName]]} { dict lappend followers [$parent getName] $branch }
+}
+dict for {branch spares} $followers {
+  if {[llength $spares]} { puts "spare branches behind $branch: $spares" }
+}
+
 # A synchronizer's first stage is always followed by its second, so that no chain, cut or
 # lockup latch takes a first stage's output anywhere else.
 set followed_by {}
@@ -230,9 +249,20 @@ proc half_path {parts first_pin last_pin} {
       }
       incr index
     }
+    set branch [lindex $remaining $chosen 0]
     set ordered [order_branch [lindex $remaining $chosen 1] $from_x $from_y]
     set remaining [lreplace $remaining $chosen $chosen]
     lappend path {*}$ordered
+
+    # Spare groups clocked from this branch follow it
+    foreach follower [dict get $::followers $branch] {
+      set index [lsearch -index 0 $remaining $follower]
+      if {$index < 0} continue
+      set last [lindex $path end]
+      set ordered [order_branch [lindex $remaining $index 1] $::x($last) $::y($last)]
+      set remaining [lreplace $remaining $index $index]
+      lappend path {*}$ordered
+    }
     set from_x $::x([lindex $ordered end])
     set from_y $::y([lindex $ordered end])
   }

@@ -59,6 +59,16 @@ foreach {inst twin} $flops {
 set swapped [expr {[llength $flops] / 2}]
 puts "scan flops: $swapped"
 
+# The spare flops were placed as SDFHx1 with SI open, and keep their fixed places
+set spares 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {[[$inst findITerm SI] getNet] ne "NULL"} continue
+  [$inst findITerm SI] connect $tie_net
+  incr spares
+}
+puts "spare scan flops: $spares"
+
 global_connect
 detailed_placement
 check_placement

@@ -39,7 +39,8 @@ module host_lookup
 
   // resets and TAP clock
   logic rst;
-  logic tap_clk;
+  // keep: the spare groups on this clock would otherwise lend the net their port's name
+  (* keep *) logic tap_clk;
   logic tap_rst;
   logic tap_reset_core;
 
@@ -408,5 +409,21 @@ module host_lookup
   );
 
   assign core_idle = frontend_idle && engine_idle && !pipeline_busy;
+
+  // spare cells
+  for (genvar i = 0; i < SPARE_GROUPS; i++) begin : g_spare
+    spare_group u_group (
+      .clk(core_clk),
+      .scan_en(scan_en)
+    );
+  end
+
+  // These take the TAP's clock after the mux, so that a fix in the TAP needs no crossing.
+  for (genvar i = 0; i < SPARE_TAP_GROUPS; i++) begin : g_spare_tap
+    spare_group u_group (
+      .clk(tap_clk),
+      .scan_en(scan_en)
+    );
+  end
 
 endmodule

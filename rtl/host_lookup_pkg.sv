@@ -17,6 +17,10 @@ package host_lookup_pkg;
   localparam int SLOT_GAP = 32;
   localparam int ENTRY_COUNT_BITS = 12;
 
+  // spare cells: core groups for the reach over the rows, and groups on the TAP's clock
+  localparam int SPARE_GROUPS = 65;
+  localparam int SPARE_TAP_GROUPS = 2;
+
   // request word
   localparam int REQ_OPCODE_LSB = 60;
   localparam int REQ_TAG_LSB = 44;
