@@ -102,6 +102,10 @@ the synchronizers are reached only through the wrappers ``sram_256x64``,
    * - ``tap_ctrl``
      - 1149.1 TAP with BYPASS, MBIST_CTRL and MBIST_STAT
      - Middle gap of the south row
+   * - ``spare_group`` (67)
+     - Two spare scan flops behind a clock gate of their own, and spare
+       gates (see Spare cells)
+     - Over all rows, two beside the TAP
 
 Pipeline
 --------
@@ -928,6 +932,548 @@ run on the rising edge of the TAP clock, and ``tdo`` and ``tdo_en`` come
 from falling-edge flops. The status copy is loaded once, when the TAP first
 sees the synchronized done. A read through MBIST_STAT therefore does not
 catch a word that is still changing.
+
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a functional fix
+found after tape-out can be made in the metal layers alone. There are two
+kinds. A spare group comes in through the RTL and holds two scan flops behind
+a clock gate of their own and a set of logic gates. A logic cluster holds the
+same gates without flops or gate, and the flow adds clusters beside the
+control registers, where most fixes land. Both are placed and fixed before the
+design's own cells are placed, and no later stage moves them.
+
+Groups and clusters
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Cell
+     - Group
+     - Cluster
+     - Typical use in a fix
+   * - ``SDFHx1``
+     - 2
+     - 0
+     - A new register, or one that needs another load enable
+   * - ``ICGx1`` (SLVT, through ``clock_gate``)
+     - 1
+     - 0
+     - Clock of the group's two flops
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - 2 each
+     - Terms, reset terms
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - 1 each
+     - Two-level terms, or a NOR2 or NAND2 with two inputs tied
+   * - ``AO22x1``
+     - 1
+     - 1
+     - The hold mux (the kit has no MUX2), or an OR2 or AND2 with two
+       inputs tied
+   * - ``XOR2x1``
+     - 1
+     - 1
+     - Compares, parity
+   * - ``INVx1``
+     - 2
+     - 2
+     - Polarity, mostly after a QN
+   * - ``BUFx2``
+     - 1
+     - 1
+     - A longer wire
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+     - Tied inputs of the spares
+   * - Cells
+     - 16
+     - 13
+     -
+   * - Rows of 0.27 um
+     - three of 2.7 um
+     - 2.106 and 2.322 um
+     -
+   * - Area (um2)
+     - 2.187
+     - 1.196
+     -
+
+All cells are LVT except the gate, which is the SLVT ``ICGx1`` that the
+``clock_gate`` wrapper gives every gate in the design. The gate's functional
+enable is tied low and its test enable is on ``scan_en``. In operation the
+flops therefore hold and take no clock, in shift they move with their chain,
+and a capture cycle leaves them as they are. The flops' D, the gate's enable
+and every logic input are on the group's own tie-low cell, and a cluster has
+its own tie-low cell in the same way. Outputs are open, except each flop's
+QN, which drives the next scan input. Repair does not size or remove the
+spare logic and ties (they are ``dont_touch``).
+
+The groups are instances of ``spare_group`` in ``host_lookup``,
+``SPARE_GROUPS`` (65) of them in ``g_spare`` on ``core_clk`` and
+``SPARE_TAP_GROUPS`` (2) in ``g_spare_tap`` on the TAP clock. Synthesis
+reads a view of the module built from kit cells and keeps every cell. The
+groups come in through the RTL, not the layout, because an equivalence check
+cannot decide a held flop that only the layout has. The flops keep the names
+that synthesis gives the RTL's ``spare_q``, so both equivalence checks pair
+them. Because the count is fixed in the RTL before placement shows where the
+control logic lands, every group carries two flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Spare
+     - Instance names in the netlist
+   * - Group flops
+     - ``g_spare[i].u_group.spare_q[k]$_DFF_P_`` with *k* 0 or 1, and
+       ``g_spare_tap[i]`` in the same form
+   * - Group gate
+     - ``g_spare[i].u_group.u_gate.u_icg``
+   * - Group logic
+     - ``u_nand_0``, ``u_nand_1``, ``u_nor_0``, ``u_nor_1``, ``u_aoi22``,
+       ``u_oai22``, ``u_ao22``, ``u_xor``, ``u_inv_0``, ``u_inv_1``,
+       ``u_buf``, ``u_tie_low`` and ``u_tie_high`` under
+       ``g_spare[i].u_group``
+   * - Cluster *n*
+     - ``spare_logic_n_CELL_j``, for example ``spare_logic_7_nand2_0`` and
+       ``spare_logic_7_tiehi_5``, with *j* counting the cluster's cells from
+       0 to 12, and the tie-low net ``spare_logic_n_low``
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+The reach of a spare is measured from a cell's centre to the nearest cell of
+a group along the axes (x distance plus y distance). Every standard cell must
+be within 15 um of a group. Placement aims at 14.4 um, so that the small
+moves of the final placement keep the limit. Fifteen um of M2 is about
+2.8 fF (0.185 fF/um in the platform's ``setRC.tcl``), and a spare driving it
+costs 30 to 60 ps at SS. Most paths can afford that, but the control logic,
+where fixes land most often, cannot. The control regions below therefore get
+a dense reach of 5 um (aim 3.5 um) from logic clusters.
+
+The general reach comes from a lattice of pitch *p* = 15 um with a point
+wherever *i* + *j* is even. The diamonds of points within *p* of each lattice
+point (along the axes) tile the plane, so no point is further than *p* from
+the lattice, and each lattice point serves 2 *p*\ :sup:`2` = 450 um2. The
+rows cover about 15,600 um2 of the core (15,672 um2 without the macros and
+their halos, see Area and outline), which would need
+15,600 / 450 = 35 groups if every diamond fell wholly on rows. The macros
+break the pattern. We lay the lattice centred over the whole core, which
+gives 11 x 11 points and 61 with *i* + *j* even. Of these, 53 find room for a
+group within 3 um and 8 lie on macros. The rows beside the macros and along
+the core edges are then still out of reach in places, and 12 more groups
+fill them, each placed where it serves the most uncovered row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Step
+     - Count
+   * - Area served by one lattice point
+     - 2 x 15 x 15 = 450 um2
+   * - Rows, for comparison
+     - about 15,600 um2, or 35 points
+   * - Lattice points over the core with *i* + *j* even
+     - 61
+   * - Lattice points with room for a group
+     - 53
+   * - Groups filling the rows beside the macros and edges
+     - 12
+   * - Core groups (``SPARE_GROUPS``)
+     - 65
+   * - TAP groups (``SPARE_TAP_GROUPS``)
+     - 2
+   * - Groups, flops and spare gates in all
+     - 67, 134 and 67
+
+The dense reach is checked on the control registers of four regions. The
+wide data words are left out. They hold most of the flops, and a fix is far
+more likely in the control than in one bit of a word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 18 20
+
+   * - Region
+     - Control registers
+     - Reach, limit and aim (um)
+     - Clusters
+   * - engine
+     - ``u_engine`` registers except the key, word and next-hop data
+     - 5 and 3.5
+     - <<FIGURE: clusters in the engine region (run)>>
+   * - decode
+     - ``u_frontend`` registers except the words (head, back and insert
+       beat) and the configuration queue
+     - 5 and 3.5
+     - <<FIGURE: clusters in the decode region (run)>>
+   * - result
+     - ``u_merge`` registers
+     - 5 and 3.5
+     - <<FIGURE: clusters in the result region (run)>>
+   * - tap
+     - ``u_tap`` registers except the data shift register and the address
+       copy
+     - 5 and 3.5
+     - <<FIGURE: clusters in the tap region (run)>>
+
+The control registers are taken at their places in a trial placement. Each
+5 um tile of the core that holds a control register beyond the dense aim of
+every group gets a cluster in its middle, and a register that is still beyond
+it after that gets a cluster beside it. The two TAP groups are placed beside
+the TAP's control registers, nearest to their centroid.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check reads the utilization after the scan swap and accepts
+52 +- 2%. The spare flops are placed as ``SDFHx1`` from the start, so the
+swap adds nothing to them, and the spares count in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Part
+     - Area (um2)
+     - Utilization (%)
+   * - Release 1.1 after the scan swap (cells 5,840, macros 5,618, core
+       22,261)
+     - 11,458
+     - 51.5
+   * - 67 groups of 2.187 um2
+     - 146.5
+     - +0.66
+   * - Clusters of 1.196 um2
+     - <<FIGURE: clusters x 1.196 um2 (run)>>
+     - +0.0054 each
+   * - Release 1.2 after the scan swap
+     - <<FIGURE: cell and macro area after the scan swap (run)>>
+     - <<FIGURE: utilization after the scan swap (run)>>
+
+With the groups alone the design would read 11,604.5 / 22,261 = 52.1%. The
+upper bound of 54% is 12,021 um2, which leaves 416 um2, or room for 348
+clusters.
+
+Placement and map
+~~~~~~~~~~~~~~~~~
+
+Placement runs twice. A trial global placement shows where the control
+registers land. The spares are then placed and fixed, first the core groups
+on the lattice and the fills, then the TAP groups and the clusters. A group
+is a block of three rows with its flops in the bottom row, and a cluster a
+block of two rows. An incremental global placement then places the design's
+cells around them. No later stage moves a spare. The scan swap does not
+remake the spare flops, which are scan flops already, and only ties their
+scan inputs low like those of every other flop until the chains are
+stitched. Legalization, repair and the ECO see every spare as fixed.
+
+The lattice groups cover the rows evenly, and the fills sit where the
+lattice leaves rows out of reach, beside the macros and along the core edges.
+The clusters follow the control registers of their regions wherever the
+trial placement put them, and the two TAP groups sit beside the TAP's
+control registers. The record *Release 1.2* has a picture of the spares on
+the final database and their counts by area of the die
+(<<FIGURE: groups and clusters by area of the die (run)>>).
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+Each group's gate is one more clock gate on its tree, 65 on ``core_clk`` and
+2 on the TAP clock after the TAP clock mux, beside the design's 167. The tree
+builder balances the spare flops like any other sink. In shift the TAP clock
+is ``core_clk`` (see TAP clock), so the TAP groups shift with everything else.
+
+The spare flops are on the 16 chains in placement order. A chain that enters
+or leaves a group's branch does so through a lockup latch, as between any
+two branches (see Scan, Lockup latches and grouping). The TAP groups are
+stitched right behind the TAP's own branch, so a chain enters and leaves them
+on the TAP's clock. With 134 more flops the chains read
+<<FIGURE: chain lengths and lockup latches (run)>>.
+
+Slack for a fix
+~~~~~~~~~~~~~~~
+
+A fix adds at least one spare stage to a path, that is a spare gate and its
+wire, or at the least the pin and wire of a spare input hooked onto an
+existing net (30 to 47 ps at SS for 15 um). Every control endpoint must keep
+one spare stage of setup slack at SS. ``make spare-cells`` derives that stage
+for each region and lists the control endpoints with less slack, and the list
+must be empty. The setup aim of release 1.2 at SS (+10 ps) is margin for the
+design and is not spent on fixes. Paths outside the control regions, the
+stash's drain read among them, have no such reserve, and a fix there must
+find its slack on the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Region
+     - One spare stage at SS (ps)
+     - Control endpoints with less slack
+   * - engine
+     - <<FIGURE: one spare stage at SS, engine, from make spare-cells' derivation>>
+     - <<FIGURE: engine endpoints listed (run)>>
+   * - decode
+     - <<FIGURE: one spare stage at SS, decode, from make spare-cells' derivation>>
+     - <<FIGURE: decode endpoints listed (run)>>
+   * - result
+     - <<FIGURE: one spare stage at SS, result, from make spare-cells' derivation>>
+     - <<FIGURE: result endpoints listed (run)>>
+   * - tap
+     - <<FIGURE: one spare stage at SS, tap, from make spare-cells' derivation>>
+     - <<FIGURE: tap endpoints listed (run)>>
+
+``make spare-cells`` reads the final database and checks the fabric as
+built, before any fix. It fails unless these hold.
+
+* Every standard cell is within the general reach of a group, and every
+  control register within the dense reach of spare gates of its region.
+* Every group is complete.
+* Every spare input is on a tie cell.
+* No spare output has a load other than the scan path.
+* Every spare flop is on a chain and behind its own gate, whose enable is
+  tied low.
+
+It also lists the control endpoints with less than one spare stage of setup
+slack at SS, and that list must be empty.
+
+Making a fix in metal
+~~~~~~~~~~~~~~~~~~~~~
+
+A fix takes its spares by class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Fix
+     - Spares
+   * - Logic in the engine, decode or result region
+     - A cluster of that region, within 5 um of its registers
+   * - Logic elsewhere in the core
+     - The gates of the nearest core group, within 15 um
+   * - A new core register, or one that needs another load enable
+     - A flop of the nearest core group, with its gate
+   * - Logic or a register in the TAP
+     - A TAP cluster and the TAP groups, whose flops are on the TAP clock,
+       so that the fix makes no crossing
+
+A group's gate has its enable on the tie-low cell. A fix that uses a flop
+moves the enable either to the group's tie-high cell, so that the flops take
+every clock edge, or to the enable net of an existing gate, so that they load
+together with that gate's registers (reset term included). The test enable
+stays on ``scan_en``. Both flops share the gate, so the second flop is then
+clocked as well. It keeps loading 0 from its tie and can serve a later fix
+only with the same enable. The flop's clock pin should stay on its own gate.
+A flop moved onto another branch puts the chain link between the group's two
+flops across two branches with no lockup latch, and the hold of that link in
+shift must then be timed again.
+
+The spare flop has only QN, which gives the complement of what it stores.
+Either the logic ahead of D stores the complement, or a spare ``INVx1``
+restores the polarity at QN, and the fixes below use both. A load enable that
+the gate cannot give is a hold mux ahead of D, an ``AO22x1`` with the select
+and the new value on A1 and A2 and the select's complement and the present
+value on B1 and B2. The
+reset is synchronous as in the RTL. A ``NOR2x1`` or ``NAND2x1`` with the
+domain's synchronized reset (``u_core_reset`` or ``u_tap_reset``) forces D,
+and a gate on a real enable net already opens in reset. When the new enable
+lies within an existing flop's branch enable, the hold mux can go ahead of
+that flop itself, which stays on its branch, and no spare flop is needed.
+Unused inputs of a spare stay on its ties, A2 and B2 on the tie-high cell for
+an ``AO22x1`` used as an OR2, and B1 and B2 on the tie-low cell for one used
+as an AND2.
+
+The used flop stays on its chain. Its SI, SE and the scan load on QN are left
+as they are, so the chains and the test pin map do not change. The scan
+patterns are made again, because the flop now captures logic. Only wires and
+vias change in a fix. The cells and their places, the base layers, the
+abstract and the pins stay as they are, and the timing models keep their
+ports.
+
+Worked fixes
+~~~~~~~~~~~~
+
+The four fixes below are examples, each against the present RTL and the
+names in its netlist. They show what a fix of each kind takes from the
+fabric. The flops of the design are QN-only, so every source below is a QN,
+the complement of its register. Internal nets are named by function, because
+their netlist names change with every synthesis.
+
+**(a) A new acknowledgement bit in the result stage.** Suppose an
+acknowledgement must report in bit 29, 0 today, whether the entry is present
+after the request, that is status INSERTED or UPDATED (1 or 2). In
+``result_merge`` the bit loads with the rest of ``res_data``, from
+``s3_ack && s3_ack_info[3:2] == 0 && s3_ack_info[1] != s3_ack_info[0]``. In
+the netlist ``res_data[29]`` is driven by a ``BUFx2`` from a tie-low cell. We
+store the complement, so that QN gives the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Spare
+     - Function
+     - From
+   * - ``XOR2x1``
+     - x, the XOR of the QNs of ``u_merge.s3_ack_info[1]`` and ``[0]``
+     - Result cluster
+   * - ``NAND2x1``
+     - p, the NAND of the QNs of ``s3_ack_info[3]`` and ``[2]``, 1 when
+       either bit is set
+     - Result cluster
+   * - ``NOR2x1``
+     - u, the NOR of the QN of ``u_merge.s3_ack`` and the reset, 1 for an
+       acknowledgement outside reset
+     - Result cluster
+   * - ``AOI22x1``
+     - k, the complement of u AND x, B1 and B2 tied low
+     - Result cluster
+   * - ``AO22x1``
+     - D = p OR k, A2 and B2 tied high
+     - Result cluster
+   * - ``SDFHx1``
+     - The new bit at QN, 0 after a reset
+     - Core group nearest to the buffer of ``res_data[29]``
+   * - ``ICGx1``
+     - Enable moved to the net on the enable pin of
+       ``u_merge.u_result_gate``, so the flop loads with ``res_data``
+     - Same group
+
+The buffer's input then moves from the tie net to the flop's QN. The new path
+from the S3 registers has three spare stages and the cycle to itself, and the
+flop is at most 15 um from the buffer. The fix takes 5 of the cluster's 11
+gates and one flop of a group.
+
+**(b) A changed next-state term of the insert engine.** Suppose the
+displacement limit comes down from 16 moves to 15. In ``insert_engine`` a
+moving insert in DECIDE goes on displacing while ``moves != 5'(MAX_MOVES)``,
+and the term becomes ``moves != 15``. It chooses the next state (WRITE with a
+carry load, or ACK with the carry going to the stash) and the plan that comes
+with it. In the synthesized netlist the term is one net, a ``NAND2`` of
+``moves[4]`` and ``moves[3:0] == 0`` with five loads. We build
+``moves[4] || moves[3:0] != 15`` and move the five loads onto it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Spare
+     - Function
+     - From
+   * - ``NOR2x1``
+     - The NOR of the QNs of ``u_engine.moves[3]`` and ``[2]``, 1 when both
+       bits are set
+     - Engine cluster
+   * - ``NOR2x1``
+     - The same for ``moves[1]`` and ``[0]``
+     - Engine cluster
+   * - ``NAND2x1``
+     - z, the NAND of the two, 1 unless ``moves[3:0] == 15``
+     - Engine cluster
+   * - ``AO22x1``
+     - ``moves[4]`` (the netlist's inverter on its QN) OR z, A2 and B2 tied
+       high
+     - Engine cluster
+
+The counter is not touched. It now stops at 15 because the plan no longer
+asks for a move there. Three spare stages from the ``moves`` flops replace the
+two gates of the old term, so the loads see one stage more. The fix takes 4
+of the cluster's 11 gates.
+
+**(c) A changed decode in the front end.** Suppose the reserved opcodes 6 to
+15 must be dropped at S0, like an INSERT_DATA word that follows no first
+beat, instead of being queued and acknowledged BAD_OPCODE. In
+``req_frontend`` the change is one term,
+``incoming_second = expect_second || incoming_opcode == OP_INSERT_DATA ||
+incoming_opcode >= 6``. A word marked as a second beat with no first beat
+pending is dropped at the head, and the word after a first beat stays its
+second beat whatever its opcode. In the netlist the complement of
+``incoming_second`` is one net with two loads, in the D logic of
+``u_frontend.back_second`` and of ``u_frontend.head_second`` (behind the skid
+buffer's select). We AND that net with "opcode below 6" and move both loads
+onto the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Spare
+     - Function
+     - From
+   * - ``AOI22x1``
+     - The complement of ``req_data[62] && req_data[61] || req_data[63]``,
+       that is opcode below 6, B2 tied high, from the pins' buffers
+     - Decode cluster
+   * - ``AO22x1``
+     - The old net AND that, B1 and B2 tied low
+     - Decode cluster
+
+The ``AOI22x1`` runs beside the existing decode, so the flags' paths from the
+request pins carry one spare stage. Such a word still counts as needing a
+queue place while it waits, and ``req_ready`` is as cautious for it as it is
+today. The fix takes 2 of the cluster's 11 gates.
+
+**(d) A changed load enable.** Suppose ``u_engine.carry_hit`` must be cleared
+by the flush of an MBIST run as well as by a core reset, while
+``carry_next_hop``, behind the same gate (``u_carry_compare_gate``, enable
+``s2_read | rst``), keeps its load. The flush is not in that gate's enable, so
+the bit moves to a spare flop that takes every edge, with a hold mux and a
+clear term,
+``carry_hit <= (rst || flush_entries) ? 0 : (s2_read ? match : carry_hit)``.
+The old flop's D net gives ``match`` (already 0 in reset), and the gate's
+enable net gives the select. We store the complement, so QN gives the new
+``carry_hit`` straight into the hold mux.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Spare
+     - Function
+     - From
+   * - ``SDFHx1``
+     - The new ``carry_hit`` at QN
+     - Core group nearest to ``u_engine.carry_hit``
+   * - ``ICGx1``
+     - Enable moved to the group's tie-high cell
+     - Same group
+   * - ``INVx1``
+     - Complement of the select, the net on the enable pin of
+       ``u_engine.u_carry_compare_gate`` (shared with the way compares'
+       gates)
+     - Same group
+   * - ``AO22x1``
+     - The mux, select AND the old D net, OR its complement AND QN
+     - Same group
+   * - ``NOR2x1``
+     - y, the NOR of the reset and ``flush_entries``
+     - Same group
+   * - ``NAND2x1``
+     - D = NAND of the mux and y
+     - Same group
+   * - ``INVx1``
+     - Complement of QN, which the old flop's loads expect
+     - Same group
+
+The loads of the old flop's QN move to the second inverter. The old flop
+stays on its branch and its chain with no functional load. This takes one
+flop, the gate and 5 gates of a group, which leaves a ``NAND2x1``, a
+``NOR2x1``, the ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``BUFx2`` and the
+second flop, clocked on every edge now and holding 0. Note that the compare
+path into ``carry_hit`` then carries two spare stages and the wire to the
+group, up to 15 um, which is more than the one stage that the check keeps in
+reserve. The fix holds only where that path has the slack at SS
+(<<FIGURE: setup slack at u_engine.carry_hit at SS (run)>>).
 
 Scan
 ----
