@@ -642,3 +642,100 @@ are each covered by a table or run of the record *Power recovery*.
        rel-1.1-trim and release run rel-1.1: hold +5.90 ps at FF in
        ``shift``, +7.09 ps in ``func``, +17.6 ps at SS.
      - closed by release 1.1 (run rel-1.1)
+
+Review of the plan for release 1.2
+----------------------------------
+
+The plan for release 1.2 puts a spare-cell fabric into the base layers, so
+that a functional fix found after tape-out can be made in the metal layers
+alone, and takes back setup margin at SS. It was read against release 1.1's
+results, the kit and the flow before the fabric was built. The five faults
+below were fixed in the plan. Each row names the check or run that covers
+it, and the figures of the release run go into the record *Release 1.2*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 27 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1
+     - The setup floor leaves no room for a fix where it lands. On the worst
+       path (``u_stash.read_select[73]`` to ``u_stash.read_key[16]``) a
+       spare ``NAND2xp33`` driving 15 um of M2, about 3.1 fF, costs about
+       60 ps at SS, and merely hooking a spare input onto a net costs 30 to
+       47 ps, against +5.0 ps of setup in release 1.1.
+     - Serious
+     - The +10 ps that release 1.2 aims for at SS stays as margin and is not
+       spent on fixes. The control regions (engine, decode, result, TAP) get
+       a dense fabric of x1 gates within 5 um of every control register, and
+       every control endpoint keeps one spare stage of setup slack at SS.
+       The specification derives both (Spare cells).
+     - ``make spare-cells`` on the final database: dense reach per region
+       and the list of control endpoints with less than one spare stage of
+       slack, which must be empty. Record *Release 1.2*:
+       <<FIGURE: setup at SS and the endpoints listed by make spare-cells (run)>>
+     - not run yet
+   * - E2
+     - With every spare flop on ``core_clk``, a fix in the TAP that needs a
+       register would make an unsynchronized crossing from ``core_clk`` to
+       ``tck``.
+     - Serious
+     - Two spare groups on the TAP's branch after the TAP clock mux
+       (``tap_clk``), placed beside the TAP's control registers and
+       stitched right behind the TAP's branch, so that a TAP fix makes no
+       crossing.
+     - The chain report of the stitch stage (the TAP groups behind the TAP's
+       branch), ``make chain-lengths`` and ``make scan-sim``.
+       ``make spare-cells`` (reach of the tap region, TAP group flops behind
+       their gates). Record *Release 1.2*:
+       <<FIGURE: TAP groups in the chain report (run)>>
+     - not run yet
+   * - E3
+     - The kit has no MUX2, so a hold mux had no spare to go in. And one
+       spare clock gate per region would couple every fix that uses a flop
+       of that region to the same enable.
+     - Minor
+     - ``AO22x1`` serves as the mux. Every group has a gate of its own and
+       two flops behind it. Four worked fixes (a result bit, an engine
+       next-state term, a front-end decode and a changed load enable) show
+       that the mix suffices.
+     - The specification (Spare cells, Worked fixes). ``make spare-cells``
+       (every group complete).
+     - fixes worked against the RTL and its synthesized netlist,
+       ``make spare-cells`` not run yet
+   * - E4
+     - The plan counted 90 to 120 groups, while the general reach of 15 um
+       needs about 70.
+     - Minor
+     - The count follows from the reach. A lattice of pitch 15 um with a
+       point where i + j is even gives 53 places in the rows, 12 more fill
+       the rows beside the macros and edges (65 core groups), and the TAP
+       has 2. The utilization after the scan swap stays within
+       52 +- 2%.
+     - The specification (Spare cells, Reach and count, and Area and
+       utilization). The placement log of the run (spots on the lattice and
+       in all), ``make spare-cells`` (general reach) and ``make
+       check-floorplan``. Record *Release 1.2*:
+       <<FIGURE: core spare groups placed and utilization after the scan swap (run)>>
+     - not run yet
+   * - E5
+     - Spare flops with SI and SE tied break the chains and fail CI's
+       floorplan check, which wants every scan flop's SE on ``scan_en``. And
+       spares that come in as ``DFFHQNx1`` are made again by the scan swap,
+       which loses their FIXED status.
+     - Minor
+     - The spare flops have SE on ``scan_en`` and SI as every other flop
+       after the swap, tied low until the chains are stitched. They are
+       placed as ``SDFHx1`` and fixed, and no stage after placement remakes
+       or moves them.
+     - CI's floorplan check (``make check-floorplan`` on
+       ``5_scan_swap.odb``), ``make chain-lengths`` and ``make scan-sim``.
+       ``make spare-cells`` (every spare flop on a chain behind its gate,
+       reach on the final database). Record *Release 1.2*:
+       <<FIGURE: floorplan check and chain lengths (run)>>
+     - not run yet
