@@ -907,6 +907,23 @@ request and TAP inputs, and up to 19 ps at SS (10 ps at FF) on hold at the
 result and TAP outputs. The reset pins are not compared. They are
 asynchronous and bounded inside the block by ``set_max_delay``.
 
+Metal-only fixes
+~~~~~~~~~~~~~~~~
+
+From release 1.2 the slice carries spare cells in its base layers, 67 groups
+of two scan flops, a clock gate and 11 gates, and
+<<FIGURE: spare logic clusters (run)>> clusters of 11 gates beside the
+control registers. A functional fix found after tape-out can then be made in
+the metal layers alone. Such a fix keeps the abstract, the pins and the
+interface of the timing models (their ports and clocks), so the parent's
+floorplan, routing and bump connections stay as they are. The models' arcs
+change with a fix and are delivered again, and the parent times the slice
+again with them. A fix that drives an output that is constant today, such as
+``res_data`` bits 29 and 28, adds an arc for it. The spare flops are on the
+scan chains, so release 1.2 changes the chain lengths in *Test pins and scan
+chains*, but a fix does not. The fabric and the making of a fix are
+described in *Host-table lookup slice: specification*, section Spare cells.
+
 Basis of these notes
 --------------------
 
