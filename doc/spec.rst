@@ -1006,14 +1006,24 @@ Groups and clusters
      -
 
 All cells are LVT except the gate, which is the SLVT ``ICGx1`` that the
-``clock_gate`` wrapper gives every gate in the design. The gate's functional
-enable is tied low and its test enable is on ``scan_en``. In operation the
-flops therefore hold and take no clock, in shift they move with their chain,
-and a capture cycle leaves them as they are. The flops' D, the gate's enable
-and every logic input are on the group's own tie-low cell, and a cluster has
-its own tie-low cell in the same way. Outputs are open, except each flop's
-QN, which drives the next scan input. Repair does not size or remove the
-spare logic and ties (they are ``dont_touch``).
+``clock_gate`` wrapper gives every gate in the design. The gate opens for
+``scan_en`` alone. In operation the flops therefore hold and take no clock,
+in shift they move with their chain, and a capture cycle leaves them as they
+are. The gate's two enable pins are used the other way round from the
+design's own gates: ``scan_en`` is on ENA and the tie-low cell on SE. The
+cell ORs the two pins, so this is the gate that a functional enable tied low
+would give. Timing analysis, however, takes a gate whose ENA is constant as
+shut whatever SE does, and with the tie on ENA the spare flops would have no
+clock even in shift, where their scan paths must be timed. Sign-off's check
+of unconstrained endpoints failed on exactly that (the scan input after a
+spare flop was timed in no mode), and passed with the pins this way round.
+The flops' D, the gate's SE and every logic input are on the group's own
+tie-low cell, and a cluster has its own tie-low cell in the same way.
+Outputs are open, except each flop's QN, which drives the next scan input.
+Repair does not size or remove the spare logic and ties (they are
+``dont_touch``). The flops and gates cannot be ``dont_touch``, because the
+tree builder and scan stitching connect their pins, so each resizing step of
+the flow holds them for its run only.
 
 The groups are instances of ``spare_group`` in ``host_lookup``,
 ``SPARE_GROUPS`` (65) of them in ``g_spare`` on ``core_clk`` and
@@ -1051,8 +1061,9 @@ Reach and count
 
 The reach of a spare is measured from a cell's centre to the nearest cell of
 a group along the axes (x distance plus y distance). Every standard cell must
-be within 15 um of a group. Placement aims at 14.4 um, so that the small
-moves of the final placement keep the limit. Fifteen um of M2 is about
+be within 15 um of a group. Placement aims at 14.4 um on points of the rows
+0.5 um apart on every other row, which leaves room for the cell centres
+between those points. Fifteen um of M2 is about
 2.8 fF (0.185 fF/um in the platform's ``setRC.tcl``), and a spare driving it
 costs 30 to 60 ps at SS. Most paths can afford that, but the control logic,
 where fixes land most often, cannot. The control regions below therefore get
@@ -1212,6 +1223,20 @@ design and is not spent on fixes. Paths outside the control regions, the
 stash's drain read among them, have no such reserve, and a fix there must
 find its slack on the path.
 
+One spare stage was measured in OpenSTA on the kit's SS Liberty, with the
+parts that the control registers have on release 1.1: an ``SDFHx1`` LVT
+register, fed by the most common driver of their data pins, a
+``NOR2x1`` RVT. The fix hooks a spare input onto that net 5 um away and
+drives 5 um of M2 (231 ohm and 0.92 fF in the flow's wire figures) into the
+register. The slowest gate of the mix, the ``XOR2x1``, then costs 54.0 ps
+with the 1.05 late derate, against 33.3 ps for an ``INVx1``. About 16 ps of
+it is the driver's slower edge under the added load, 35 ps the gate, and the
+rest the wires and the register's setup at the new slew. The dense reach,
+the driver and the register are the same in every control region, so one
+figure serves all four. The post-route ECO takes the control data pins to
+58 ps, 4 ps above it, before it takes the rest of the design to its setup
+target.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 42 42
@@ -1220,16 +1245,16 @@ find its slack on the path.
      - One spare stage at SS (ps)
      - Control endpoints with less slack
    * - engine
-     - <<FIGURE: one spare stage at SS, engine, from make spare-cells' derivation>>
+     - 54.0
      - <<FIGURE: engine endpoints listed (run)>>
    * - decode
-     - <<FIGURE: one spare stage at SS, decode, from make spare-cells' derivation>>
+     - 54.0
      - <<FIGURE: decode endpoints listed (run)>>
    * - result
-     - <<FIGURE: one spare stage at SS, result, from make spare-cells' derivation>>
+     - 54.0
      - <<FIGURE: result endpoints listed (run)>>
    * - tap
-     - <<FIGURE: one spare stage at SS, tap, from make spare-cells' derivation>>
+     - 54.0
      - <<FIGURE: tap endpoints listed (run)>>
 
 ``make spare-cells`` reads the final database and checks the fabric as
@@ -1240,8 +1265,8 @@ built, before any fix. It fails unless these hold.
 * Every group is complete.
 * Every spare input is on a tie cell.
 * No spare output has a load other than the scan path.
-* Every spare flop is on a chain and behind its own gate, whose enable is
-  tied low.
+* Every spare flop is on a chain and behind its own gate, which opens for
+  ``scan_en`` alone.
 
 It also lists the control endpoints with less than one spare stage of setup
 slack at SS, and that list must be empty.
@@ -1267,11 +1292,12 @@ A fix takes its spares by class.
      - A TAP cluster and the TAP groups, whose flops are on the TAP clock,
        so that the fix makes no crossing
 
-A group's gate has its enable on the tie-low cell. A fix that uses a flop
-moves the enable either to the group's tie-high cell, so that the flops take
-every clock edge, or to the enable net of an existing gate, so that they load
-together with that gate's registers (reset term included). The test enable
-stays on ``scan_en``. Both flops share the gate, so the second flop is then
+A group's gate has ``scan_en`` on ENA and its SE on the tie-low cell. A fix
+that uses a flop connects the gate as every other gate in the design is
+connected: ``scan_en`` moves to SE, and ENA takes either the group's tie-high
+cell, so that the flops take every clock edge, or the enable net of an
+existing gate, so that they load together with that gate's registers (reset
+term included). Both flops share the gate, so the second flop is then
 clocked as well. It keeps loading 0 from its tie and can serve a later fix
 only with the same enable. The flop's clock pin should stay on its own gate.
 A flop moved onto another branch puts the chain link between the group's two

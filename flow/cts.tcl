@@ -46,17 +46,27 @@ proc trace_clock {nets} {
   return [list $found $sinks]
 }
 
+# Means leave out the spare flops, whose gate the tie on its enable holds shut in func, so that
+# they have no clock arrival
 proc mean_arrival {iterms} {
   set sum 0.0
-  foreach iterm $iterms { set sum [expr {$sum + [arrival [$iterm getName]]}] }
-  return [expr {$sum / [llength $iterms]}]
+  set count 0
+  foreach iterm $iterms {
+    set time [arrival [$iterm getName]]
+    if {[string match -nocase *inf* $time]} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [expr {$sum / $count}]
 }
 
 proc mean_register_arrival {} {
   set sum 0.0
   set count 0
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    set time [get_property $pin arrival_max_rise]
+    if {[string match -nocase *inf* $time]} continue
+    set sum [expr {$sum + $time}]
     incr count
   }
   return [expr {$sum / $count}]
@@ -155,7 +165,8 @@ estimate_parasitics -placement
 # in a thousand cycles: the 96 stash entries, the four queue entries of the front end and the
 # MBIST status. Those branches cost little power and hold 71% of the registers, and a sized
 # branch speeds up more at FF than at SS, which would move the mean latency off release 1.0's at
-# one corner or the other.
+# one corner or the other. The spare groups' branches keep theirs too, since func timing sees no
+# clock behind their shut gates.
 set tree_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set leaf_slew 40.0
@@ -217,7 +228,7 @@ set sinks_of [dict create]
 set first_arrival [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-  if {[regexp {tap_clk|u_stash\.g_entry|u_frontend\.g_queue|u_mbist\.g_status} [$inst getName]]} continue
+  if {[regexp {tap_clk|u_stash\.g_entry|u_frontend\.g_queue|u_mbist\.g_status|g_spare} [$inst getName]]} continue
   dict lappend levels [tree_depth $inst] $inst
   dict set sinks_of $inst [tree_sinks $inst]
   foreach pin [dict get $sinks_of $inst] {
@@ -671,8 +682,10 @@ report_worst_slack -min
 report_tns -min
 
 # repair
-repair_design
-repair_timing -setup -repair_tns 100 -max_utilization 70
+with_spares_held {
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_utilization 70
+}
 repair_timing -hold -hold_margin 5 -max_utilization 70
 
 detailed_placement

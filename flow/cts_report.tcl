@@ -15,15 +15,19 @@ set sram_pins [get_pins *u_ram/clk]
 set sum 0.0
 set latest 0.0
 set earliest 1e9
+set clocked {}
 foreach pin $register_pins {
   set time [get_property $pin arrival_max_rise]
+  # spare flops behind their shut gates have no arrival in func and mbist
+  if {[string match -nocase *inf* $time]} continue
+  lappend clocked $pin
   set sum [expr {$sum + $time}]
   set latest [expr {max($latest, $time)}]
   set earliest [expr {min($earliest, [get_property $pin arrival_min_rise])}]
 }
-set mean [expr {$sum / [llength $register_pins]}]
+set mean [expr {$sum / [llength $clocked]}]
 puts [format "core_clk registers: %d, earliest %.1f ps, latest %.1f ps, mean %.1f ps" \
-  [llength $register_pins] $earliest $latest $mean]
+  [llength $clocked] $earliest $latest $mean]
 set slew 0.0
 foreach pin [concat $register_pins [get_pins *u_ram/clk] [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == CLK"]] {
   set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]

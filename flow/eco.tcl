@@ -25,13 +25,16 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Targets in ps
-# Setup is taken to 5 ps and hold to 4 ps. A hold swap keeps 20 ps of setup through the cell, and
+# Setup is taken to 14.5 ps, release 1.0's margin, and hold to 4 ps. The data pins of the control
+# registers are taken to one spare stage (54.0 ps at SS, the slowest gate of the spare mix into 5 um
+# of M2) and 4 ps more, so that a metal-only fix there still closes. A hold swap keeps 20 ps of setup through the cell, and
 # a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25% limit.
 # Hold aims at 3 ps at sign-off. The extra 1 ps covers the port paths, because one reference
 # register serves both corners here where sign-off picks one for each. On the rel-1.0 database
 # this read them up to 0.2 ps (FF) and 0.4 ps (SS) better than sign-off.
-set setup_target 5.0
+set setup_target 14.5
 set hold_target 4.0
+set control_target 58.0
 set setup_floor 20.0
 set hold_floor 4.0
 set slew_limit 320.0
@@ -53,7 +56,7 @@ foreach inst [$block getInsts] {
 
 # A cell that may change flavour: not on a clock net, not a clock gate, latch or spare
 proc swappable {inst} {
-  if {[regexp {^(g_spare|spare_logic_)} [$inst getName]]} { return 0 }
+  if {[is_spare $inst]} { return 0 }
   set master [[$inst getMaster] getName]
   if {![regexp {_ASAP7_75t_(L|R|SL)$} $master]} { return 0 }
   if {[string match ICG* $master] || [string match DLL* $master] || [string match TAPCELL* $master]} { return 0 }
@@ -156,12 +159,26 @@ if {$mode eq "func"} {
 
 # setup by faster flavours
 # Each round moves every cell of each failing path one flavour faster, then takes back the swaps
-# that cost hold.
+# that cost hold. The control registers' data pins come first, to their own target.
+source flow/control_regions.tcl
+set control_pins {}
+dict for {region insts} [control_registers] {
+  foreach inst $insts {
+    if {[is_spare $inst]} continue
+    set pin [$inst findITerm D]
+    if {$pin ne "NULL"} { lappend control_pins [get_pins [$pin getName]] }
+  }
+}
 set setup_swaps 0
 if {$mode eq "func"} {
-  for {set round 1} {$round <= 6} {incr round} {
+  for {set round 1} {$round <= 12} {incr round} {
     set swapped {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
+    if {$round <= 6} {
+      set path_ends [find_timing_paths -path_delay max -to $control_pins -slack_max $control_target -group_path_count 1000 -endpoint_path_count 1]
+    } else {
+      set path_ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1]
+    }
+    foreach path_end $path_ends {
       foreach inst [path_cells $path_end] {
         if {[dict exists $swapped [$inst getName]]} continue
         set master [next_flavour [[$inst getMaster] getName] faster]
@@ -170,11 +187,16 @@ if {$mode eq "func"} {
         dict set swapped [$inst getName] [list $inst [swap $inst $master]]
       }
     }
-    if {![dict size $swapped]} break
+    if {![dict size $swapped]} {
+      if {$round <= 6} { set round 6 } else break
+      continue
+    }
     set kept [keep_unless_hold_fails setup [dict values $swapped]]
     incr setup_swaps $kept
     report_state "$mode setup round $round, $kept swaps"
-    if {$kept == 0} break
+    if {$kept == 0} {
+      if {$round <= 6} { set round 6 } else break
+    }
   }
 }
 

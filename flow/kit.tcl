@@ -41,3 +41,50 @@ proc port_buffers {} {
   }
   return $found
 }
+
+# Spare cells: the RTL's spare groups and the flow's logic clusters
+proc is_spare {inst} {
+  return [regexp {^(g_spare|spare_logic_)} [$inst getName]]
+}
+
+# The spare groups' flops and clock gates keep their size through a resizer step: any that it
+# resized takes its own master back. They cannot be dont_touch, because the tree builder, scan
+# stitching and repair connect their pins.
+proc with_spares_held {script} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match g_spare* [$inst getName]]} { lappend masters $inst [$inst getMaster] }
+  }
+  uplevel 1 $script
+  set restored 0
+  foreach {inst master} $masters {
+    if {[$inst getMaster] ne $master} {
+      $inst swapMaster $master
+      incr restored
+    }
+  }
+  puts "spare cells given their own size back: $restored"
+}
+
+# A cell made again as another master under its own name, place and connections. dbInst
+# swapMaster refuses masters with more pins, such as a flop's scan twin.
+proc remake_as {inst master} {
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  set status [$inst getPlacementStatus]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  foreach {pin net} $pins { [$inst findITerm $pin] connect $net }
+  return $inst
+}

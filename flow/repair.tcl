@@ -16,10 +16,10 @@ set_dont_touch [get_nets scan_tie_low]
 # adds about 200 ps of slew, and a quarter of that at 60 um. A cut at 40 um put 5,045 buffers on
 # 3,315 nets and cost 17 ps of setup here, and at global route it ran past 25 minutes.
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 60
+with_spares_held { repair_design -max_wire_length 60 }
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup -repair_tns 100 -max_utilization 70
+with_spares_held { repair_timing -setup -repair_tns 100 -max_utilization 70 }
 
 detailed_placement
 check_placement

@@ -59,11 +59,11 @@ report_tns -min
 # extracted, 9% over the 320 ps limit, at the stash clock-gate enables and the scan_en tree. The
 # repair therefore aims 20% below the limit. Long wires are cut at placement (flow/repair.tcl).
 unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 10
+with_spares_held { repair_design -slew_margin 20 -cap_margin 10 }
 set_case_analysis 0 [get_ports scan_en]
 # Extraction read 13 ps below this stage's estimate in the second pass, so setup is repaired to
 # a 10 ps margin.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
+with_spares_held { repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72 }
 # Hold at FF came out 8.4 ps below the repair's 8 ps margin in the second pass (6.5 ps here after
 # the second global route, -0.4 ps at sign-off), so the margin is twice that. scan_en is left free
 # here too, so that the scan paths into SI get the same margin. They had only the clock-tree

@@ -379,7 +379,7 @@ odb::dbNet_destroy $tie_net
 # Chain ends and some QN nets now reach far, so their slew is repaired again
 read_sdc constraints/func.sdc
 estimate_parasitics -placement
-repair_design
+with_spares_held { repair_design }
 
 global_connect
 detailed_placement

@@ -25,8 +25,7 @@ set core [$block getCoreArea]
 $tie setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
 $tie setPlacementStatus PLACED
 
-# master swap
-# dbInst swapMaster refuses masters with more pins, so each flop is made again under its own name.
+# master swap, each flop made again under its own name
 set flops {}
 foreach inst [$block getInsts] {
   if {[regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> edge drive vt]} {
@@ -36,23 +35,7 @@ foreach inst [$block getInsts] {
 foreach {inst twin} $flops {
   set master [$db findMaster $twin]
   if {$master eq "NULL"} { error "no scan twin $twin for [$inst getName]" }
-  set name [$inst getName]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  foreach {pin net} $pins {
-    [$inst findITerm $pin] connect $net
-  }
+  set inst [remake_as $inst $master]
   [$inst findITerm SE] connect $scan_enable
   [$inst findITerm SI] connect $tie_net
 }

@@ -10,10 +10,13 @@ module spare_group (
   (* keep *) TIELOx1_ASAP7_75t_L u_tie_low (.L(low));
   (* keep *) TIEHIx1_ASAP7_75t_L u_tie_high (.H());
 
+  // The tie goes on the gate's test-enable pin and scan_en on its enable pin. The gate ORs the
+  // two, but timing analysis takes a gate whose enable pin is constant as shut whatever its test
+  // pin does, and would then see no clock at the flops in shift.
   clock_gate u_gate (
     .clk(clk),
-    .enable(low),
-    .test_enable(scan_en),
+    .enable(scan_en),
+    .test_enable(low),
     .gated_clk(gated_clk)
   );
 

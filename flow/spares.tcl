@@ -20,13 +20,7 @@ set dense_aim [ord::microns_to_dbu 3.5]
 set lattice_pitch [ord::microns_to_dbu 15.0]
 set cluster_tile [ord::microns_to_dbu 5.0]
 
-# Control registers by region: name pattern, and the wide data words left out
-set control_regions {
-  engine {{u_engine.*} {*key* *word* *next_hop*}}
-  decode {{u_frontend.*} {*word* *g_queue*}}
-  result {{u_merge.*} {}}
-  tap {{u_tap.*} {*dr_shift* *addr_copy*}}
-}
+source flow/control_regions.tcl
 
 # Block shapes by row, bottom first. A group's flops are counted as the SDFHx1 they become.
 set group_shape {
@@ -298,20 +292,11 @@ if {[llength $spots] != [llength $core_groups]} {
 # the scan swap ties every SI low.
 set scan_enable [[[dict get [port_buffers] scan_en] findITerm Y] getNet]
 proc scan_flop {inst} {
-  global block db scan_enable
+  global db scan_enable
   if {![regexp {^DFFHQNx\d_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
     error "spare flop [$inst getName] is a [[$inst getMaster] getName]"
   }
-  set name [$inst getName]
-  set pins {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
-      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
-    }
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block [$db findMaster SDFHx1_ASAP7_75t_$vt] $name]
-  foreach {pin net} $pins { [$inst findITerm $pin] connect $net }
+  set inst [remake_as $inst [$db findMaster SDFHx1_ASAP7_75t_$vt]]
   [$inst findITerm SE] connect $scan_enable
   return $inst
 }
@@ -356,17 +341,9 @@ foreach group $core_groups spot $spots {
 
 # Control registers at their trial places
 set control {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential]} continue
-  set name [$inst getName]
-  dict for {region patterns} $control_regions {
-    lassign $patterns pattern excluded
-    if {![string match $pattern $name]} continue
-    set left_out 0
-    foreach word $excluded {
-      if {[string match $word $name]} { set left_out 1 }
-    }
-    if {$left_out} continue
+dict for {region insts} [control_registers] {
+  foreach inst $insts {
+    if {[is_spare $inst]} continue
     set box [$inst getBBox]
     dict lappend control $region [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }

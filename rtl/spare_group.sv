@@ -1,7 +1,7 @@
-// Spare flops for metal-only fixes, behind a clock gate of their own. The gate's functional
-// enable is tied low, so in operation the flops hold and take no clock, while scan_en still
-// shifts them. Nothing reads them until a fix hooks one up in metal. The synthesis view adds
-// the group's spare gates and tie cells.
+// Spare flops for metal-only fixes, behind a clock gate of their own. The gate opens only for
+// scan_en, so in operation the flops hold and take no clock, while scan still shifts them.
+// Nothing reads them until a fix hooks one up in metal. The synthesis view adds the group's
+// spare gates and tie cells, and ties the gate's other enable low.
 module spare_group (
   input  logic clk,
   input  logic scan_en
@@ -11,8 +11,8 @@ module spare_group (
 
   clock_gate u_gate (
     .clk(clk),
-    .enable(1'b0),
-    .test_enable(scan_en),
+    .enable(scan_en),
+    .test_enable(1'b0),
     .gated_clk(gated_clk)
   );
 
