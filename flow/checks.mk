@@ -49,3 +49,24 @@ LATENCY_REPORT ?= build/signoff/host_lookup/report.json
 latency-match:
 	@mkdir -p $(CHECKS)
 	python3 scripts/latency_match.py $(LATENCY_REPORT) | tee $(CHECKS)/latency_match.log
+
+# Spare cells on the final database, and the control registers' setup slack in func and mbist.
+# A session holds the constraints of one mode, so there is one a mode, and the fabric is checked
+# in the first.
+.PHONY: spare-cells
+
+SPARE_ODB ?= $(BUILD)/final.odb
+SPARE_SPEF ?= build/signoff/host_lookup/parasitics/SS.spef
+SPARE_OUT ?= $(CHECKS)/spare_cells
+
+spare-cells:
+	@mkdir -p $(SPARE_OUT)
+	@failed=0; fabric=1; \
+	for mode in func mbist; do \
+		DATABASE=$(SPARE_ODB) PARASITICS=$(SPARE_SPEF) MODE=$$mode FABRIC=$$fabric \
+			$(CHECK_OPENROAD) scripts/spare_cells.tcl > $(SPARE_OUT)/$$mode.log 2>&1 || failed=1; \
+		grep -v '^\[' $(SPARE_OUT)/$$mode.log || true; \
+		grep -q "^SPARE-CELLS PASS: every check of the $$mode session" $(SPARE_OUT)/$$mode.log || failed=1; \
+		fabric=0; \
+	done; \
+	if [ $$failed = 1 ]; then echo "SPARE-CELLS FAIL: see $(SPARE_OUT)"; exit 1; fi
