@@ -50,9 +50,9 @@ latency-match:
 	@mkdir -p $(CHECKS)
 	python3 scripts/latency_match.py $(LATENCY_REPORT) | tee $(CHECKS)/latency_match.log
 
-# Spare cells on the final database, and the control registers' setup slack in func and mbist.
-# A session holds the constraints of one mode, so there is one a mode, and the fabric is checked
-# in the first.
+# Spare cells on the final database, and the control registers' setup slack at SS in func and
+# mbist. A session can time one mode only, so each mode gets its own and the first also checks
+# the fabric. SPARE_SPEF=estimate times a database before routing on placement estimates.
 .PHONY: spare-cells
 
 SPARE_ODB ?= $(BUILD)/final.odb

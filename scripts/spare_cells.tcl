@@ -162,20 +162,27 @@ if {$fabric} {
   puts [format "spare cells: %d, %.1f um2" [array size role] [expr {$area / $micron / $micron}]]
   verdict "every spare group and cluster complete" $problems
 
+  # OpenDB reads and writes DEF's FIXED as FIRM
   verdict "every spare cell FIXED" [lmap inst [array names role] {
-    if {[$inst getPlacementStatus] eq "FIXED"} continue
+    if {[$inst isFixed]} continue
     format "%s is %s" [plain [$inst getName]] [$inst getPlacementStatus]
   }]
 
   # Ties, and the outputs of the ties and gates. A tie-low drives only its own unit's inputs.
+  proc on_own_tie {iterm unit} {
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [info exists ::tie_of($unit)] && [$net getFirstOutput] ne "NULL" &&
+      [[$net getFirstOutput] getInst] eq $::tie_of($unit)}
+  }
+  proc on_scan_enable {iterm} { expr {"scan_en" in [ports [source_net $iterm {^(BUF|HB)}]]} }
   set tied {}
   set loaded {}
   foreach inst [array names role] {
     set unit $unit_of($inst)
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm isInputSignal] && ($role($inst) eq "logic" || [[$iterm getMTerm] getName] in {D ENA}) &&
-          ($net eq "NULL" || ![info exists tie_of($unit)] || [$net getFirstOutput] eq "NULL" || [[$net getFirstOutput] getInst] ne $tie_of($unit))} {
+      if {[$iterm isInputSignal] && ($role($inst) eq "logic" || "$role($inst)/[[$iterm getMTerm] getName]" eq "SDF/D") &&
+          ![on_own_tie $iterm $unit]} {
         lappend tied "[pin_name $iterm] is not on the tie-low of $unit"
       }
       if {![$iterm isOutputSignal] || $net eq "NULL" || $role($inst) in {SDF ICG}} continue
@@ -185,10 +192,8 @@ if {$fabric} {
       }
     }
   }
-  verdict "every flop D, gate ENA and spare gate input on its own tie-low" $tied
 
-  # gates, flops and chains
-  # The TAP's clock after its mux is the root of the TAP registers' tree
+  # Gates, flops and chains. The TAP's clock after its mux is the root of the TAP registers' tree.
   set tap_roots [lsort -unique [lmap inst [dict get $control tap] {source_net [$inst findITerm CLK] {^(BUF|HB)}}]]
   set enables {}
   set clocks {}
@@ -197,10 +202,18 @@ if {$fabric} {
     set gate [lmap inst $insts {expr {$role($inst) eq "ICG" ? $inst : [continue]}}]
     set flops [lmap inst $insts {expr {$role($inst) eq "SDF" ? $inst : [continue]}}]
     set own [lmap flop $flops {plain [$flop getName]}]
-    foreach inst [concat $gate $flops] {
-      if {"scan_en" ni [ports [source_net [$inst findITerm SE] {^(BUF|HB)}]]} { lappend enables "[plain [$inst getName]]/SE is not on scan_en" }
+    foreach flop $flops name $own {
+      if {![on_scan_enable [$flop findITerm SE]]} { lappend enables "$name/SE is not on scan_en" }
     }
     if {[llength $gate] != 1} continue
+
+    # The gate ORs its two enables, so either may take scan_en and the other the tie-low
+    set scan_pins [lmap pin {ENA SE} {expr {[on_scan_enable [$gate findITerm $pin]] ? $pin : [continue]}}]
+    if {[llength $scan_pins] != 1} {
+      lappend enables "$unit clock gate has [llength $scan_pins] enables on scan_en, not one"
+    } elseif {![on_own_tie [$gate findITerm [expr {$scan_pins eq "SE" ? "ENA" : "SE"}]] $unit]} {
+      lappend tied "$unit clock gate: the enable beside scan_en is not on the tie-low"
+    }
 
     set root [source_net [$gate findITerm CLK] {^(BUF|HB)}]
     if {[string match g_spare_tap* $unit] && ($root ni $tap_roots || "core_clk" in [ports $root])} {
@@ -245,7 +258,8 @@ if {$fabric} {
       if {$next != 1} { lappend chains "$name/QN reaches $next scan inputs" }
     }
   }
-  verdict "every spare flop and gate SE on scan_en" $enables
+  verdict "every flop D, other clock gate enable and spare gate input on its own tie-low" $tied
+  verdict "every spare flop SE and one enable of each clock gate on scan_en" $enables
   verdict "no spare output loaded, beyond the chain and the gate's own flops" $loaded
   verdict "every spare flop clocked by its own gate, every gate on its own clock" $clocks
   verdict "every spare flop on a chain, through a lockup latch into and out of its group" $chains
