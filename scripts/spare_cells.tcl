@@ -13,12 +13,7 @@ set fabric [expr {[info exists ::env(FABRIC)] ? $::env(FABRIC) : 1}]
 set stage 54.0
 set general_limit 15.0
 set dense_limit 5.0
-set control_regions {
-  engine {u_engine.* {*key* *word* *next_hop*}}
-  decode {u_frontend.* {*word* *g_queue*}}
-  result {u_merge.* {}}
-  tap {u_tap.* {*dr_shift* *addr_copy*}}
-}
+source flow/control_regions.tcl
 set logic_mix {
   AO22x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 BUFx2_ASAP7_75t_L 1 INVx1_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2
   NOR2x1_ASAP7_75t_L 2 OAI22x1_ASAP7_75t_L 1 TIEHIx1_ASAP7_75t_L 1 TIELOx1_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1
@@ -91,15 +86,12 @@ proc sinks {net pass} {
 }
 
 # control registers by region
+# Clock gates are left out: the tree's legalization moves them, and their enables come from the
+# listed registers.
 set control {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-  set name [plain [$inst getName]]
-  dict for {region patterns} $control_regions {
-    lassign $patterns pattern excluded
-    if {[string match $pattern $name] && ![llength [lmap word $excluded {expr {[string match $word $name] ? 1 : [continue]}}]]} {
-      dict lappend control $region $inst
-    }
+dict for {region insts} [control_registers] {
+  foreach inst $insts {
+    if {![string match ICG* [[$inst getMaster] getName]]} { dict lappend control $region $inst }
   }
 }
 foreach region [dict keys $control_regions] {
@@ -207,12 +199,12 @@ if {$fabric} {
     }
     if {[llength $gate] != 1} continue
 
-    # The gate ORs its two enables, so either may take scan_en and the other the tie-low
-    set scan_pins [lmap pin {ENA SE} {expr {[on_scan_enable [$gate findITerm $pin]] ? $pin : [continue]}}]
-    if {[llength $scan_pins] != 1} {
-      lappend enables "$unit clock gate has [llength $scan_pins] enables on scan_en, not one"
-    } elseif {![on_own_tie [$gate findITerm [expr {$scan_pins eq "SE" ? "ENA" : "SE"}]] $unit]} {
-      lappend tied "$unit clock gate: the enable beside scan_en is not on the tie-low"
+    # scan_en on ENA and the tie-low on SE (see the specification, Spare cells)
+    if {![on_scan_enable [$gate findITerm ENA]]} {
+      lappend enables "$unit clock gate ENA is not on scan_en"
+    }
+    if {![on_own_tie [$gate findITerm SE] $unit]} {
+      lappend tied "$unit clock gate SE is not on the tie-low"
     }
 
     set root [source_net [$gate findITerm CLK] {^(BUF|HB)}]
@@ -259,7 +251,7 @@ if {$fabric} {
     }
   }
   verdict "every flop D, other clock gate enable and spare gate input on its own tie-low" $tied
-  verdict "every spare flop SE and one enable of each clock gate on scan_en" $enables
+  verdict "every spare flop SE and every spare gate ENA on scan_en" $enables
   verdict "no spare output loaded, beyond the chain and the gate's own flops" $loaded
   verdict "every spare flop clocked by its own gate, every gate on its own clock" $clocks
   verdict "every spare flop on a chain, through a lockup latch into and out of its group" $chains
