@@ -609,19 +609,7 @@ set_case_analysis 0 [get_ports test_mode]
 # Spare gates
 # Each spare gate takes the nearest tap of its tree whose arrival lies within 25 ps of 30 ps ahead of
 # the register mean, so that its flops arrive near the mean, as those of any other gated branch.
-# The TAP's spare gates take the nearest buffer output of the TAP's tree.
-set tap_tree {}
-set nets [list [[[$mux_pin getInst] findITerm Y] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  lappend tap_tree $net
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
-    lappend nets [[$inst findITerm Y] getNet]
-  }
-}
+# The TAP's spare gates take the clock net of the nearest TAP register.
 set spare_target [expr {$register_mean - 30.0}]
 foreach entry $spare_gate_pins {
   lassign $entry iterm tree
@@ -637,10 +625,11 @@ foreach entry $spare_gate_pins {
       if {$best eq {} || $distance < [lindex $best 1]} { set best [list $net $distance] }
     }
   } else {
-    foreach net [lrange $tap_tree 1 end] {
-      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+    foreach inst [$block getInsts] {
+      if {![string match u_tap.* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+      lassign [$inst getLocation] x y
       set distance [expr {abs([ord::dbu_to_microns $x] - $gate_x) + abs([ord::dbu_to_microns $y] - $gate_y)}]
-      if {$best eq {} || $distance < [lindex $best 1]} { set best [list $net $distance] }
+      if {$best eq {} || $distance < [lindex $best 1]} { set best [list [[$inst findITerm CLK] getNet] $distance] }
     }
   }
   if {$best eq {}} { error "no tap for spare gate [[$iterm getInst] getName] on the $tree tree" }
