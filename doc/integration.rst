@@ -912,7 +912,7 @@ Metal-only fixes
 
 From release 1.2 the slice carries spare cells in its base layers, 67 groups
 of two scan flops, a clock gate and 11 gates, and
-<<FIGURE: spare logic clusters (run)>> clusters of 11 gates beside the
+45 clusters of 11 gates beside the
 control registers. A functional fix found after tape-out can then be made in
 the metal layers alone. Such a fix keeps the abstract, the pins and the
 interface of the timing models (their ports and clocks), so the parent's

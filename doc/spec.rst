@@ -1120,21 +1120,21 @@ more likely in the control than in one bit of a word.
    * - engine
      - ``u_engine`` registers except the key, word and next-hop data
      - 5 and 3.5
-     - <<FIGURE: clusters in the engine region (run)>>
+     - 22
    * - decode
      - ``u_frontend`` registers except the words (head, back and insert
        beat) and the configuration queue
      - 5 and 3.5
-     - <<FIGURE: clusters in the decode region (run)>>
+     - 5
    * - result
      - ``u_merge`` registers
      - 5 and 3.5
-     - <<FIGURE: clusters in the result region (run)>>
+     - 9
    * - tap
      - ``u_tap`` registers except the data shift register and the address
        copy
      - 5 and 3.5
-     - <<FIGURE: clusters in the tap region (run)>>
+     - 9
 
 The control registers are taken at their places in a trial placement. Each
 5 um tile of the core that holds a control register beyond the dense aim of
@@ -1163,12 +1163,12 @@ swap adds nothing to them, and the spares count in full.
    * - 67 groups of 2.187 um2
      - 146.5
      - +0.66
-   * - Clusters of 1.196 um2
-     - <<FIGURE: clusters x 1.196 um2 (run)>>
-     - +0.0054 each
+   * - 45 clusters of 1.196 um2
+     - 53.8
+     - +0.24
    * - Release 1.2 after the scan swap
-     - <<FIGURE: cell and macro area after the scan swap (run)>>
-     - <<FIGURE: utilization after the scan swap (run)>>
+     - 11,691 (cells 6,073)
+     - 52.5
 
 With the groups alone the design would read 11,604.5 / 22,261 = 52.1%. The
 upper bound of 54% is 12,021 um2, which leaves 416 um2, or room for 348
@@ -1193,7 +1193,10 @@ The clusters follow the control registers of their regions wherever the
 trial placement put them, and the two TAP groups sit beside the TAP's
 control registers. The record *Release 1.2* has a picture of the spares on
 the final database and their counts by area of the die
-(<<FIGURE: groups and clusters by area of the die (run)>>).
+(``runs/release_1_2_spares.png``): 22 clusters over the engine's control
+registers in the north-west of the band, 5 over the front end's decode at
+the west edge, 9 over the result stage, and 9 with the two TAP groups in the
+south-west.
 
 Clock and scan
 ~~~~~~~~~~~~~~
@@ -1208,7 +1211,7 @@ or leaves a group's branch does so through a lockup latch, as between any
 two branches (see Scan, Lockup latches and grouping). The TAP groups are
 stitched right behind the TAP's own branch, so a chain enters and leaves them
 on the TAP's clock. With 134 more flops the chains read
-<<FIGURE: chain lengths and lockup latches (run)>>.
+560 or 561 flops each, with 235 lockup latches in all (168 in release 1.1).
 
 Slack for a fix
 ~~~~~~~~~~~~~~~
