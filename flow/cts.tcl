@@ -156,6 +156,12 @@ estimate_parasitics -placement
 # MBIST status. Those branches cost little power and hold 71% of the registers, and a sized
 # branch speeds up more at FF than at SS, which would move the mean latency off release 1.0's at
 # one corner or the other.
+# The drain pointer's branch (u_stash.read_clk) keeps its cells as well, and so does the ungated
+# leaf that feeds its gate. The pointer launches the 96:1 drain read into the drain read register
+# through about 700 ps of logic. Sized, its clock came 14 ps later than in release 1.0 and the
+# register's 13 ps earlier, and setup at SS fell to +5.0 ps on u_stash.read_select[73] to
+# u_stash.read_key[16]. The pointer steps on about 3% of the cycles, so these cells cost next to no
+# power. The leaf also clocks the engine's write gate, whose enable check loses 7 ps.
 set tree_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set leaf_slew 40.0
@@ -212,12 +218,14 @@ proc drives_sinks {inst} {
   return 0
 }
 
+set drain_gate_clock [[$block findInst u_stash.u_read_gate.u_icg] findITerm CLK]
 set levels [dict create]
 set sinks_of [dict create]
 set first_arrival [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-  if {[regexp {tap_clk|u_stash\.g_entry|u_frontend\.g_queue|u_mbist\.g_status} [$inst getName]]} continue
+  if {[regexp {tap_clk|u_stash\.g_entry|u_stash\.read_clk|u_frontend\.g_queue|u_mbist\.g_status} [$inst getName]]} continue
+  if {[[$inst findITerm Y] getNet] eq [$drain_gate_clock getNet]} continue
   dict lappend levels [tree_depth $inst] $inst
   dict set sinks_of $inst [tree_sinks $inst]
   foreach pin [dict get $sinks_of $inst] {
