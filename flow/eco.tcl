@@ -25,12 +25,14 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Targets in ps
-# Setup is taken to 5 ps and hold to 4 ps. A hold swap keeps 20 ps of setup through the cell, and
-# a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25% limit.
+# Setup is taken to 15 ps, about release 1.0's margin at SS, and hold to 4 ps. At a 5 ps target the
+# routed database of release 1.1 (+5.0 ps) got no swap. A hold swap keeps 20 ps of setup through
+# the cell, and a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25%
+# limit.
 # Hold aims at 3 ps at sign-off. The extra 1 ps covers the port paths, because one reference
 # register serves both corners here where sign-off picks one for each. On the rel-1.0 database
 # this read them up to 0.2 ps (FF) and 0.4 ps (SS) better than sign-off.
-set setup_target 5.0
+set setup_target 15.0
 set hold_target 4.0
 set setup_floor 20.0
 set hold_floor 4.0
