@@ -25,14 +25,16 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Targets in ps
-# Setup is taken to 14.5 ps, release 1.0's margin, and hold to 4 ps. The data pins of the control
-# registers are taken to one spare stage (54.0 ps at SS, the slowest gate of the spare mix into 5 um
-# of M2) and 4 ps more, so that a metal-only fix there still closes. A hold swap keeps 20 ps of setup through the cell, and
-# a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25% limit.
+# Setup is taken to 15 ps, about release 1.0's margin at SS, and hold to 4 ps. At a 5 ps target the
+# routed database of release 1.1 (+5.0 ps) got no swap. The data pins of the control registers are
+# taken to one spare stage (54.0 ps at SS, the slowest gate of the spare mix into 5 um of M2) and
+# 4 ps more, so that a metal-only fix there still closes. A hold swap keeps 20 ps of setup through
+# the cell, and a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25%
+# limit.
 # Hold aims at 3 ps at sign-off. The extra 1 ps covers the port paths, because one reference
 # register serves both corners here where sign-off picks one for each. On the rel-1.0 database
 # this read them up to 0.2 ps (FF) and 0.4 ps (SS) better than sign-off.
-set setup_target 14.5
+set setup_target 15.0
 set hold_target 4.0
 set control_target 58.0
 set setup_floor 20.0
