@@ -11,10 +11,11 @@ route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.odb
 
-inputs_8_cts = $(BUILD)/$(CTS_INPUT_STAGE).key flow/kit.tcl flow/cts.tcl flow/hold.tcl flow/cts_report.tcl $(SDC)
+inputs_8_cts = $(BUILD)/$(CTS_INPUT_STAGE).key flow/kit.tcl flow/clock_pads.tcl flow/cts.tcl flow/hold.tcl \
+	flow/cts_report.tcl $(SDC)
 inputs_9_route = $(BUILD)/8_cts.key flow/kit.tcl flow/route.tcl $(SDC)
 inputs_9_eco = $(BUILD)/9_route.key flow/kit.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco.tcl \
-	flow/eco_buffers.tcl flow/eco_latency.tcl $(SDC)
+	flow/eco_buffers.tcl flow/clock_pads.tcl flow/eco_latency.tcl $(SDC)
 inputs_10_final = $(BUILD)/9_eco.key flow/kit.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/8_cts.key: $(BUILD)/$(CTS_INPUT_STAGE).key

@@ -2,6 +2,7 @@
 
 read_db $::env(CTS_INPUT)
 source flow/kit.tcl
+source flow/clock_pads.tcl
 read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
@@ -351,21 +352,6 @@ proc try_pad {cell} {
   estimate_parasitics -placement
 }
 
-# remove_buffers would take the port buffer with the pad, so the pad is unhooked by hand
-proc remove_last_pad {} {
-  global input_buffer
-  set input [$input_buffer findITerm A]
-  set pad [[[$input getNet] getFirstOutput] getInst]
-  if {![string match clock_root_pad* [$pad getName]]} { error "expected a pad before [$input_buffer getName], found [$pad getName]" }
-  set pad_net [$input getNet]
-  set feed [[$pad findITerm A] getNet]
-  $input disconnect
-  $input connect $feed
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-  estimate_parasitics -placement
-}
-
 set root_pads 0
 while {$root_pads < 8} {
   set error_now [expr {abs([mean_register_arrival] - $register_target)}]
@@ -373,7 +359,8 @@ while {$root_pads < 8} {
   foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
     try_pad $cell
     set error_with [expr {abs([mean_register_arrival] - $register_target)}]
-    remove_last_pad
+    unhook_pad [$input_buffer findITerm A] clock_root_pad*
+    estimate_parasitics -placement
     if {$error_with < $error_now && ($best eq {} || $error_with < [lindex $best 1])} { set best [list $cell $error_with] }
   }
   if {$best eq {}} break

@@ -12,6 +12,8 @@
 # net keeps its wires there, as every untouched clock net does (flow/eco_route.tcl), and the pads'
 # nets are marked as clock nets, so that the later flavour sessions leave the pads alone.
 
+source flow/clock_pads.tcl
+
 # Release 1.0's sign-off means of tck in func, ps (run rel-1.0)
 set tck_target {slow 227.19 fast 125.07}
 # Release 1.0's sign-off means of core_clk in func, ps (run rel-1.0)
@@ -103,18 +105,6 @@ proc tck_pad_add {mux_pin location cell index} {
   return $pad
 }
 
-# remove_buffers could take the port buffer with a pad, so a pad is unhooked by hand
-proc tck_pad_remove {mux_pin} {
-  set pad [[[$mux_pin getNet] getFirstOutput] getInst]
-  if {![string match tck_leg_pad_* [$pad getName]]} { error "expected a pad before the TAP clock mux, found [$pad getName]" }
-  set pad_net [$mux_pin getNet]
-  set feed [[$pad findITerm A] getNet]
-  $mux_pin disconnect
-  $mux_pin connect $feed
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-}
-
 # The trim that brings the mean nearest release 1.0's, found by trying each candidate and taking it
 # out again. It runs before the incremental route begins, and leaves the netlist as it found it.
 # Returns {mux_master pad_count pad_cell error}, with a pad count of 0 for no pad.
@@ -152,7 +142,7 @@ proc tck_latency_choose {log} {
       }
     }
   }
-  foreach pad $pads { tck_pad_remove $mux_pin }
+  foreach pad $pads { unhook_pad $mux_pin tck_leg_pad_* }
   $mux swapMaster [$db findMaster $mux_master]
 
   # The port buffer's net has lost its extracted wire once a pad went in, and the pads' nets have
@@ -255,18 +245,6 @@ proc core_pad_add {buffer cell} {
   return $pad
 }
 
-proc core_pad_remove {buffer} {
-  set input [$buffer findITerm A]
-  set pad [[[$input getNet] getFirstOutput] getInst]
-  if {![string match core_clock_pad* [$pad getName]]} { error "expected a pad before [$buffer getName], found [$pad getName]" }
-  set pad_net [$input getNet]
-  set feed [[$pad findITerm A] getNet]
-  $input disconnect
-  $input connect $feed
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-}
-
 # Returns {port_buffer_master pad_cell error}, pad_cell empty for no pad; leaves the netlist as it
 # found it.
 proc core_latency_choose {log} {
@@ -293,7 +271,7 @@ proc core_latency_choose {log} {
       $buffer swapMaster [$db findMaster $size]
       lappend tried [list $size $cell [core_means]]
     }
-    core_pad_remove $buffer
+    unhook_pad [$buffer findITerm A] core_clock_pad*
   }
   $buffer swapMaster [$db findMaster $master]
   # The port net has lost its extracted wire once a pad went in; routed, the pad's two nets come
