@@ -44,11 +44,12 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.key | $(BUILD)/8_cts.odb
 # extraction, flavour swaps in func and then in shift, and hold buffers for what is left, each in
 # a session of its own. Each session lists its changes in 9_eco_*.changes. A session whose router
 # stops on a pin without access point names the pin's cell in its marker file's .access list and
-# is started again, at most three times (flow/eco_route.tcl).
+# is started again, at most three times (flow/eco_route.tcl). A restart takes the latency trims that
+# the first attempt chose, from 9_eco_slew.trims.
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.key | $(BUILD)/9_route.odb
 	ECO_INPUT=$(BUILD)/9_route.odb ECO_SPEF=$(BUILD)/9_route.spef \
 		$(OPENROAD) -log $(BUILD)/9_eco_extract_route.log flow/extract.tcl
-	rm -f $(BUILD)/9_eco_slew_drc.rpt.access $(BUILD)/9_eco_drc.rpt.access
+	rm -f $(BUILD)/9_eco_slew_drc.rpt.access $(BUILD)/9_eco_drc.rpt.access $(BUILD)/9_eco_slew.trims
 	for attempt in 1 2 3; do \
 		ECO_INPUT=$(BUILD)/9_route.odb ECO_OUTPUT=$(BUILD)/9_eco_slew.odb \
 			$(OPENROAD) -log $(BUILD)/9_eco_slew.log flow/eco_slew.tcl && break; \

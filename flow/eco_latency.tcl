@@ -326,3 +326,46 @@ proc core_latency_apply {choice log} {
   puts [format "core_clk trim: port buffer %s, pad %s, mean %s" $size [expr {$cell eq {} ? "none" : $cell}] [core_format $means]]
   return [list $added [lsort -unique $touched]]
 }
+
+# Both trims, searched once per input
+# When the router stops on a pin without access point, the session starts again from the same
+# input database (flow/eco_route.tcl), and the search above would take another 14 minutes or so.
+# So the first attempt writes its choices, the wire allowances and its search log to file, with
+# the hashes of the files that the choice reads, and a later attempt with the same hashes takes
+# them from there. The make recipe deletes the file before the first attempt.
+proc latency_trims {log file inputs} {
+  set hashes [lmap line [split [string trim [exec sha256sum {*}$inputs]] \n] { lindex $line 0 }]
+  if {[file exists $file]} {
+    set channel [open $file]
+    set saved [read $channel]
+    close $channel
+    if {[dict get $saved hashes] eq $hashes} {
+      puts $log "# latency trims as searched by an earlier attempt on the same input ([file tail $file])"
+      puts -nonewline $log [dict get $saved search]
+      foreach name {tck_wire core_wire} {
+        if {[dict get $saved $name] ne {}} { set ::$name [dict get $saved $name] }
+      }
+      return [list [dict get $saved tck] [dict get $saved core]]
+    }
+    puts $log "# [file tail $file] is of another input, so the trims are searched again"
+  }
+
+  set channel [open $file.search w+]
+  set tck [tck_latency_choose $channel]
+  set core [core_latency_choose $channel]
+  seek $channel 0
+  set search [read $channel]
+  close $channel
+  file delete $file.search
+  puts -nonewline $log $search
+
+  set saved [dict create hashes $hashes tck $tck core $core search $search]
+  foreach name {tck_wire core_wire} {
+    dict set saved $name [expr {[info exists ::$name] ? [set ::$name] : {}}]
+  }
+  set channel [open $file.tmp w]
+  dict for {name value} $saved { puts $channel [list $name $value] }
+  close $channel
+  file rename -force $file.tmp $file
+  return [list $tck $core]
+}

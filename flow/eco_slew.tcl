@@ -72,11 +72,12 @@ foreach line [split $text \n] {
   dict set nets [get_full_name $net] $net
 }
 
-# The trim of tck's latency is chosen before the incremental route begins and made after the
-# slew buffers (flow/eco_latency.tcl).
+# The latency trims are chosen before the incremental route begins and made after the slew
+# buffers (flow/eco_latency.tcl). An attempt after a router stop takes the first attempt's choice.
 source flow/eco_latency.tcl
-set tck_choice [tck_latency_choose $log]
-set core_choice [core_latency_choose $log]
+lassign [latency_trims $log $::env(BUILD)/9_eco_slew.trims \
+           [list $::env(ECO_INPUT) $::env(BUILD)/9_route.spef flow/kit.tcl flow/clock_pads.tcl \
+              flow/eco_latency.tcl constraints/func.sdc constraints/host_lookup.sdc]] tck_choice core_choice
 
 set count 0
 set added {}
