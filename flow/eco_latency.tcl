@@ -70,6 +70,52 @@ proc latency_format {means targets} {
 proc tck_error {means} { return [latency_error $means $::tck_target] }
 proc tck_format {means} { return [latency_format $means $::tck_target] }
 
+# Wires of the pads
+# A pad's nets get their wires only in the route that follows, so each trial hangs the wire that
+# they will have on them as a load (set_load) and adds its delay to the means. The net that spans
+# the distance of the net that the pads split takes that net's extracted capacitance and Elmore
+# delay: the pad's input net for core_clk, whose pad stands beside its load, and the last pad's
+# output for tck, whose pads stand beside the port buffer. Every other pad net is a via stack up
+# to the clock layers and back (in run rel-1.1 they extracted at 0.08 and 0.09 fF and 83 and
+# 88 ohm, about 0.2 ps into the next pin).
+# Adding back only the split net's delay as its old driver saw it put the estimates of run
+# rel-1.1's trims 1.7 ps (tck) and 1.1 ps (core_clk) under their routed means at SS, mostly because
+# a BUFx2 pad and not the BUFx4 port buffer drives the wire to the TAP clock mux.
+set stub_wire {0.09 0.2}
+
+# {fF ps}: the wire capacitance and the Elmore delay of the net from driver to load, two pins
+proc net_wire {driver load} {
+  set net [get_nets -of_objects $load]
+  set report $::env(BUILD)/9_eco_slew_net.rpt
+  report_net -digits 5 [get_full_name $net] > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  file delete $report
+  # one figure, or the least and the most over the corners
+  if {![regexp {Wire capacitance: ([\d.]+)(-([\d.]+))?} $text -> least - most]} {
+    error "no extracted wire on [get_full_name $net]: $text"
+  }
+  set capacitance [expr {$most eq {} ? $least : $most}]
+  set delay [sta::time_sta_ui [sta::find_elmore $driver $load rise max]]
+  return [list $capacitance $delay]
+}
+
+# Hangs each wire ({db_net {fF ps}}) on its net and returns their delays summed, ps
+proc hang_wires {wires} {
+  set delay 0.0
+  foreach {net wire} $wires {
+    set net [get_nets [$net getName]]
+    set_load [lindex $wire 0] $net
+    set delay [expr {$delay + [lindex $wire 1]}]
+  }
+  return $delay
+}
+
+proc add_delay {means delay} {
+  return [dict map {corner value} $means { expr {$value + $delay} }]
+}
+
 # The mux pin that tck's port buffer drives: the only load of that buffer
 proc tck_leg_pin {} {
   set block [ord::get_db_block]
@@ -105,6 +151,20 @@ proc tck_pad_add {mux_pin location cell index} {
   return $pad
 }
 
+# The wires of the tck pads ahead of the mux pin, hung on their nets; returns their delay, ps.
+# The split net's wire goes after the last pad, and a stub before each pad. Without pads the mux
+# leg is timed the same way, so that every trial and the trim as made read alike.
+proc tck_pad_wires {mux_pin} {
+  set wires [list [$mux_pin getNet] $::tck_wire]
+  set pad [[[$mux_pin getNet] getFirstOutput] getInst]
+  while {[string match tck_leg_pad_* [$pad getName]]} {
+    set input [$pad findITerm A]
+    lappend wires [$input getNet] $::stub_wire
+    set pad [[[$input getNet] getFirstOutput] getInst]
+  }
+  return [hang_wires $wires]
+}
+
 # The trim that brings the mean nearest release 1.0's, found by trying each candidate and taking it
 # out again. It runs before the incremental route begins, and leaves the netlist as it found it.
 # Returns {mux_master pad_count pad_cell error}, with a pad count of 0 for no pad.
@@ -125,8 +185,11 @@ proc tck_latency_choose {log} {
     return [list $mux_master 0 {} [tck_error $start]]
   }
 
-  # Candidates: the mux in each flavour, and up to three equal pads of BUFx2 in each flavour. Each
-  # is timed on the extraction; the unrouted pad nets are a few um long.
+  set ::tck_wire [net_wire [get_pins [$port_buffer getName]/Y] [get_pins [string map {[ \\[ ] \\]} [$mux getName]]/[[$mux_pin getMTerm] getName]]]
+  puts $log [format "# tck: the port buffer's net has %.3f fF of wire and %.2f ps of delay, which go after the last pad" {*}$::tck_wire]
+
+  # Candidates: the mux in each flavour, and up to three equal pads of BUFx2 in each flavour, each
+  # timed on the extraction with the pads' wires (tck_pad_wires).
   regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $mux_master -> stem
   set muxes [lmap flavour {R L SL} { string cat $stem $flavour }]
   set pad_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
@@ -134,26 +197,26 @@ proc tck_latency_choose {log} {
   set pads {}
   for {set count 0} {$count <= 3} {incr count} {
     if {$count > 0} { lappend pads [tck_pad_add $mux_pin $location [lindex $pad_cells 0] $count] }
+    set wire_delay [tck_pad_wires $mux_pin]
     foreach cell [expr {$count ? $pad_cells : {{}}}] {
       foreach pad $pads { $pad swapMaster [$db findMaster $cell] }
       foreach master $muxes {
         $mux swapMaster [$db findMaster $master]
-        lappend tried [list $master $count $cell [tck_means]]
+        lappend tried [list $master $count $cell [add_delay [tck_means] $wire_delay]]
       }
     }
   }
-  foreach pad $pads { unhook_pad $mux_pin tck_leg_pad_* }
+  # The split net keeps no extraction once a pad went in, so it goes back with its wire as a load.
+  foreach pad $pads {
+    set_load 0 [get_nets [[$mux_pin getNet] getName]]
+    unhook_pad $mux_pin tck_leg_pad_*
+  }
+  hang_wires [list [$mux_pin getNet] $::tck_wire]
   $mux swapMaster [$db findMaster $mux_master]
 
-  # The port buffer's net has lost its extracted wire once a pad went in, and the pads' nets have
-  # none yet. Routed, they come to about that wire, so its delay at each corner, read now with the
-  # netlist as it was, is added to every trial with pads.
-  set ::tck_wire [dict map {corner value} [tck_means] { expr {[dict get $start $corner] - $value} }]
-  puts $log [format "# tck: the port buffer's extracted wire adds %s ps" [join [dict values $::tck_wire] " and "]]
   set scored {}
   foreach entry $tried {
     lassign $entry master count cell means
-    if {$count} { set means [dict map {corner value} $means { expr {$value + [dict get $::tck_wire $corner]} }] }
     set changes [expr {$count + ($master ne $mux_master)}]
     lappend scored [list [tck_error $means] $changes $master $count $cell]
     puts $log [format "  tried mux %s, %d pads %s: %s" $master $count $cell [tck_format $means]]
@@ -187,8 +250,8 @@ proc tck_latency_apply {choice log} {
   set pads {}
   for {set index 1} {$index <= $count} {incr index} { lappend pads [tck_pad_add $mux_pin $location $cell $index] }
   $mux swapMaster [$db findMaster $master]
-  set means [tck_means]
-  if {$count} { set means [dict map {corner value} $means { expr {$value + [dict get $::tck_wire $corner]} }] }
+  set wire_delay [tck_pad_wires $mux_pin]
+  set means [add_delay [tck_means] $wire_delay]
   if {abs([tck_error $means] - $error) > 0.01} { error "tck trim: the chosen trim reads [tck_format $means] when made" }
   puts $log "tck: mux $mux_master -> $master, $count pads $cell: [tck_format $means]"
   puts [format "tck trim: mux %s, %d pads %s, mean %s" $master $count $cell [tck_format $means]]
@@ -211,8 +274,13 @@ proc tck_latency_apply {choice log} {
 # clock port and its port buffer, and the port buffer's size, which also sets the load on the
 # port's driving cell. Each pairing is timed on the extraction, and the one that leaves the mean
 # nearest at the worse of SS and FF is made.
+# A port buffer of another size has new pins, so the ECO routes its trunk to the root again. In run
+# rel-1.1 the trunk came back with more vias and 3% more capacitance (12.18 against 11.79 fF),
+# which put 0.7 ps at SS and 0.6 ps at FF on every sink, so a trial that resizes the port buffer
+# carries that much.
 
 set core_tolerance 2.0
+set trunk_reroute {slow 0.7 fast 0.6}
 
 proc core_means {} {
   sta::delays_invalid
@@ -245,6 +313,24 @@ proc core_pad_add {buffer cell} {
   return $pad
 }
 
+# The means of a trial, ps: with the port net's wire (and the pad's stub when there is a pad) hung
+# on their nets, and with the trunk's new route when the port buffer (once of size master) has
+# another size
+proc core_trial_means {buffer master} {
+  set input [$buffer findITerm A]
+  set driver [[$input getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match core_clock_pad* [[$driver getInst] getName]]} {
+    set delay [hang_wires [list [[[$driver getInst] findITerm A] getNet] $::core_wire [$input getNet] $::stub_wire]]
+  } else {
+    set delay [hang_wires [list [$input getNet] $::core_wire]]
+  }
+  set means [add_delay [core_means] $delay]
+  if {[[$buffer getMaster] getName] ne $master} {
+    set means [dict map {corner value} $means { expr {$value + [dict get $::trunk_reroute $corner]} }]
+  }
+  return $means
+}
+
 # Returns {port_buffer_master pad_cell error}, pad_cell empty for no pad; leaves the netlist as it
 # found it.
 proc core_latency_choose {log} {
@@ -258,30 +344,32 @@ proc core_latency_choose {log} {
     puts $log "# core_clk: no trim, within $core_tolerance ps at both corners"
     return [list $master {} [core_error $start]]
   }
+  set ::core_wire [net_wire [sta::get_port_pin [get_ports core_clk]] [get_pins [$buffer getName]/A]]
+  puts $log [format "# core_clk: the port net has %.3f fF of wire and %.2f ps of delay, which stay ahead of the pad" {*}$::core_wire]
+
   set sizes {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
   set pads {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
   set tried {}
   foreach size $sizes {
     $buffer swapMaster [$db findMaster $size]
-    lappend tried [list $size {} [core_means]]
+    lappend tried [list $size {} [core_trial_means $buffer $master]]
   }
   foreach cell $pads {
     set pad [core_pad_add $buffer $cell]
     foreach size $sizes {
       $buffer swapMaster [$db findMaster $size]
-      lappend tried [list $size $cell [core_means]]
+      lappend tried [list $size $cell [core_trial_means $buffer $master]]
     }
+    set_load 0 [get_nets [[[$buffer findITerm A] getNet] getName]]
     unhook_pad [$buffer findITerm A] core_clock_pad*
   }
   $buffer swapMaster [$db findMaster $master]
-  # The port net has lost its extracted wire once a pad went in; routed, the pad's two nets come
-  # to about that wire, so its delay is added back to every trial with a pad.
-  set ::core_wire [dict map {corner value} [core_means] { expr {[dict get $start $corner] - $value} }]
-  puts $log [format "# core_clk: the port net's extracted wire adds %s ps" [join [dict values $::core_wire] " and "]]
+  # The port net keeps no extraction once a pad went in, so it goes back with its wire as a load.
+  hang_wires [list [[$buffer findITerm A] getNet] $::core_wire]
+
   set scored {}
   foreach entry $tried {
     lassign $entry size cell means
-    if {$cell ne {}} { set means [dict map {corner value} $means { expr {$value + [dict get $::core_wire $corner]} }] }
     set changes [expr {($cell ne {}) + ($size ne $master)}]
     lappend scored [list [core_error $means] $changes $size $cell]
     puts $log [format "  tried port buffer %s, pad %s: %s" $size [expr {$cell eq {} ? "none" : $cell}] [core_format $means]]
@@ -319,8 +407,7 @@ proc core_latency_apply {choice log} {
     lappend touched [$out getName]
     lappend added $pad
   }
-  set means [core_means]
-  if {$cell ne {}} { set means [dict map {corner value} $means { expr {$value + [dict get $::core_wire $corner]} }] }
+  set means [core_trial_means $buffer $master]
   if {abs([core_error $means] - $error) > 0.01} { error "core_clk trim: the chosen trim reads [core_format $means] when made" }
   puts $log "core_clk: port buffer $master -> $size, pad [expr {$cell eq {} ? "none" : $cell}]: [core_format $means]"
   puts [format "core_clk trim: port buffer %s, pad %s, mean %s" $size [expr {$cell eq {} ? "none" : $cell}] [core_format $means]]
