@@ -780,7 +780,9 @@ In each corner the flat run reads ``final.odb`` with its SPEF and the model
 run reads the LEF and Liberty model, each in its own session. The check
 compares the slack of every port, and a group fails when one of its ports
 differs by more than the tolerance or has no slack, or when a table cannot
-be read.
+be read. The check also fails when the flat setup slack of the worst request
+input at SS is below release 1.1's 73.25 ps, so that no later release leaves
+the parser less margin than 1.1 did.
 
 .. list-table::
    :header-rows: 1

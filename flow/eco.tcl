@@ -153,27 +153,57 @@ if {$mode eq "func"} {
   close $file
 }
 
+# Every cell of the given paths one flavour faster; returns {inst old_master} for each swap
+proc swap_faster {path_ends} {
+  global slvt_cells slvt_limit logic_cells
+  set swapped {}
+  foreach path_end $path_ends {
+    foreach inst [path_cells $path_end] {
+      if {[dict exists $swapped [$inst getName]]} continue
+      set master [next_flavour [[$inst getMaster] getName] faster]
+      if {$master eq {}} continue
+      if {[string match *_SL $master] && $slvt_cells + 1 > $slvt_limit * $logic_cells} continue
+      dict set swapped [$inst getName] [list $inst [swap $inst $master]]
+    }
+  }
+  return [dict values $swapped]
+}
+
 # setup by faster flavours
 # Each round moves every cell of each failing path one flavour faster, then takes back the swaps
 # that cost hold.
 set setup_swaps 0
 if {$mode eq "func"} {
   for {set round 1} {$round <= 6} {incr round} {
-    set swapped {}
-    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1] {
-      foreach inst [path_cells $path_end] {
-        if {[dict exists $swapped [$inst getName]]} continue
-        set master [next_flavour [[$inst getMaster] getName] faster]
-        if {$master eq {}} continue
-        if {[string match *_SL $master] && $slvt_cells + 1 > $slvt_limit * $logic_cells} continue
-        dict set swapped [$inst getName] [list $inst [swap $inst $master]]
-      }
-    }
-    if {![dict size $swapped]} break
-    set kept [keep_unless_hold_fails setup [dict values $swapped]]
+    set swapped [swap_faster [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1]]
+    if {![llength $swapped]} break
+    set kept [keep_unless_hold_fails setup $swapped]
     incr setup_swaps $kept
     report_state "$mode setup round $round, $kept swaps"
     if {$kept == 0} break
+  }
+}
+
+# Request inputs
+# The parser launches a request at our mean register latency, and the parent's model check times
+# the path without derates, so a request path keeps about 50 ps more there than in our own timing
+# at SS (release 1.1: +23.1 ps at sign-off and 73.3 ps in the parent on req_data[63]). These paths
+# are taken to 40 ps here, about 90 ps in the parent against 86.5 ps in release 1.0, and their
+# cells are kept from the hold swaps.
+set request_target 40.0
+set request_swaps 0
+if {$mode eq "func"} {
+  set requests [get_ports {req_valid req_data[*]}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set swapped [swap_faster [find_timing_paths -from $requests -path_delay max -slack_max $request_target -group_path_count 100 -endpoint_path_count 1]]
+    if {![llength $swapped]} break
+    set kept [keep_unless_hold_fails request $swapped]
+    incr request_swaps $kept
+    report_state "$mode request round $round, $kept swaps"
+    if {$kept == 0} break
+  }
+  foreach path_end [find_timing_paths -from $requests -path_delay max -slack_max [expr {$request_target + $setup_floor}] -group_path_count 100 -endpoint_path_count 1] {
+    foreach inst [path_cells $path_end] { dict set protected [$inst getName] 1 }
   }
 }
 
@@ -258,8 +288,8 @@ if {$mode eq "func"} {
   close $file
 }
 
-puts $log "# $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
-puts "ECO $mode: $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
+puts $log "# $setup_swaps setup, $request_swaps request, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
+puts "ECO $mode: $setup_swaps setup, $request_swaps request, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
 report_state "$mode after"
 close $log
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}

@@ -31,6 +31,10 @@ GROUPS = {
 # path. A wrong output arc moves setup and hold alike, so the setup bound catches it.
 TOLERANCE = {("in", "setup"): 5.0, ("in", "hold"): 5.0, ("out", "setup"): 10.0, ("out", "hold"): 25.0}
 
+# The parser's own setup margin at the request inputs, flat at SS, ps: a release keeps at least
+# release 1.1's (73.25 ps on req_data[63] in run rel-1.1).
+FLOOR = {("slow", "request", "setup"): 73.25}
+
 HEADER = re.compile(r"^# (flat|model) (slow|fast), slack in ps, - where unconstrained$")
 MEAN = re.compile(r"^mean (core_clk|tck) (-?\d+\.\d+)$")
 PORT = re.compile(r"^port (\S+) (-?\d+\.\d+|-) (-?\d+\.\d+|-)$")
@@ -95,6 +99,10 @@ for corner in CORNERS:
                 continue
             worst_flat = min(row[1] for row in rows)
             worst_model = min(row[2] for row in rows)
+            floor = FLOOR.get((corner, group, check))
+            if floor is not None and worst_flat < floor:
+                failures.append(f"{corner} {group} {check}: flat worst {worst_flat:.2f} ps, less than the "
+                                f"{floor} ps that the parent keeps")
             port, _, _, difference = max(rows, key=lambda row: abs(row[3]))
             status = "FAIL" if abs(difference) > limit else "ok"
             print(f"{corner:6}  {group:8}  {check:5}  {worst_flat:9.2f}  {worst_model:9.2f}  {difference:+10.2f}  "
