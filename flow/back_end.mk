@@ -11,10 +11,11 @@ route: $(BUILD)/9_route.odb
 eco: $(BUILD)/9_eco.odb
 final: $(BUILD)/final.odb
 
-inputs_8_cts = $(BUILD)/$(CTS_INPUT_STAGE).key flow/kit.tcl flow/cts.tcl flow/hold.tcl flow/cts_report.tcl $(SDC)
+inputs_8_cts = $(BUILD)/$(CTS_INPUT_STAGE).key flow/kit.tcl flow/clock_pads.tcl flow/cts.tcl flow/hold.tcl \
+	flow/cts_report.tcl $(SDC)
 inputs_9_route = $(BUILD)/8_cts.key flow/kit.tcl flow/route.tcl $(SDC)
 inputs_9_eco = $(BUILD)/9_route.key flow/kit.tcl flow/extract.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/eco.tcl \
-	flow/eco_buffers.tcl flow/eco_latency.tcl flow/control_regions.tcl $(SDC)
+	flow/eco_buffers.tcl flow/clock_pads.tcl flow/eco_latency.tcl flow/control_regions.tcl $(SDC)
 inputs_10_final = $(BUILD)/9_eco.key flow/kit.tcl flow/finish.tcl $(SDC)
 
 $(BUILD)/8_cts.key: $(BUILD)/$(CTS_INPUT_STAGE).key
@@ -43,11 +44,12 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.key | $(BUILD)/8_cts.odb
 # extraction, flavour swaps in func and then in shift, and hold buffers for what is left, each in
 # a session of its own. Each session lists its changes in 9_eco_*.changes. A session whose router
 # stops on a pin without access point names the pin's cell in its marker file's .access list and
-# is started again, at most three times (flow/eco_route.tcl).
+# is started again, at most three times (flow/eco_route.tcl). A restart takes the latency trims that
+# the first attempt chose, from 9_eco_slew.trims.
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.key | $(BUILD)/9_route.odb
 	ECO_INPUT=$(BUILD)/9_route.odb ECO_SPEF=$(BUILD)/9_route.spef \
 		$(OPENROAD) -log $(BUILD)/9_eco_extract_route.log flow/extract.tcl
-	rm -f $(BUILD)/9_eco_slew_drc.rpt.access $(BUILD)/9_eco_drc.rpt.access
+	rm -f $(BUILD)/9_eco_slew_drc.rpt.access $(BUILD)/9_eco_drc.rpt.access $(BUILD)/9_eco_slew.trims
 	for attempt in 1 2 3; do \
 		ECO_INPUT=$(BUILD)/9_route.odb ECO_OUTPUT=$(BUILD)/9_eco_slew.odb \
 			$(OPENROAD) -log $(BUILD)/9_eco_slew.log flow/eco_slew.tcl && break; \

@@ -2,6 +2,7 @@
 
 read_db $::env(CTS_INPUT)
 source flow/kit.tcl
+source flow/clock_pads.tcl
 read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
@@ -178,6 +179,12 @@ estimate_parasitics -placement
 # branch speeds up more at FF than at SS, which would move the mean latency off release 1.0's at
 # one corner or the other. The spare groups' branches keep theirs too, since func timing sees no
 # clock behind their shut gates.
+# The drain pointer's branch (u_stash.read_clk) keeps its cells as well, and so does the ungated
+# leaf that feeds its gate. The pointer launches the 96:1 drain read into the drain read register
+# through about 700 ps of logic. Sized, its clock came 14 ps later than in release 1.0 and the
+# register's 13 ps earlier, and setup at SS fell to +5.0 ps on u_stash.read_select[73] to
+# u_stash.read_key[16]. The pointer steps on about 3% of the cycles, so these cells cost next to no
+# power. The leaf also clocks the engine's write gate, whose enable check loses 7 ps.
 set tree_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
   BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set leaf_slew 40.0
@@ -234,12 +241,14 @@ proc drives_sinks {inst} {
   return 0
 }
 
+set drain_gate_clock [[$block findInst u_stash.u_read_gate.u_icg] findITerm CLK]
 set levels [dict create]
 set sinks_of [dict create]
 set first_arrival [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-  if {[regexp {tap_clk|u_stash\.g_entry|u_frontend\.g_queue|u_mbist\.g_status|g_spare} [$inst getName]]} continue
+  if {[regexp {tap_clk|u_stash\.g_entry|u_stash\.read_clk|u_frontend\.g_queue|u_mbist\.g_status|g_spare} [$inst getName]]} continue
+  if {[[$inst findITerm Y] getNet] eq [$drain_gate_clock getNet]} continue
   dict lappend levels [tree_depth $inst] $inst
   dict set sinks_of $inst [tree_sinks $inst]
   foreach pin [dict get $sinks_of $inst] {
@@ -373,21 +382,6 @@ proc try_pad {cell} {
   estimate_parasitics -placement
 }
 
-# remove_buffers would take the port buffer with the pad, so the pad is unhooked by hand
-proc remove_last_pad {} {
-  global input_buffer
-  set input [$input_buffer findITerm A]
-  set pad [[[$input getNet] getFirstOutput] getInst]
-  if {![string match clock_root_pad* [$pad getName]]} { error "expected a pad before [$input_buffer getName], found [$pad getName]" }
-  set pad_net [$input getNet]
-  set feed [[$pad findITerm A] getNet]
-  $input disconnect
-  $input connect $feed
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $pad_net
-  estimate_parasitics -placement
-}
-
 set root_pads 0
 while {$root_pads < 8} {
   set error_now [expr {abs([mean_register_arrival] - $register_target)}]
@@ -395,7 +389,8 @@ while {$root_pads < 8} {
   foreach cell {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL} {
     try_pad $cell
     set error_with [expr {abs([mean_register_arrival] - $register_target)}]
-    remove_last_pad
+    unhook_pad [$input_buffer findITerm A] clock_root_pad*
+    estimate_parasitics -placement
     if {$error_with < $error_now && ($best eq {} || $error_with < [lindex $best 1])} { set best [list $cell $error_with] }
   }
   if {$best eq {}} break

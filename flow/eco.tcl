@@ -25,14 +25,16 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Targets in ps
-# Setup is taken to 14.5 ps, release 1.0's margin, and hold to 4 ps. The data pins of the control
-# registers are taken to one spare stage (54.0 ps at SS, the slowest gate of the spare mix into 5 um
-# of M2) and 4 ps more, so that a metal-only fix there still closes. A hold swap keeps 20 ps of setup through the cell, and
-# a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25% limit.
+# Setup is taken to 15 ps, about release 1.0's margin at SS, and hold to 4 ps. At a 5 ps target the
+# routed database of release 1.1 (+5.0 ps) got no swap. The data pins of the control registers are
+# taken to one spare stage (54.0 ps at SS, the slowest gate of the spare mix into 5 um of M2) and
+# 4 ps more, so that a metal-only fix there still closes. A hold swap keeps 20 ps of setup through
+# the cell, and a setup swap keeps 4 ps of hold. SLVT stays under 20% of the cells, below the 25%
+# limit.
 # Hold aims at 3 ps at sign-off. The extra 1 ps covers the port paths, because one reference
 # register serves both corners here where sign-off picks one for each. On the rel-1.0 database
 # this read them up to 0.2 ps (FF) and 0.4 ps (SS) better than sign-off.
-set setup_target 14.5
+set setup_target 15.0
 set hold_target 4.0
 set control_target 58.0
 set setup_floor 20.0
@@ -157,6 +159,22 @@ if {$mode eq "func"} {
   close $file
 }
 
+# Every cell of the given paths one flavour faster; returns {inst old_master} for each swap
+proc swap_faster {path_ends} {
+  global slvt_cells slvt_limit logic_cells
+  set swapped {}
+  foreach path_end $path_ends {
+    foreach inst [path_cells $path_end] {
+      if {[dict exists $swapped [$inst getName]]} continue
+      set master [next_flavour [[$inst getMaster] getName] faster]
+      if {$master eq {}} continue
+      if {[string match *_SL $master] && $slvt_cells + 1 > $slvt_limit * $logic_cells} continue
+      dict set swapped [$inst getName] [list $inst [swap $inst $master]]
+    }
+  }
+  return [dict values $swapped]
+}
+
 # setup by faster flavours
 # Each round moves every cell of each failing path one flavour faster, then takes back the swaps
 # that cost hold. The control registers' data pins come first, to their own target.
@@ -172,31 +190,45 @@ dict for {region insts} [control_registers] {
 set setup_swaps 0
 if {$mode eq "func"} {
   for {set round 1} {$round <= 12} {incr round} {
-    set swapped {}
     if {$round <= 6} {
       set path_ends [find_timing_paths -path_delay max -to $control_pins -slack_max $control_target -group_path_count 1000 -endpoint_path_count 1]
     } else {
       set path_ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1]
     }
-    foreach path_end $path_ends {
-      foreach inst [path_cells $path_end] {
-        if {[dict exists $swapped [$inst getName]]} continue
-        set master [next_flavour [[$inst getMaster] getName] faster]
-        if {$master eq {}} continue
-        if {[string match *_SL $master] && $slvt_cells + 1 > $slvt_limit * $logic_cells} continue
-        dict set swapped [$inst getName] [list $inst [swap $inst $master]]
-      }
-    }
-    if {![dict size $swapped]} {
+    set swapped [swap_faster $path_ends]
+    if {![llength $swapped]} {
       if {$round <= 6} { set round 6 } else break
       continue
     }
-    set kept [keep_unless_hold_fails setup [dict values $swapped]]
+    set kept [keep_unless_hold_fails setup $swapped]
     incr setup_swaps $kept
     report_state "$mode setup round $round, $kept swaps"
     if {$kept == 0} {
       if {$round <= 6} { set round 6 } else break
     }
+  }
+}
+
+# Request inputs
+# The parser launches a request at our mean register latency, and the parent's model check times
+# the path without derates, so a request path keeps about 50 ps more there than in our own timing
+# at SS (release 1.1: +23.1 ps at sign-off and 73.3 ps in the parent on req_data[63]). These paths
+# are taken to 40 ps here, about 90 ps in the parent against 86.5 ps in release 1.0, and their
+# cells are kept from the hold swaps.
+set request_target 40.0
+set request_swaps 0
+if {$mode eq "func"} {
+  set requests [get_ports {req_valid req_data[*]}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set swapped [swap_faster [find_timing_paths -from $requests -path_delay max -slack_max $request_target -group_path_count 100 -endpoint_path_count 1]]
+    if {![llength $swapped]} break
+    set kept [keep_unless_hold_fails request $swapped]
+    incr request_swaps $kept
+    report_state "$mode request round $round, $kept swaps"
+    if {$kept == 0} break
+  }
+  foreach path_end [find_timing_paths -from $requests -path_delay max -slack_max [expr {$request_target + $setup_floor}] -group_path_count 100 -endpoint_path_count 1] {
+    foreach inst [path_cells $path_end] { dict set protected [$inst getName] 1 }
   }
 }
 
@@ -281,8 +313,8 @@ if {$mode eq "func"} {
   close $file
 }
 
-puts $log "# $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
-puts "ECO $mode: $setup_swaps setup, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
+puts $log "# $setup_swaps setup, $request_swaps request, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
+puts "ECO $mode: $setup_swaps setup, $request_swaps request, $slew_swaps slew and $hold_swaps hold swaps, SLVT $slvt_cells of $logic_cells cells"
 report_state "$mode after"
 close $log
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew}
