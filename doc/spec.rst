@@ -1374,8 +1374,9 @@ store the complement, so that QN gives the bit.
      - The new bit at QN, 0 after a reset
      - Core group nearest to the buffer of ``res_data[29]``
    * - ``ICGx1``
-     - Enable moved to the net on the enable pin of
-       ``u_merge.u_result_gate``, so the flop loads with ``res_data``
+     - ENA moved to the net on the enable pin of
+       ``u_merge.u_result_gate`` and ``scan_en`` to SE, so the flop loads
+       with ``res_data``
      - Same group
 
 The buffer's input then moves from the tie net to the flop's QN. The new path
@@ -1474,7 +1475,7 @@ enable net gives the select. We store the complement, so QN gives the new
      - The new ``carry_hit`` at QN
      - Core group nearest to ``u_engine.carry_hit``
    * - ``ICGx1``
-     - Enable moved to the group's tie-high cell
+     - ENA moved to the group's tie-high cell and ``scan_en`` to SE
      - Same group
    * - ``INVx1``
      - Complement of the select, the net on the enable pin of

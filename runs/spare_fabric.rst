@@ -96,6 +96,102 @@ is hung on a tap of the finished tree near it, chosen for an arrival 30 ps
 ahead of the register mean. The builder then saw 167 sinks again, and the
 mean came to 276.3 ps against the 274.3 ps target.
 
+Setup margin at SS
+------------------
+
+Release 1.1 signed off at +5.0 ps at SS in ``func`` and ``mbist``. The study
+below read its database with sign-off's SS parasitics and release 1.0's
+beside it. Only one endpoint was under +10 ps, ``u_stash.read_select[73]``
+to ``u_stash.read_key[16]`` (the drain read), at +5.02 ps, and the next were
+the other drain-read bits at +12.87 to +14.54 ps and the stash compare from
++16.32 ps. The whole loss on the worst path is clock skew:
+
+=============================  ==========  ==========  =====================
+part of the worst path         1.0 (ps)    1.1 (ps)    effect on slack (ps)
+=============================  ==========  ==========  =====================
+launch clock                   265.88      279.86      -14.0
+capture clock                  242.94      230.28      -12.7
+CRPR                                                   -0.7
+data path                      715.75      715.32      +0.4
+setup time                                             +2.6
+slack                          +29.27      +5.02
+=============================  ==========  ==========  =====================
+
+About 19 ps of it comes from the two ungated leaves that feed the gates of
+the two registers. The tree sizing of release 1.1 took the launch side's
+leaf from ``BUFx8`` to ``BUFx4`` (+7.9 ps, just inside its 8 ps rule) and
+the capture side's to ``BUFx6f`` (8.7 ps earlier). The rule refuses a size
+only when it makes a sink later, and judges each buffer alone. The ECO's 5 ps
+target then made no swap at all on that database.
+
+Two changes are on main, judged on release 1.1's database and not yet in a
+full run:
+
+=====================================================  ===========================================  ====================  ==============================
+change                                                 judged by                                    worst setup SS (ps)   logic power, TT estimate (mW)
+=====================================================  ===========================================  ====================  ==============================
+release 1.1 as released                                sign-off's extraction                        +5.02                 16.065
+ECO setup target 15 ps                                 the ECO again on 1.1's routed database       +16.32                16.065
+drain pointer's branch and its gate's leaf unsized     clock tree, global route, cells swapped in   +16.32 (path +18.83)  16.068
+                                                       1.1's routed database
+both branches of the drain read unsized                as above                                     +13.85                16.230
+=====================================================  ===========================================  ====================  ==============================
+
+The second line made 26 swaps, left hold as it was and took SLVT from
+19.04% to 19.08%. At global route the drain-read path read +21.6 against
++14.8 ps with the unsized branch, 8 ps of the 15 ps skew gain going to other
+routes of its data nets. A two-sided 8 ps window in the sizing moved the
+drain read little (skew 39.2 to 37.2 ps) and the FF mean 1.3 ps later, and
+was dropped. The stash compare, now the worst group, was not worked on.
+
+Open items of release 1.1
+-------------------------
+
+* The pad unhook code is one procedure (``flow/clock_pads.tcl``). On release
+  1.1's inputs the clock-tree stage wrote ``8_cts_func.odb`` byte for byte as
+  run rel-1.1 did (1 thread), and the slew session chose the same trims.
+* A route restart after DRT-1231 reads the trims of the first attempt back
+  from ``9_eco_slew.trims``, with the hashes of the files the search reads.
+  On release 1.1's routed database (route left out) the restart took 1 s for
+  the trims against 1,514 s for the search.
+* The latency trims hang on their pads' nets the wire that routing gives
+  them. Release 1.1's trims now estimate ``core_clk`` at 267.41 and 176.47 ps
+  at SS and FF against 267.31 and 176.37 ps routed (the old estimate read
+  266.25 and 175.55 ps). Routed and extracted on release 1.1's routed
+  database (run open-trim-route, 3 threads), the new trims read ``core_clk``
+  +3.53 and -2.26 ps and ``tck`` -0.03 and +2.40 ps from release 1.0, so
+  ``core_clk`` at SS is still 0.5 ps over the 3 ps aim. With these cells the
+  mean moves about 1.7 times as much at SS as at FF, and the best trim would
+  read +3.11 and -2.77 ps.
+* Request inputs. In the timing-model check's parent, the four worst request
+  pins of release 1.1 (``req_data[63]``, ``[61]``, ``[62]``, ``req_valid``)
+  all end at the ``u_frontend.req_ready`` flop through one ``AO221``, which
+  synthesis made RVT where 1.0 had it SLVT (+20.9 ps), and that flop's clock
+  came 6.1 ps earlier. ``req_data[0]`` to ``[44]`` lost 28 to 34 ps mostly to
+  capture registers clocked earlier against the mean. The ECO's func session
+  now takes request paths to 40 ps at SS and keeps their cells from hold
+  swaps. On release 1.1's database it made 4 swaps, and the parent's worst
+  request setup went from 73.25 to 104.43 ps at SS. ``make check-model``
+  fails below 73.25 ps; it failed on a copy of its tables with 73.10 ps.
+
+The check on a bad database
+---------------------------
+
+``make spare-cells`` was run on a copy of run fab-t1's stitched database
+(``7_scan_stitch.odb``, placement parasitics) with the 16 cells of
+``g_spare[12]`` removed, beside the unbroken copy, which passes every check::
+
+  spare groups: 64 core and 2 TAP of 65 and 2, logic clusters: 45; 66 groups and 45 clusters complete
+  SPARE-CELLS FAIL: every spare group and cluster complete, 1 found
+    g_spare[12] has no cells
+    worst 27.70 um at place6468, limit 15 um
+  SPARE-CELLS FAIL: every standard cell within 15.0 um of a complete group, 354 found
+
+Copies of an earlier stitched database of this work, with one NAND input
+taken off its tie and with a lockup latch bypassed, failed on exactly those
+(``u_nand_0/A is not on the tie-low of g_spare[3]``, and the chain entering
+``g_spare[0]`` without a lockup latch).
+
 Run fab-t1
 ----------
 

@@ -85,7 +85,8 @@ command, which the project needs and does not contain: only its
 | `make power-window` | the RTL testbench with a bound probe; fails unless cycles 200 and 3400 of the full-rate loop of `test=workload` fall at the `[power]` window of the sign-off configuration |
 | `make latency-match` | the mean register latency of every clock, mode and corner in sign-off's report against release 1.0's (`scripts/latency_reference.tsv`); fails beyond 5 ps |
 | `make power-estimate` | power at TT by class of any stage's database on a sign-off run's activity, for judging a tree before routing |
-| `make pictures` | two pictures of the final database: cells by top-level unit, and the clock network by level |
+| `make pictures` | three pictures of the final database: cells by top-level unit, the clock network by level, and the spare cells over the units |
+| `make spare-cells` | the spare fabric on the final database (every group and cluster complete, tied, unloaded, on the chains, fixed, within its reach) and the control registers' setup slack at SS against one spare stage, on sign-off's parasitics |
 | `make signoff` | every stage from a clean build to GDS and the hand-off views, then `signoff run signoff/host_lookup.toml` and the project's own checks |
 
 Stages are redone when the content of their inputs changes (each stage keeps
@@ -105,9 +106,9 @@ function, bench and every sign-off result of release 1.0 and takes 18.4% less po
 
 Commits after 1bff6d5 up to 5bd4e35 change documents and run records only,
 and none is an input of a flow stage, so `make signoff` at 5bd4e35 rebuilds
-the release database. Later commits on main add only the records of the
-release verdict and CI. A released design rebuilds from its own commit:
-check out 38da467 for release 1.0.
+the release 1.1 database. A released design rebuilds from its own commit:
+check out 5bd4e35 for release 1.1 and 38da467 for release 1.0. Main has
+moved on to release 1.2 (below), so a build of main is not release 1.1.
 
 What release 1.1 changed:
 
@@ -130,27 +131,43 @@ What release 1.1 changed:
   router finds a pin without access point (DRT-1231), clearing that cell's
   wires first (up to three attempts).
 
-Open on main, none of which fails a check:
+### Release 1.2 on main, not signed off
 
-* Setup at SS is +5.0 ps in `func` and `mbist`, against +14.5 ps in 1.0.
-  The worst path ends at the stash's drain read register, whose clock the
-  power-sized tree delivers 49.6 ps before the launching flop's, and the
-  ECO's threshold-voltage swaps stop at their 5 ps target.
-* The mean of `core_clk` at SS is 4.0 ps above release 1.0's, against the
-  5 ps bound. The trim's allowance for the wires of its pads was about 1 ps
-  short.
-* When the ECO's route restarts on a pin without access point, the slew
-  session repeats its latency search (about 14 minutes); release run
-  rel-1.1 met it once and routed clean on the second attempt.
-* Clock gating in the RTL for registers that load on every cycle without
-  need was tried and held back: its setup loss on the stash compare was not
-  traced (record *Power recovery*). The release has no RTL change.
-* The parent keeps 73.3 ps of setup at SS on the worst request input in the
-  timing-model check, against 86.5 ps in release 1.0 (*Integration notes*,
-  Timing model against flat timing).
-* The code that unhooks a clock pad stands three times in `flow/cts.tcl`
-  and `flow/eco_latency.tcl`; it was left so that the release's flow files
-  are those that ran.
+Main carries the work for release 1.2: a spare-cell fabric in the base
+layers, so that a later functional fix can be made in the metal layers
+alone, and the setup margin at SS taken back (goals of at least +10 ps in
+`func` and `mbist` in `signoff/host_lookup.toml`). The function, ports,
+outline and the locked release 1.0 bench do not change. Release 1.2 needs one
+clean `make signoff` of main, which has not been run yet, so release 1.1
+stays the current release.
+
+* Spare cells (specification, Spare cells): 67 groups from the RTL
+  (`spare_group`, 16 cells each: two `SDFHx1` behind their own clock gate,
+  ten x1 gates and a buffer, a tie-low and a tie-high cell), 65 on a lattice
+  that keeps every standard cell within 15 um of a group and 2 on the TAP's
+  clock beside the TAP, and 45 logic clusters made by the flow, which keep
+  every control register of the engine, the front end's decode, the result
+  stage and the TAP within 5 um of spare gates. 1,072 spare cells in the
+  groups and 585 in the clusters, 200.3 um2 in all, counted apart from the
+  function's 29,361 cells after synthesis. They are placed and fixed
+  between a trial and an incremental global placement, sit on the 16 chains
+  behind lockup latches, and `make spare-cells`, part of `make signoff`,
+  checks them on the final database. Picture: `runs/release_1_2_spares.png`.
+* Setup (record *Spare fabric*): the drain pointer's clock branch and its
+  gate's leaf keep the tree builder's cells, the ECO takes setup to 15 ps,
+  the control registers' data pins to one spare stage (54.0 ps) and 4 ps
+  more, and the request inputs to 40 ps.
+* 1.1's open items: one pad unhook procedure (`flow/clock_pads.tcl`); a
+  restart of the ECO's route after DRT-1231 reuses the latency trims of the
+  first attempt; the trims are timed with their pads' wires; `make
+  check-model` fails when the parent's request setup at SS falls below 1.1's
+  73.25 ps.
+
+<<T1 SUMMARY>>
+
+Open on main:
+
+<<T1 OPEN>>
 
 CI (`.ci/run` with an empty `HOME`) passed on 5bd4e35 in 1,662 s at 3
 threads, beside the release run's last checks and `--release`. Earlier it
