@@ -67,11 +67,23 @@ rel-1.1-trim-load   5e76fca  power        n/a       n/a      n/a         n/a    
 rel-1.1             1bff6d5  sign-off     +5.0      0        +5.90 (FF)  n/a       0      51.5%       Release 1.1
 rel-1.1-whole       1bff6d5  power        n/a       n/a      n/a         n/a       n/a    n/a         Release 1.1
 rel-1.1-load        1bff6d5  power        n/a       n/a      n/a         n/a       n/a    n/a         Release 1.1
+eqtest-spare        trial    sign-off     n/a       n/a      n/a         n/a       n/a    n/a         Spare fabric
+fab-t1-place        8c17e5e  placement    +8.35     0        n/a         n/a       n/a    52.5%       Spare fabric
+fab-t1-cts          8c17e5e  clock tree   +1.53     0        +5.03       n/a       n/a    n/a         Spare fabric
+fab-t1-grt          8c17e5e  global rte   -18.64    -600.7   -12.64      0         n/a    n/a         Spare fabric
+fab-t1-drt          8c17e5e  det. route   n/a       n/a      n/a         0         0      n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
 swap, as the floorplan check measures it. ``n/a`` means the stage does not
 give the figure.
+
+Run eqtest-spare is sign-off's ``equiv``, ``constrained`` and ``clocks``
+checks on copies of release 1.1's ``final.odb`` with one spare group added
+by a script in four wirings (record *Spare fabric*). Run fab-t1 ran the
+stages through routing from commit 8c17e5e and the ECO and later from
+b7239e1, whose clock-tree stage differs (``make -o build/flow/8_cts.key``
+kept the routed database); its later rows give the tree's commit.
 
 The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
 and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages

@@ -163,11 +163,50 @@ stays the current release.
   check-model` fails when the parent's request setup at SS falls below 1.1's
   73.25 ps.
 
-<<T1 SUMMARY>>
+Run fab-t1 (record *Spare fabric*) took this work through the flow once,
+with 8 threads: the stages through detailed routing from commit 8c17e5e,
+and the ECO onwards from the later tree, whose clock-tree stage differs (the
+drain branch and the pad procedure), with the routed database kept (`make -o
+build/flow/8_cts.key`). It placed 65 core groups (53 on the lattice), 2 TAP
+groups and 45 clusters, read 52.5% after the scan swap (`make
+check-floorplan` passes), stitched 16 chains of 560 or 561 flops with 235
+lockup latches, and routed with no overflow (15 extra global-route
+iterations against 5 in release 1.1) and no router violation. On the
+clock-tree database, with placement parasitics, `make spare-cells` read a
+general reach of 14.31 um and dense reaches of 3.13 to 3.62 um, and listed
+one control endpoint, `u_frontend.req_ready` at 43.3 ps against the 54.0 ps
+of one spare stage, which the ECO's control target is there to lift. The
+ECO, the final database, sign-off and the project's checks of fab-t1 had not
+finished when this was written, so no sign-off figure of release 1.2
+exists yet. CI (`.ci/run`, empty `HOME`, 3 threads) passed on b7239e1 in
+1,830 s beside fab-t1's routing.
 
 Open on main:
 
-<<T1 OPEN>>
+* Release 1.2 needs its clean `make signoff`; none of its sign-off figures
+  exists yet.
+* Synthesis with the spare groups gives a different mapping of the function
+  (29,361 cells against 29,238, 233 fewer SLVT `XOR2x2`), and placement
+  read +8.35 ps of setup against +64.2 ps in release 1.1 at that stage, on
+  the stash's group compare. After routing, repair left -18.6 ps of setup
+  (TNS -601 ps) against -9.5 ps (TNS -37 ps) in 1.1, for the ECO.
+* `core_clk`'s mean: the trim was judged routed only on release 1.1's
+  database (+3.53 ps at SS, over the 3 ps aim). In fab-t1 the search chose
+  +2.38 and -2.52 ps at SS and FF on its estimate; the routed figure is not
+  read yet. Before the trim the FF mean was 7.0 ps under release 1.0's.
+* The ECO's slew session in fab-t1 put 38 buffers on nets near the slew
+  limit (2 in release 1.1), and its incremental route started from 28,876
+  router violations against 2,916.
+* `u_frontend.req_ready` is the one control endpoint under one spare stage
+  before the ECO (43.3 ps at the clock tree, 28.7 ps in release 1.1 on
+  sign-off's extraction). It is a request-input path, so the ECO's request
+  and control targets both act on it; whether they lift it past 54.0 ps is
+  not known yet.
+* Spare gates carry `scan_en` on ENA and the tie on SE, the other way round
+  from the plan's wording, because timing analysis takes a gate with a
+  constant ENA as shut (record *Spare fabric*).
+* RTL clock gating for registers that load on every cycle without need was
+  tried for 1.1 and held back (record *Power recovery*).
 
 CI (`.ci/run` with an empty `HOME`) passed on 5bd4e35 in 1,662 s at 3
 threads, beside the release run's last checks and `--release`. Earlier it
@@ -180,7 +219,11 @@ N/A; the lock check passes in place.
 The RTL was frozen at 8f6b13a with the outline of 151 x 152 um (22,952 um2)
 and has changed three times since: for the second design review (8cf2a78),
 for the drain read register (2c92cde) and for a simulation-only check in the
-insert engine (1a1dd15, no netlist change). Release 1.1 changes no RTL. The
+insert engine (1a1dd15, no netlist change). Release 1.1 changes no RTL.
+The release 1.2 work on main adds the spare groups (`rtl/spare_group.sv`,
+instanced as `g_spare` and `g_spare_tap`, 04e6e1a and d7132c4) and keeps
+the net name `tap_clk`; the function does not change, and the locked release
+1.0 bench passes on it with the spare module left out of coverage. The
 design has one level, so its sign-off timing is the flat timing.
 
 ## Hand-off views
