@@ -195,4 +195,52 @@ taken off its tie and with a lockup latch bypassed, failed on exactly those
 Run fab-t1
 ----------
 
-<<run figures>>
+The run took the stages through detailed routing from commit 8c17e5e at 8
+threads, each stage from the one before in the same build folder. The ECO
+and the stages after it ran from the tree that merges the setup study and
+1.1's open items (b7239e1 and later), whose clock-tree stage differs, so
+``make -o build/flow/8_cts.key`` kept the routed database.
+
+================  =====================================================  ==============================
+stage             fab-t1                                                 release 1.1 (run rel-1.1)
+================  =====================================================  ==============================
+synthesis         30,433 cells, 1,072 of them spare                      29,238 cells
+placement         setup +8.35 ps; 65 + 2 groups, 45 clusters             setup +64.2 ps
+scan swap         52.5% (cells 6,073 um2), ``FLOORPLAN CHECK PASS``      51.5% (cells 5,840 um2)
+stitching         16 chains of 560 or 561 flops, 235 lockup latches      552 or 553 flops, 168 latches
+clock tree        register mean 276.3 ps at placement parasitics         274.5 ps
+                  (target 274.3 ps); setup +1.53 ps, hold +5.03 ps       +1.29 ps, +5.06 ps
+global route      15 extra iterations, no overflow; 738,876 um           5 iterations; 708,704 um
+after repair      setup -18.64 ps (TNS -600.7 ps), hold -12.64 ps        -9.51 ps (-36.5), +3.87 ps
+detailed route    0 violations after 8 iterations                        0 after 9
+================  =====================================================  ==============================
+
+On the clock-tree database with placement parasitics, ``make spare-cells``
+passed every check of the fabric (general reach 14.31 um, dense reach 3.13
+to 3.62 um) and listed one control endpoint under one spare stage,
+``u_frontend.req_ready`` at 43.3 ps.
+
+The ECO's first attempt stopped in the slew session on its own consistency
+check: the chosen ``core_clk`` trim read +2.38 and -2.52 ps at SS and FF
+when made, against +2.44 and -2.47 ps in its trial. The allowed gap is now
+0.1 ps. Before the trims the means read ``tck`` -23.0 and -13.6 ps and
+``core_clk`` -3.1 and -7.0 ps from release 1.0's, and the trims chose
++0.66 and -1.57 ps for ``tck`` (one ``BUFx2`` pad) and +2.38 and -2.52 ps
+for ``core_clk`` (port buffer ``BUFx24``). The second attempt put 38 buffers
+on nets near the slew limit (2 in release 1.1), and its incremental route
+started from 28,876 router violations (2,916 in release 1.1).
+
+The ECO's func session, on the extraction after the slew session, started
+at -53.6 ps of setup (TNS -139.2 ps) and +3.1 ps of hold. Four rounds for
+the control registers' data pins made 37 swaps before a round found no
+cell left to swap, two rounds for the rest of the design made 224, and the
+request rounds found nothing to swap::
+
+  func before: setup -53.6 ps (TNS -139.2 ps), hold 3.1 ps
+  func setup round 7, 211 swaps: setup 3.3 ps (TNS 0.0 ps), hold 3.1 ps
+  func setup round 8, 13 swaps: setup 15.7 ps (TNS 0.0 ps), hold 3.1 ps
+  ECO func: 261 setup, 0 request, 0 slew and 1 hold swaps, SLVT 6809 of 36854 cells
+
+That is 18.5% SLVT in the ECO's count of cells.
+
+<<eco figures>>
