@@ -678,8 +678,8 @@ it, and the figures of the release run go into the record *Release 1.2*.
      - ``make spare-cells`` on the final database: dense reach per region
        and the list of control endpoints with less than one spare stage of
        slack, which must be empty. Record *Release 1.2*:
-       <<FIGURE: setup at SS and the endpoints listed by make spare-cells (run)>>
-     - not run yet
+       in run fab-t1 the ECO took setup at SS to +15.7 ps in its own timing, and ``make spare-cells`` on the final database with the flow's extraction listed no control endpoint (worst 58.0 ps, in the result stage); sign-off's figures wait for the release run
+     - shown in trial run fab-t1; the release run is still to come
    * - E2
      - With every spare flop on ``core_clk``, a fix in the TAP that needs a
        register would make an unsynchronized crossing from ``core_clk`` to
@@ -694,7 +694,7 @@ it, and the figures of the release run go into the record *Release 1.2*.
        ``make spare-cells`` (reach of the tap region, TAP group flops behind
        their gates). Record *Release 1.2*:
        in run fab-t1 the stitch stage read ``spare branches behind tap_clk: g_spare_tap[0] ... g_spare_tap[1]``, and the TAP groups sit beside the TAP's registers at (30.9, 7.6) um
-     - not run yet
+     - shown in trial run fab-t1; the release run is still to come
    * - E3
      - The kit has no MUX2, so a hold mux had no spare to go in. And one
        spare clock gate per region would couple every fix that uses a flop
@@ -707,7 +707,7 @@ it, and the figures of the release run go into the record *Release 1.2*.
      - The specification (Spare cells, Worked fixes). ``make spare-cells``
        (every group complete).
      - fixes worked against the RTL and its synthesized netlist,
-       ``make spare-cells`` not run yet
+       ``make spare-cells`` passed on run fab-t1's final database
    * - E4
      - The plan counted 90 to 120 groups, while the general reach of 15 um
        needs about 70.
@@ -722,7 +722,7 @@ it, and the figures of the release run go into the record *Release 1.2*.
        in all), ``make spare-cells`` (general reach) and ``make
        check-floorplan``. Record *Release 1.2*:
        run fab-t1 placed ``65 spots (53 on the lattice)``, with a worst general reach of 14.31 um on the clock-tree database, and 52.5% after the scan swap
-     - not run yet
+     - shown in trial run fab-t1; the release run is still to come
    * - E5
      - Spare flops with SI and SE tied break the chains and fail CI's
        floorplan check, which wants every scan flop's SE on ``scan_en``. And
@@ -738,4 +738,4 @@ it, and the figures of the release run go into the record *Release 1.2*.
        ``make spare-cells`` (every spare flop on a chain behind its gate,
        reach on the final database). Record *Release 1.2*:
        in run fab-t1 ``FLOORPLAN CHECK PASS`` on ``5_scan_swap.odb`` (8,974 scan flops) and 16 chains of 560 or 561 flops with 235 lockup latches after stitching
-     - not run yet
+     - shown in trial run fab-t1; the release run is still to come

@@ -1249,16 +1249,16 @@ target.
      - Control endpoints with less slack
    * - engine
      - 54.0
-     - <<FIGURE: engine endpoints listed (run)>>
+     - none in run fab-t1 (worst 137.0 ps)
    * - decode
      - 54.0
-     - <<FIGURE: decode endpoints listed (run)>>
+     - none in run fab-t1 (worst 69.9 ps)
    * - result
      - 54.0
-     - <<FIGURE: result endpoints listed (run)>>
+     - none in run fab-t1 (worst 58.0 ps)
    * - tap
      - 54.0
-     - <<FIGURE: tap endpoints listed (run)>>
+     - none in run fab-t1 (worst 633.4 ps)
 
 ``make spare-cells`` reads the final database and checks the fabric as
 built, before any fix. It fails unless these hold.
@@ -1503,7 +1503,7 @@ second flop, clocked on every edge now and holding 0. Note that the compare
 path into ``carry_hit`` then carries two spare stages and the wire to the
 group, up to 15 um, which is more than the one stage that the check keeps in
 reserve. The fix holds only where that path has the slack at SS
-(<<FIGURE: setup slack at u_engine.carry_hit at SS (run)>>).
+(at least 137.0 ps, the engine region's worst control slack in run fab-t1).
 
 Scan
 ----

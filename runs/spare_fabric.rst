@@ -243,4 +243,18 @@ request rounds found nothing to swap::
 
 That is 18.5% SLVT in the ECO's count of cells.
 
-<<eco figures>>
+The buffer session left one hold miss to a buffer and routed clean (``ECO
+buffers: 1 added, detailed route 0 violations``), and the final stage wrote
+its database. On it, with the flow's own extraction
+(``final.spef``; sign-off's SS parasitics were not made in this session),
+``make spare-cells`` passed every check in func and mbist: 67 groups and 45
+clusters complete, 1,657 spare cells of 200.3 um2, every spare fixed, tied
+and unloaded as planned and on its chain behind lockup latches, a general
+reach of 14.31 um and dense reaches of 3.13 to 3.62 um, and no control data
+pin under one spare stage (worst 137.0 ps in the engine, 69.9 ps in the
+decode, 58.0 ps in the result stage and 633.4 ps in the TAP).
+
+Not run in this session: the hand-off views, sign-off and the project's
+other checks on fab-t1's final database, so its setup, hold, latency, power
+and drop figures at sign-off are not known. The release run of 1.2 is one
+clean ``make signoff`` of main.

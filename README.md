@@ -175,10 +175,13 @@ iterations against 5 in release 1.1) and no router violation. On the
 clock-tree database, with placement parasitics, `make spare-cells` read a
 general reach of 14.31 um and dense reaches of 3.13 to 3.62 um, and listed
 one control endpoint, `u_frontend.req_ready` at 43.3 ps against the 54.0 ps
-of one spare stage, which the ECO's control target is there to lift. The
-ECO, the final database, sign-off and the project's checks of fab-t1 had not
-finished when this was written, so no sign-off figure of release 1.2
-exists yet. CI (`.ci/run`, empty `HOME`, 3 threads) passed on b7239e1 in
+of one spare stage. The ECO took setup at SS from -53.6 to +15.7 ps in its
+own timing (261 threshold-voltage swaps, hold +3.1 ps, 18.5% SLVT) and
+routed clean. On the final database, with the flow's own extraction, `make
+spare-cells` passed every check: general reach 14.31 um, dense reach 3.13 to
+3.62 um, and no control endpoint under one spare stage (worst 58.0 ps).
+Sign-off, the hand-off views and the other project checks were not run on
+fab-t1 in this session, so no sign-off figure of release 1.2 exists yet. CI (`.ci/run`, empty `HOME`, 3 threads) passed on b7239e1 in
 1,830 s beside fab-t1's routing.
 
 Open on main:
@@ -193,15 +196,16 @@ Open on main:
 * `core_clk`'s mean: the trim was judged routed only on release 1.1's
   database (+3.53 ps at SS, over the 3 ps aim). In fab-t1 the search chose
   +2.38 and -2.52 ps at SS and FF on its estimate; the routed figure is not
-  read yet. Before the trim the FF mean was 7.0 ps under release 1.0's.
+  read yet. Before the trim the FF mean was 7.0 ps under release 1.0's. A
+  made trim may now read 0.1 ps from its trial (fab-t1's first ECO attempt
+  stopped on a 0.06 ps gap).
 * The ECO's slew session in fab-t1 put 38 buffers on nets near the slew
   limit (2 in release 1.1), and its incremental route started from 28,876
   router violations against 2,916.
-* `u_frontend.req_ready` is the one control endpoint under one spare stage
+* `u_frontend.req_ready` was the one control endpoint under one spare stage
   before the ECO (43.3 ps at the clock tree, 28.7 ps in release 1.1 on
-  sign-off's extraction). It is a request-input path, so the ECO's request
-  and control targets both act on it; whether they lift it past 54.0 ps is
-  not known yet.
+  sign-off's extraction). After fab-t1's ECO no control endpoint was under
+  it on the flow's extraction; sign-off's SS parasitics have not been read.
 * Spare gates carry `scan_en` on ENA and the tie on SE, the other way round
   from the plan's wording, because timing analysis takes a gate with a
   constant ENA as shut (record *Spare fabric*).
