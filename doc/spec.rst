@@ -1191,9 +1191,9 @@ The lattice groups cover the rows evenly, and the fills sit where the
 lattice leaves rows out of reach, beside the macros and along the core edges.
 The clusters follow the control registers of their regions wherever the
 trial placement put them, and the two TAP groups sit beside the TAP's
-control registers. The record *Release 1.2* has a picture of the spares on
-the final database and their counts by area of the die
-(``runs/release_1_2_spares.png``): 22 clusters over the engine's control
+control registers. The record *Spare fabric* has a picture of the spares on
+run fab-t1's final database, and their counts by area of the die
+(``runs/fab_t1_spares.png``): 22 clusters over the engine's control
 registers in the north-west of the band, 5 over the front end's decode at
 the west edge, 9 over the result stage, and 9 with the two TAP groups in the
 south-west.

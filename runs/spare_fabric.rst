@@ -254,6 +254,12 @@ reach of 14.31 um and dense reaches of 3.13 to 3.62 um, and no control data
 pin under one spare stage (worst 137.0 ps in the engine, 69.9 ps in the
 decode, 58.0 ps in the result stage and 633.4 ps in the TAP).
 
+.. figure:: fab_t1_spares.png
+
+   Run fab-t1's final database: the cells paled by unit (flow/pictures.py),
+   SRAMs in dark blue, spare groups in black and logic clusters in dark red,
+   drawn 0.6 um larger than they are.
+
 Not run in this session: the hand-off views, sign-off and the project's
 other checks on fab-t1's final database, so its setup, hold, latency, power
 and drop figures at sign-off are not known. The release run of 1.2 is one

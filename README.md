@@ -152,7 +152,7 @@ stays the current release.
   function's 29,361 cells after synthesis. They are placed and fixed
   between a trial and an incremental global placement, sit on the 16 chains
   behind lockup latches, and `make spare-cells`, part of `make signoff`,
-  checks them on the final database. Picture: `runs/release_1_2_spares.png`.
+  checks them on the final database. Picture: `runs/fab_t1_spares.png`.
 * Setup (record *Spare fabric*): the drain pointer's clock branch and its
   gate's leaf keep the tree builder's cells, the ECO takes setup to 15 ps,
   the control registers' data pins to one spare stage (54.0 ps) and 4 ps
