@@ -651,7 +651,8 @@ that a functional fix found after tape-out can be made in the metal layers
 alone, and takes back setup margin at SS. It was read against release 1.1's
 results, the kit and the flow before the fabric was built. The five faults
 below were fixed in the plan. Each row names the check or run that covers
-it, and the figures of the release run go into the record *Release 1.2*.
+it. The trial run fab-t1 is in the record *Spare fabric*, and the release
+run will have a record of its own.
 
 .. list-table::
    :header-rows: 1
@@ -677,7 +678,7 @@ it, and the figures of the release run go into the record *Release 1.2*.
        The specification derives both (Spare cells).
      - ``make spare-cells`` on the final database: dense reach per region
        and the list of control endpoints with less than one spare stage of
-       slack, which must be empty. Record *Release 1.2*:
+       slack, which must be empty. Record *Spare fabric*:
        in run fab-t1 the ECO took setup at SS to +15.7 ps in its own timing, and ``make spare-cells`` on the final database with the flow's extraction listed no control endpoint (worst 58.0 ps, in the result stage); sign-off's figures wait for the release run
      - shown in trial run fab-t1; the release run is still to come
    * - E2
@@ -692,7 +693,7 @@ it, and the figures of the release run go into the record *Release 1.2*.
      - The chain report of the stitch stage (the TAP groups behind the TAP's
        branch), ``make chain-lengths`` and ``make scan-sim``.
        ``make spare-cells`` (reach of the tap region, TAP group flops behind
-       their gates). Record *Release 1.2*:
+       their gates). Record *Spare fabric*:
        in run fab-t1 the stitch stage read ``spare branches behind tap_clk: g_spare_tap[0] ... g_spare_tap[1]``, and the TAP groups sit beside the TAP's registers at (30.9, 7.6) um
      - shown in trial run fab-t1; the release run is still to come
    * - E3
@@ -720,7 +721,7 @@ it, and the figures of the release run go into the record *Release 1.2*.
      - The specification (Spare cells, Reach and count, and Area and
        utilization). The placement log of the run (spots on the lattice and
        in all), ``make spare-cells`` (general reach) and ``make
-       check-floorplan``. Record *Release 1.2*:
+       check-floorplan``. Record *Spare fabric*:
        run fab-t1 placed ``65 spots (53 on the lattice)``, with a worst general reach of 14.31 um on the clock-tree database, and 52.5% after the scan swap
      - shown in trial run fab-t1; the release run is still to come
    * - E5
@@ -736,6 +737,6 @@ it, and the figures of the release run go into the record *Release 1.2*.
      - CI's floorplan check (``make check-floorplan`` on
        ``5_scan_swap.odb``), ``make chain-lengths`` and ``make scan-sim``.
        ``make spare-cells`` (every spare flop on a chain behind its gate,
-       reach on the final database). Record *Release 1.2*:
+       reach on the final database). Record *Spare fabric*:
        in run fab-t1 ``FLOORPLAN CHECK PASS`` on ``5_scan_swap.odb`` (8,974 scan flops) and 16 chains of 560 or 561 flops with 235 lockup latches after stitching
      - shown in trial run fab-t1; the release run is still to come
