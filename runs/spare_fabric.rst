@@ -246,7 +246,7 @@ That is 18.5% SLVT in the ECO's count of cells.
 The buffer session left one hold miss to a buffer and routed clean (``ECO
 buffers: 1 added, detailed route 0 violations``), and the final stage wrote
 its database. On it, with the flow's own extraction
-(``final.spef``; sign-off's SS parasitics were not made in this session),
+(``final.spef``; sign-off's SS parasitics were not made for this run),
 ``make spare-cells`` passed every check in func and mbist: 67 groups and 45
 clusters complete, 1,657 spare cells of 200.3 um2, every spare fixed, tied
 and unloaded as planned and on its chain behind lockup latches, a general
@@ -260,7 +260,7 @@ decode, 58.0 ps in the result stage and 633.4 ps in the TAP).
    SRAMs in dark blue, spare groups in black and logic clusters in dark red,
    drawn 0.6 um larger than they are.
 
-Not run in this session: the hand-off views, sign-off and the project's
+Not run on fab-t1: the hand-off views, sign-off and the project's
 other checks on fab-t1's final database, so its setup, hold, latency, power
 and drop figures at sign-off are not known. The release run of 1.2 is one
 clean ``make signoff`` of main.

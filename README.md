@@ -181,7 +181,7 @@ routed clean. On the final database, with the flow's own extraction, `make
 spare-cells` passed every check: general reach 14.31 um, dense reach 3.13 to
 3.62 um, and no control endpoint under one spare stage (worst 58.0 ps).
 Sign-off, the hand-off views and the other project checks were not run on
-fab-t1 in this session, so no sign-off figure of release 1.2 exists yet. CI (`.ci/run`, empty `HOME`, 3 threads) passed on b7239e1 in
+fab-t1, so no sign-off figure of release 1.2 exists yet. CI (`.ci/run`, empty `HOME`, 3 threads) passed on b7239e1 in
 1,830 s beside fab-t1's routing.
 
 Open on main:
@@ -207,7 +207,7 @@ Open on main:
   sign-off's extraction). After fab-t1's ECO no control endpoint was under
   it on the flow's extraction; sign-off's SS parasitics have not been read.
 * Spare gates carry `scan_en` on ENA and the tie on SE, the other way round
-  from the plan's wording, because timing analysis takes a gate with a
+  from the design's own gates, because timing analysis takes a gate with a
   constant ENA as shut (record *Spare fabric*).
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
