@@ -42,7 +42,7 @@ picture: $(BUILD)/host_lookup.png
 # A key holds the hash of its stage's inputs, chained to the previous key, and is rewritten only
 # when that hash changes. The build folder is shared between checkouts, so dates alone must
 # never start a stage again.
-inputs_1_synth = design.json $(RTL_FILES) flow/config.mk flow/clock_gate.v flow/spare_group.v
+inputs_1_synth = design.json $(RTL_FILES) flow/config.mk flow/clock_gate.v flow/spare_group.v flow/spare_clock.v
 inputs_1_synth_cells = $(BUILD)/1_synth.key flow/cell_count.tcl
 inputs_2_floorplan = $(BUILD)/1_synth.key flow/kit.tcl flow/floorplan.tcl
 inputs_3_pdn = $(BUILD)/2_floorplan.key flow/kit.tcl flow/pdn.tcl

@@ -18,6 +18,7 @@
     "rtl/mbist_ctrl.sv",
     "rtl/tap_ctrl.sv",
     "rtl/spare_group.sv",
+    "rtl/spare_clock.sv",
     "rtl/host_lookup.sv"
   ],
   "inc": [],

@@ -3,7 +3,7 @@ export PLATFORM = asap7
 
 # sources
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export VERILOG_FILES = $(filter-out rtl/clock_gate.sv rtl/spare_group.sv,$(RTL_FILES)) flow/clock_gate.v flow/spare_group.v
+export VERILOG_FILES = $(filter-out rtl/clock_gate.sv rtl/spare_group.sv rtl/spare_clock.sv,$(RTL_FILES)) flow/clock_gate.v flow/spare_group.v flow/spare_clock.v
 export SDC_FILE = constraints/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef

@@ -81,16 +81,17 @@ set clock_port_net [[$block findBTerm core_clk] getNet]
 set port_buffer [[lindex [$clock_port_net getITerms] 0] getInst]
 set core_clock_net [[$port_buffer findITerm Y] getNet]
 
-# The spare groups' gates too: spread over the whole core, they would give the builder's root tree
-# one more level and every register 25 ps more latency. Each goes on a tap of the finished tree.
+# The TAP's spare gates too, which go on the clock net of the nearest TAP register after the TAP
+# tree is built. The core groups' gates stay on, below their root gate, whose branch the builder
+# balances like any other gated branch.
 set spare_gate_pins {}
 foreach inst [$block getInsts] {
-  if {![string match g_spare* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match g_spare_tap* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm CLK]
-  lappend spare_gate_pins [list $iterm [expr {[$iterm getNet] eq $core_clock_net ? "core" : "tap"}]]
+  lappend spare_gate_pins $iterm
   $iterm disconnect
 }
-puts "spare gates held off the tree: [llength $spare_gate_pins]"
+puts "TAP spare gates held off the tree: [llength $spare_gate_pins]"
 
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -247,7 +248,7 @@ set sinks_of [dict create]
 set first_arrival [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-  if {[regexp {tap_clk|u_stash\.g_entry|u_stash\.read_clk|u_frontend\.g_queue|u_mbist\.g_status|g_spare} [$inst getName]]} continue
+  if {[regexp {tap_clk|u_stash\.g_entry|u_stash\.read_clk|u_frontend\.g_queue|u_mbist\.g_status|g_spare|spare_clk} [$inst getName]]} continue
   if {[[$inst findITerm Y] getNet] eq [$drain_gate_clock getNet]} continue
   dict lappend levels [tree_depth $inst] $inst
   dict set sinks_of $inst [tree_sinks $inst]
@@ -601,40 +602,20 @@ puts [format "TAP leg: %d pad buffers, TAP mean %.1f ps against core mean %.1f p
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 0 [get_ports test_mode]
 
-# Spare gates
-# Each spare gate takes the nearest tap of its tree whose arrival lies within 25 ps of 30 ps ahead of
-# the register mean, so that its flops arrive near the mean, as those of any other gated branch.
-# The TAP's spare gates take the clock net of the nearest TAP register.
-set spare_target [expr {$register_mean - 30.0}]
-foreach entry $spare_gate_pins {
-  lassign $entry iterm tree
+# TAP spare gates, each on the clock net of the nearest TAP register
+foreach iterm $spare_gate_pins {
   lassign [[$iterm getInst] getLocation] gate_x gate_y
-  set gate_x [ord::dbu_to_microns $gate_x]
-  set gate_y [ord::dbu_to_microns $gate_y]
   set best {}
-  if {$tree eq "core"} {
-    foreach tap $taps {
-      lassign $tap net x y tap_arrival
-      if {abs($tap_arrival - $spare_target) > 25.0} continue
-      set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-      if {$best eq {} || $distance < [lindex $best 1]} { set best [list $net $distance] }
-    }
-  } else {
-    foreach inst [$block getInsts] {
-      if {![string match u_tap.* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
-      lassign [$inst getLocation] x y
-      set distance [expr {abs([ord::dbu_to_microns $x] - $gate_x) + abs([ord::dbu_to_microns $y] - $gate_y)}]
-      if {$best eq {} || $distance < [lindex $best 1]} { set best [list [[$inst findITerm CLK] getNet] $distance] }
-    }
+  foreach inst [$block getInsts] {
+    if {![string match u_tap.* [$inst getName]] || ![string match SDF* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$best eq {} || $distance < [lindex $best 1]} { set best [list [[$inst findITerm CLK] getNet] $distance] }
   }
-  if {$best eq {}} { error "no tap for spare gate [[$iterm getInst] getName] on the $tree tree" }
+  if {$best eq {}} { error "no TAP register for spare gate [[$iterm getInst] getName]" }
   $iterm connect [lindex $best 0]
 }
 estimate_parasitics -placement
-set spare_arrivals {}
-foreach entry $spare_gate_pins { lappend spare_arrivals [arrival [[lindex $entry 0] getName]] }
-puts [format "spare gates: %d on taps, clock pins from %.1f to %.1f ps, register mean %.1f ps" \
-  [llength $spare_gate_pins] [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] $register_mean]
 
 # Reset synchronizer output, clocked early
 # Its flop drives the enables of all 166 clock gates, whose gating check closes at the gate's own

@@ -42,18 +42,18 @@ proc port_buffers {} {
   return $found
 }
 
-# Spare cells: the RTL's spare groups and the flow's logic clusters
+# Spare cells: the RTL's spare groups and their root gate, and the flow's logic clusters
 proc is_spare {inst} {
-  return [regexp {^(g_spare|spare_logic_)} [$inst getName]]
+  return [regexp {^(g_spare|u_spare_clock\.|spare_logic_)} [$inst getName]]
 }
 
-# The spare groups' flops and clock gates keep their size through a resizer step: any that it
-# resized takes its own master back. They cannot be dont_touch, because the tree builder, scan
-# stitching and repair connect their pins.
+# The spare groups' flops and clock gates, and their root gate, keep their size through a resizer
+# step: any that it resized takes its own master back. They cannot be dont_touch, because the tree
+# builder, scan stitching and repair connect their pins.
 proc with_spares_held {script} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match g_spare* [$inst getName]]} { lappend masters $inst [$inst getMaster] }
+    if {[is_spare $inst]} { lappend masters $inst [$inst getMaster] }
   }
   uplevel 1 $script
   set restored 0

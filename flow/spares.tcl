@@ -371,6 +371,36 @@ foreach group $tap_groups {
   puts "$group at [micron [lindex $spot 0]] [micron [lindex $spot 1]] um"
 }
 
+# Root gate of the core groups
+# It goes in the middle of the core groups, where the tree builder starts their tree, with its own
+# tie cells beside it for a fix that opens it.
+set root_cells {}
+foreach role {TIELO ICG TIEHI} {
+  set found [lmap inst [$block getInsts] {
+    expr {[string match u_spare_clock.* [$inst getName]] && [string match $role* [[$inst getMaster] getName]] ? $inst : [continue]}
+  }]
+  if {[llength $found] != 1} { error "u_spare_clock has [llength $found] $role cells, not 1" }
+  lappend root_cells [lindex $found 0]
+}
+set x_sum 0
+set y_sum 0
+foreach box [lrange $boxes 0 [expr {[llength $core_groups] - 1}]] {
+  lassign $box x0 y0 x1 y1
+  incr x_sum [expr {($x0 + $x1) / 2}]
+  incr y_sum [expr {($y0 + $y1) / 2}]
+}
+set root_width 0
+foreach inst $root_cells { incr root_width [[$inst getMaster] getWidth] }
+set root_widths [list $root_width]
+set spot [find_spot $root_widths [expr {$x_sum / [llength $core_groups]}] [expr {$y_sum / [llength $core_groups]}] \
+  [ord::microns_to_dbu 15.0]]
+if {$spot eq {}} { error "no spot for the spare root gate" }
+take_block $root_widths $spot
+place_block [list $root_cells] $spot
+lappend kept_cells [lindex $root_cells 0] [lindex $root_cells 2]
+lappend kept_nets [[[lindex $root_cells 0] findITerm L] getNet]
+puts "spare root gate at [micron [lindex $spot 0]] [micron [lindex $spot 1]] um"
+
 # Logic clusters
 # A tile of the control regions whose registers are beyond the dense aim of every group gets a
 # cluster at its middle. A register still beyond it after that gets one beside it.

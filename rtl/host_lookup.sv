@@ -411,9 +411,19 @@ module host_lookup
   assign core_idle = frontend_idle && engine_idle && !pipeline_busy;
 
   // spare cells
+  // The core groups' gates hang on a tree of their own below one root gate, which keeps that tree
+  // still in operation.
+  logic spare_clk;
+
+  spare_clock u_spare_clock (
+    .clk(core_clk),
+    .scan_en(scan_en),
+    .spare_clk(spare_clk)
+  );
+
   for (genvar i = 0; i < SPARE_GROUPS; i++) begin : g_spare
     spare_group u_group (
-      .clk(core_clk),
+      .clk(spare_clk),
       .scan_en(scan_en)
     );
   end

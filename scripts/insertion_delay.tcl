@@ -125,8 +125,52 @@ if {![info exists by_clock]} {
   puts "INSERTION ERROR no sink is reached by a propagated clock"
   exit 1
 }
-puts "mode $mode, corner $corner, [llength $sinks] clock sinks, [llength $unclocked] reached by no clock"
-foreach name [lrange $unclocked 0 4] {
+# Sinks behind a clock gate that its tie and scan_en hold shut
+# The spare groups and their root gate have the test enable on a tie-low cell and the enable on
+# scan_en, which func and mbist hold low, so no clock reaches their flops and gates there. Such a
+# sink is counted apart; any other sink without a clock fails the check, and in shift every sink
+# must have one.
+proc held_gate {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  if {$iterm eq "NULL"} { return {} }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set tie [[$inst findITerm SE] getNet]
+      set tie_driver [expr {$tie eq "NULL" ? "NULL" : [$tie getFirstOutput]}]
+      if {$tie_driver eq "NULL" || ![string match TIELO* [[[$tie_driver getInst] getMaster] getName]]} { return {} }
+      set enable [[$inst findITerm ENA] getNet]
+      while {$enable ne "NULL" && [$enable getBTerms] eq {}} {
+        set enable_driver [$enable getFirstOutput]
+        if {$enable_driver eq "NULL" || ![string match BUF* [[[$enable_driver getInst] getMaster] getName]]} { return {} }
+        set enable [[[$enable_driver getInst] findITerm A] getNet]
+      }
+      if {$enable eq "NULL" || [[lindex [$enable getBTerms] 0] getName] ne "scan_en"} { return {} }
+      return [$inst getName]
+    }
+    if {![regexp {^(BUF|HB|INV)} $master]} { return {} }
+    set net [[lindex [lmap input [$inst getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
+  }
+  return {}
+}
+set held {}
+set held_gates {}
+if {$mode ne "shift"} {
+  foreach name $unclocked {
+    set gate [held_gate $name]
+    if {$gate ne {}} {
+      lappend held $name
+      lappend held_gates $gate
+    }
+  }
+}
+set others [lmap name $unclocked {expr {$name in $held ? [continue] : $name}}]
+puts "mode $mode, corner $corner, [llength $sinks] clock sinks, [llength $held] held by [llength [lsort -unique $held_gates]] shut spare gates, [llength $others] reached by no clock"
+foreach name [lrange $others 0 4] {
   puts "  no clock at $name"
 }
 

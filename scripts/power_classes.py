@@ -2,6 +2,7 @@
 # Usage: openroad -python scripts/power_classes.py LABEL FINAL.odb INSTANCES.tsv [LABEL ODB TSV ...]
 #
 # Classes, from the database's connectivity:
+#   spare cells    the spare groups, their root gate and the logic clusters, clock gates and flops included
 #   clock buffers  any cell other than a clock gate whose output drives a clock net (the tree, its
 #                  pads, the port buffers and the TAP clock mux)
 #   clock gates    ICG cells
@@ -19,7 +20,7 @@ from openroad import Tech, Design
 args = sys.argv[sys.argv.index("scripts/power_classes.py") + 1:] if "scripts/power_classes.py" in sys.argv else sys.argv[1:]
 if len(args) % 3 or not args:
     raise SystemExit("usage: power_classes.py LABEL ODB TSV [LABEL ODB TSV ...]")
-CLASSES = ["clock buffers", "clock gates", "registers", "logic", "leakage (standard cells)", "macros", "outside the macros"]
+CLASSES = ["spare cells", "clock buffers", "clock gates", "registers", "logic", "leakage (standard cells)", "macros", "outside the macros"]
 columns = []
 for index in range(0, len(args), 3):
     label, odb_path, tsv_path = args[index:index + 3]
@@ -33,6 +34,8 @@ for index in range(0, len(args), 3):
         name = master.getName()
         if master.isBlock():
             kind[inst.getName()] = "macros"
+        elif inst.getName().startswith(("g_spare", "u_spare_clock.", "spare_logic_")):
+            kind[inst.getName()] = "spare cells"
         elif name.startswith("ICG"):
             kind[inst.getName()] = "clock gates"
         elif master.isSequential():

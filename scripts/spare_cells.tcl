@@ -155,7 +155,8 @@ if {$fabric} {
   verdict "every spare group and cluster complete" $problems
 
   # OpenDB reads and writes DEF's FIXED as FIRM
-  verdict "every spare cell FIXED" [lmap inst [array names role] {
+  set root_cells [lmap inst [$block getInsts] {expr {[string match u_spare_clock.* [$inst getName]] ? $inst : [continue]}}]
+  verdict "every spare cell FIXED" [lmap inst [concat [array names role] $root_cells] {
     if {[$inst isFixed]} continue
     format "%s is %s" [plain [$inst getName]] [$inst getPlacementStatus]
   }]
@@ -190,6 +191,39 @@ if {$fabric} {
   set enables {}
   set clocks {}
   set chains {}
+
+  # The core groups' root gate: on the core_clk tree, scan_en on ENA, its own tie-low on SE, a
+  # tie-high beside it, and nothing but the core groups' gates behind it
+  set root_gate [lmap inst $root_cells {expr {[string match ICG* [master $inst]] ? $inst : [continue]}}]
+  set root_low [lmap inst $root_cells {expr {[string match TIELO* [master $inst]] ? $inst : [continue]}}]
+  set root_high [lmap inst $root_cells {expr {[string match TIEHI* [master $inst]] ? $inst : [continue]}}]
+  set root_clock NULL
+  if {[llength $root_cells] != 3 || [llength $root_gate] != 1 || [llength $root_low] != 1 || [llength $root_high] != 1} {
+    lappend clocks "the root gate u_spare_clock has [llength $root_cells] cells, not a gate, a tie-low and a tie-high"
+  } else {
+    if {"core_clk" ni [ports [source_net [$root_gate findITerm CLK] {^(BUF|HB)}]]} {
+      lappend clocks "the root gate u_spare_clock is not on the core_clk tree"
+    }
+    if {![on_scan_enable [$root_gate findITerm ENA]]} { lappend enables "root gate ENA is not on scan_en" }
+    set se_net [[$root_gate findITerm SE] getNet]
+    if {$se_net eq "NULL" || [$se_net getFirstOutput] eq "NULL" || [[$se_net getFirstOutput] getInst] ne $root_low} {
+      lappend tied "root gate SE is not on its own tie-low"
+    }
+    foreach sink [sinks [[$root_low findITerm L] getNet] {^$}] {
+      lassign $sink kind load
+      if {$load ne "[pin_name [$root_gate findITerm SE]]"} { lappend loaded "[pin_name [$root_low findITerm L]] drives $load" }
+    }
+    if {[[$root_high findITerm H] getNet] ne "NULL" && [sinks [[$root_high findITerm H] getNet] {^$}] ne {}} {
+      lappend loaded "[pin_name [$root_high findITerm H]] drives a load"
+    }
+    set root_clock [[$root_gate findITerm GCLK] getNet]
+    foreach sink [sinks $root_clock {^(BUF|HB)}] {
+      lassign $sink kind load other
+      if {![string match ICG* $kind] || ![string match {g_spare\[*} [plain [$other getName]]]} {
+        lappend loaded "root gate clock drives $load"
+      }
+    }
+  }
   dict for {unit insts} $units {
     set gate [lmap inst $insts {expr {$role($inst) eq "ICG" ? $inst : [continue]}}]
     set flops [lmap inst $insts {expr {$role($inst) eq "SDF" ? $inst : [continue]}}]
@@ -210,8 +244,8 @@ if {$fabric} {
     set root [source_net [$gate findITerm CLK] {^(BUF|HB)}]
     if {[string match g_spare_tap* $unit] && ($root ni $tap_roots || "core_clk" in [ports $root])} {
       lappend clocks "$unit gate is not on the TAP clock after its mux"
-    } elseif {[string match {g_spare\[*} $unit] && "core_clk" ni [ports $root]} {
-      lappend clocks "$unit gate is not on the core_clk tree"
+    } elseif {[string match {g_spare\[*} $unit] && $root ne $root_clock} {
+      lappend clocks "$unit gate is not below the root gate u_spare_clock"
     }
     # The gated clock also clocks a lockup latch where a chain leaves the group
     set leaves {}
