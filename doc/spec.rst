@@ -1027,7 +1027,13 @@ the flow holds them for its run only.
 
 The groups are instances of ``spare_group`` in ``host_lookup``,
 ``SPARE_GROUPS`` (65) of them in ``g_spare`` on ``core_clk`` and
-``SPARE_TAP_GROUPS`` (2) in ``g_spare_tap`` on the TAP clock. Synthesis
+``SPARE_TAP_GROUPS`` (2) in ``g_spare_tap`` on the TAP clock. The core
+groups take their clock from one root gate, ``u_spare_clock``
+(``spare_clock``), which is connected like a group's gate (``scan_en`` on
+ENA, its own tie-low cell on SE) and has a tie-high cell beside it. In
+operation it is shut, so the clock tree below it is still and the spare
+fabric takes no clock power. Its synthesis view is built from kit cells in
+the same way as the group's. Synthesis
 reads a view of the module built from kit cells and keeps every cell. The
 groups come in through the RTL, not the layout, because an equivalence check
 cannot decide a held flop that only the layout has. The flops keep the names
@@ -1046,6 +1052,9 @@ control logic lands, every group carries two flops.
        ``g_spare_tap[i]`` in the same form
    * - Group gate
      - ``g_spare[i].u_group.u_gate.u_icg``
+   * - Root gate of the core groups
+     - ``u_spare_clock.u_gate.u_icg``, with ``u_spare_clock.u_tie_low`` on
+       its SE and ``u_spare_clock.u_tie_high`` beside it
    * - Group logic
      - ``u_nand_0``, ``u_nand_1``, ``u_nor_0``, ``u_nor_1``, ``u_aoi22``,
        ``u_oai22``, ``u_ao22``, ``u_xor``, ``u_inv_0``, ``u_inv_1``,
@@ -1201,9 +1210,14 @@ south-west.
 Clock and scan
 ~~~~~~~~~~~~~~
 
-Each group's gate is one more clock gate on its tree, 65 on ``core_clk`` and
-2 on the TAP clock after the TAP clock mux, beside the design's 167. The tree
-builder balances the spare flops like any other sink. In shift the TAP clock
+The core groups' 65 gates hang on a tree of their own below the root gate,
+which is one more gated branch of ``core_clk`` beside the design's 167 gates.
+The tree builder builds and balances it like any other gated branch, and the
+root gate sits in the middle of the core groups, where that tree starts. The
+two TAP groups' gates hang on the TAP clock after the TAP clock mux, on the
+clock net of the nearest TAP register. In shift, where ``scan_en`` opens the
+root gate and the group gates, the spare flops are clocked with every other
+flop. In shift the TAP clock
 is ``core_clk`` (see TAP clock), so the TAP groups shift with everything else.
 
 The spare flops are on the 16 chains in placement order. A chain that enters
@@ -1296,7 +1310,10 @@ A fix takes its spares by class.
        so that the fix makes no crossing
 
 A group's gate has ``scan_en`` on ENA and its SE on the tie-low cell. A fix
-that uses a flop connects the gate as every other gate in the design is
+that uses a core group's flop first opens the root gate ``u_spare_clock``
+once for all core groups: ``scan_en`` moves to its SE and its ENA takes its
+tie-high cell. From then on the spare tree is clocked in operation. The fix
+then connects the group's gate as every other gate in the design is
 connected: ``scan_en`` moves to SE, and ENA takes either the group's tie-high
 cell, so that the flops take every clock edge, or the enable net of an
 existing gate, so that they load together with that gate's registers (reset

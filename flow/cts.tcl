@@ -81,17 +81,27 @@ set clock_port_net [[$block findBTerm core_clk] getNet]
 set port_buffer [[lindex [$clock_port_net getITerms] 0] getInst]
 set core_clock_net [[$port_buffer findITerm Y] getNet]
 
-# The TAP's spare gates too, which go on the clock net of the nearest TAP register after the TAP
-# tree is built. The core groups' gates stay on, below their root gate, whose branch the builder
-# balances like any other gated branch.
+# The spare gates and their root gate too. Given the root gate, the builder delayed its branch by
+# a chain of 15 delay buffers (330 ps) and put two levels of BUFx24 behind every group gate (run
+# fab-t2, commit 01247b0), so the spare tree is built below (Spare tree). The TAP's spare gates go
+# on the clock net of the nearest TAP register after the TAP tree is built.
 set spare_gate_pins {}
+set core_spare_pins {}
 foreach inst [$block getInsts] {
-  if {![string match g_spare_tap* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![string match g_spare* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
   set iterm [$inst findITerm CLK]
-  lappend spare_gate_pins $iterm
+  if {[string match g_spare_tap* [$inst getName]]} {
+    lappend spare_gate_pins $iterm
+  } else {
+    lappend core_spare_pins $iterm
+  }
   $iterm disconnect
 }
-puts "TAP spare gates held off the tree: [llength $spare_gate_pins]"
+set spare_root [$block findInst u_spare_clock.u_gate.u_icg]
+if {$spare_root eq "NULL"} { error "no spare root gate u_spare_clock.u_gate.u_icg" }
+set spare_root_clock [$spare_root findITerm CLK]
+$spare_root_clock disconnect
+puts "spare gates held off the tree: [llength $core_spare_pins] core and [llength $spare_gate_pins] TAP, and the root gate"
 
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
@@ -248,7 +258,7 @@ set sinks_of [dict create]
 set first_arrival [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(clkbuf|delaybuf)_} [$inst getName]]} continue
-  if {[regexp {tap_clk|u_stash\.g_entry|u_stash\.read_clk|u_frontend\.g_queue|u_mbist\.g_status|g_spare|spare_clk} [$inst getName]]} continue
+  if {[regexp {tap_clk|u_stash\.g_entry|u_stash\.read_clk|u_frontend\.g_queue|u_mbist\.g_status|g_spare} [$inst getName]]} continue
   if {[[$inst findITerm Y] getNet] eq [$drain_gate_clock getNet]} continue
   dict lappend levels [tree_depth $inst] $inst
   dict set sinks_of $inst [tree_sinks $inst]
@@ -616,6 +626,110 @@ foreach iterm $spare_gate_pins {
   $iterm connect [lindex $best 0]
 }
 estimate_parasitics -placement
+
+# Spare tree
+# The core groups' gates hang on a tree of their own below the root gate: a driver beside the root
+# gate, a buffer for each quadrant of the gates and one for each quarter of a quadrant, about four
+# gates, each buffer in the middle of its loads. The root gate then goes on the tap of the ungated
+# tree near it that brings the spare flops' mean nearest the register mean. In operation the root
+# gate is shut and the tree is still, so its sizes cost no power there.
+proc halves {iterms axis} {
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [[$iterm getInst] getLocation] $axis]}]]
+  set middle [expr {[llength $sorted] / 2}]
+  list [lmap entry [lrange $sorted 0 [expr {$middle - 1}]] {lindex $entry 0}] \
+    [lmap entry [lrange $sorted $middle end] {lindex $entry 0}]
+}
+
+proc spare_buffer {name master loads} {
+  global block db
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set quadrant_inputs {}
+set quadrant 0
+foreach side [halves $core_spare_pins 0] {
+  foreach part [halves $side 1] {
+    set leaf_inputs {}
+    set leaf 0
+    foreach strip [halves $part 0] {
+      foreach pins [halves $strip 1] {
+        set buffer [spare_buffer spare_clock_leaf_${quadrant}_$leaf BUFx4_ASAP7_75t_SL $pins]
+        lappend leaf_inputs [$buffer findITerm A]
+        incr leaf
+      }
+    }
+    set buffer [spare_buffer spare_clock_quadrant_$quadrant BUFx6f_ASAP7_75t_SL $leaf_inputs]
+    lappend quadrant_inputs [$buffer findITerm A]
+    incr quadrant
+  }
+}
+set driver [spare_buffer spare_clock_driver BUFx16f_ASAP7_75t_SL $quadrant_inputs]
+$driver setLocation {*}[$spare_root getLocation]
+[$driver findITerm A] connect [[$spare_root findITerm GCLK] getNet]
+
+# Root gate tap, with the spare flops clocked as in shift
+set spare_flop_pins {}
+foreach inst [$block getInsts] {
+  if {[regexp {^g_spare\\?\[\d+\\?\]\.u_group\.spare_q} [$inst getName]]} { lappend spare_flop_pins [$inst findITerm CLK] }
+}
+if {[llength $spare_flop_pins] != 2 * [llength $core_spare_pins]} {
+  error "found [llength $spare_flop_pins] core spare flops for [llength $core_spare_pins] gates"
+}
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_en]
+lassign [$spare_root getLocation] root_gate_x root_gate_y
+set root_gate_x [ord::dbu_to_microns $root_gate_x]
+set root_gate_y [ord::dbu_to_microns $root_gate_y]
+set near {}
+foreach tap $taps {
+  lassign $tap net x y tap_arrival
+  lappend near [list $net [expr {abs($x - $root_gate_x) + abs($y - $root_gate_y)}] $tap_arrival]
+}
+set near [lsort -real -index 1 $near]
+$spare_root_clock connect [lindex $near 0 0]
+estimate_parasitics -placement
+set spare_latency [expr {[mean_arrival $spare_flop_pins] - [arrival [$spare_root_clock getName]]}]
+set spare_target [expr {$register_mean - $spare_latency}]
+set candidates [lsort -real -index 3 [lmap entry [lrange $near 0 11] {
+  list {*}$entry [expr {abs([lindex $entry 2] - $spare_target)}]
+}]]
+set best {}
+foreach entry [lrange $candidates 0 2] {
+  $spare_root_clock disconnect
+  $spare_root_clock connect [lindex $entry 0]
+  estimate_parasitics -placement
+  set error [expr {abs([mean_arrival $spare_flop_pins] - $register_mean)}]
+  if {$best eq {} || $error < [lindex $best 1]} { set best [list [lindex $entry 0] $error [lindex $entry 1]] }
+}
+$spare_root_clock disconnect
+$spare_root_clock connect [lindex $best 0]
+estimate_parasitics -placement
+set spare_arrivals [lmap iterm $spare_flop_pins {arrival [$iterm getName]}]
+set gate_slew 0.0
+foreach iterm $core_spare_pins {
+  set gate_slew [expr {max($gate_slew, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
+}
+puts [format "spare tree: root gate on %s (%.1f um away), spare flops from %.1f to %.1f ps, mean %.1f ps against register mean %.1f ps, gate clock slew %.1f ps" \
+  [[lindex $best 0] getName] [lindex $best 2] [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] \
+  [mean_arrival $spare_flop_pins] $register_mean $gate_slew]
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 
 # Reset synchronizer output, clocked early
 # Its flop drives the enables of all 166 clock gates, whose gating check closes at the gate's own

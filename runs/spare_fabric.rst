@@ -260,7 +260,69 @@ decode, 58.0 ps in the result stage and 633.4 ps in the TAP).
    SRAMs in dark blue, spare groups in black and logic clusters in dark red,
    drawn 0.6 um larger than they are.
 
-Not run on fab-t1: the hand-off views, sign-off and the project's
-other checks on fab-t1's final database, so its setup, hold, latency, power
-and drop figures at sign-off are not known. The release run of 1.2 is one
-clean ``make signoff`` of main.
+Sign-off of fab-t1
+------------------
+
+Sign-off then ran on fab-t1's final database and views, from the project's
+folder at commit c511388 with 4 threads (``signoff run
+signoff/host_lookup.toml -j 4 --out DIR``, 58 min), and ``make
+insertion-delay`` ran on the same database. Setup at SS came back to
++14.9 ps in ``func`` and ``mbist`` (goal at least +10 ps), hold was +5.3 ps
+at FF, and power outside the macros read 17.140 mW in the window against the
+goal of 17.16 mW. Every check passed but two::
+
+  FAIL  clocks       16 of 21 items passed
+        fail port_skew/func/SS/core_clk: 0.045542 ns (at most 0.04), u_merge.res_data[31]$_SDFF_PN0_/CLK at 0.2186, mean 0.2641; 30 of 184 port registers over
+        fail slew/func/TT: 64.139 ps (at most 60), u_stash.g_group[3].next_hop_q[5]$_SDFF_PN0_/CLK; 3 of 9010 pins over
+  FAIL  record       18 of 22 items passed
+  SIGNOFF FAIL host_lookup (not signed off): 27 passed; failed: clocks, record
+
+``record`` compares with release 1.1's recorded figures and fails for any
+new run. ``make insertion-delay`` failed too::
+
+  func SS, latest sinks:
+    core_clk: 514.5 ps at g_spare[38].u_group.u_gate.u_icg/CLK
+  shift SS, latest sinks:
+    core_clk: 556.9 ps at scan_lockup_15_28/CLK
+  INSERTION-DELAY FAIL: func SS: 199 reached by no clock
+  INSERTION-DELAY FAIL: func SS: core_clk reaches 514.5 ps, over 350 ps
+
+The clock-tree stage had hung each core spare gate on the nearest buffer
+of the ungated tree whose output arrived within 25 ps of 30 ps before the
+register mean. Only a few nets qualified, the level-2 nets of the ungated
+registers' tree among them, so 25 gates went on one net and 22 on another,
+with wires across half the core. Its log already showed the spread::
+
+  spare gates: 67 on taps, clock pins from 234.6 to 489.9 ps, register mean 276.3 ps
+
+The ECO's slew session then put a ``BUFx4`` in front of 26 of those gates
+(worst load slew 512.6 ps before it), which with the session's other
+buffers took 0.354 mW in the window, and the level-2 drivers of that tree,
+left at ``BUFx24`` by the tree's sizing step for their load, took 0.15 mW
+more than in release 1.1.
+The same loads slowed the ungated registers: at the clock-tree stage,
+``u_merge.res_valid`` was clocked at 343.0 ps against 301.1 ps in release
+1.1, through six delay buffers and a level-2 net of 42.4 fF. The early side
+of the port-register spread is the result stage's gated branch, whose
+registers the tree clocked at 248.3 ps against 282.4 ps in release 1.1. The
+slow clock pins at TT are on the stash group compare branch, a leaf net of
+36.7 fF whose far pins the routing stretched beyond what the tree stage's
+leaf split saw.
+
+The 199 sinks without a clock in ``func`` and ``mbist`` are the spare flops
+and the lockup latches on their branches, which their gates hold shut. The
+check counted them as failures; it now counts a sink apart when a clock gate
+with its test enable on a tie-low cell and its enable on ``scan_en`` holds
+it, in those two modes only (``199 held by 67 shut spare gates, 0 reached by
+no clock`` on fab-t1), and still fails on any other sink without a clock.
+
+Fix: the core groups now take their clock from one root gate of their own
+(``spare_clock``, in the RTL), with ``scan_en`` on its enable and a tie-low
+cell on its test enable like each group's gate, placed in the middle of the
+core groups. The tree builder balances that branch like any other gated
+branch, and in operation the spare tree is still, so it takes no clock
+power. A fix that uses a spare flop opens the root gate as well as the
+group's (specification, Spare cells). The TAP groups keep their place on
+the TAP registers' clock.
+
+The release run of 1.2 is one clean ``make signoff`` of main.
