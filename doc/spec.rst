@@ -1212,8 +1212,15 @@ Clock and scan
 
 The core groups' 65 gates hang on a tree of their own below the root gate,
 which is one more gated branch of ``core_clk`` beside the design's 167 gates.
-The tree builder builds and balances it like any other gated branch, and the
-root gate sits in the middle of the core groups, where that tree starts. The
+The clock-tree stage builds that tree itself: a driver beside the root gate,
+four quadrant buffers and sixteen leaf buffers of about four gates each, each
+buffer in the middle of its loads. It then hangs the root gate on the tap of
+the ungated tree near it that brings the spare flops' mean arrival nearest
+the register mean, so the spare branch is balanced like any other gated
+branch. The tree builder is kept off this branch, because given the root
+gate it delayed the branch by a chain of 15 delay buffers and put two levels
+of ``BUFx24`` behind every group gate. The root gate sits in the middle of
+the core groups. The
 two TAP groups' gates hang on the TAP clock after the TAP clock mux, on the
 clock net of the nearest TAP register. In shift, where ``scan_en`` opens the
 root gate and the group gates, the spare flops are clocked with every other

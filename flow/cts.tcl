@@ -691,8 +691,8 @@ foreach inst [$block getInsts] {
 if {[llength $spare_flop_pins] != 2 * [llength $core_spare_pins]} {
   error "found [llength $spare_flop_pins] core spare flops for [llength $core_spare_pins] gates"
 }
+# scan_en is left free here: OpenSTA passes no clock through a gate whose ENA is held at 1.
 unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_en]
 lassign [$spare_root getLocation] root_gate_x root_gate_y
 set root_gate_x [ord::dbu_to_microns $root_gate_x]
 set root_gate_y [ord::dbu_to_microns $root_gate_y]
@@ -704,6 +704,9 @@ foreach tap $taps {
 set near [lsort -real -index 1 $near]
 $spare_root_clock connect [lindex $near 0 0]
 estimate_parasitics -placement
+if {[string match -nocase *inf* [arrival [[lindex $spare_flop_pins 0] getName]]]} {
+  error "no clock arrives at [[lindex $spare_flop_pins 0] getName] with scan_en free"
+}
 set spare_latency [expr {[mean_arrival $spare_flop_pins] - [arrival [$spare_root_clock getName]]}]
 set spare_target [expr {$register_mean - $spare_latency}]
 set candidates [lsort -real -index 3 [lmap entry [lrange $near 0 11] {
