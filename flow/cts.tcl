@@ -682,6 +682,7 @@ foreach side [halves $core_spare_pins 0] {
 set driver [spare_buffer spare_clock_driver BUFx16f_ASAP7_75t_SL $quadrant_inputs]
 $driver setLocation {*}[$spare_root getLocation]
 [$driver findITerm A] connect [[$spare_root findITerm GCLK] getNet]
+set spare_buffers [lmap inst [$block getInsts] {expr {[string match spare_clock_* [$inst getName]] ? $inst : [continue]}}]
 
 # Root gate tap, with the spare flops clocked as in shift
 set spare_flop_pins {}
@@ -704,6 +705,21 @@ foreach tap $taps {
 set near [lsort -real -index 1 $near]
 $spare_root_clock connect [lindex $near 0 0]
 estimate_parasitics -placement
+
+# A spare buffer whose loads see more than 48 ps of slew at SS takes the next size up, as in the
+# rest of the tree (Slow clock pins), whose step sees no slew here with scan_en held low.
+set upsized 0
+for {set pass 0} {$pass < 5} {incr pass} {
+  set slow [lmap inst $spare_buffers {expr {[load_slew $inst] > 48.0 ? $inst : [continue]}}]
+  if {![llength $slow]} break
+  foreach inst $slow {
+    set index [lsearch $tree_sizes [[$inst getMaster] getName]]
+    if {$index < 0 || $index == [llength $tree_sizes] - 1} continue
+    $inst swapMaster [$db findMaster [lindex $tree_sizes [expr {$index + 1}]]]
+    incr upsized
+  }
+  estimate_parasitics -placement
+}
 if {[string match -nocase *inf* [arrival [[lindex $spare_flop_pins 0] getName]]]} {
   error "no clock arrives at [[lindex $spare_flop_pins 0] getName] with scan_en free"
 }
@@ -728,8 +744,8 @@ set gate_slew 0.0
 foreach iterm $core_spare_pins {
   set gate_slew [expr {max($gate_slew, [get_property [get_pins [$iterm getName]] slew_max_rise])}]
 }
-puts [format "spare tree: root gate on %s (%.1f um away), spare flops from %.1f to %.1f ps, mean %.1f ps against register mean %.1f ps, gate clock slew %.1f ps" \
-  [[lindex $best 0] getName] [lindex $best 2] [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] \
+puts [format "spare tree: %d buffer steps up, root gate on %s (%.1f um away), spare flops from %.1f to %.1f ps, mean %.1f ps against register mean %.1f ps, gate clock slew %.1f ps" \
+  $upsized [[lindex $best 0] getName] [lindex $best 2] [tcl::mathfunc::min {*}$spare_arrivals] [tcl::mathfunc::max {*}$spare_arrivals] \
   [mean_arrival $spare_flop_pins] $register_mean $gate_slew]
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]

@@ -72,6 +72,8 @@ fab-t1-place        8c17e5e  placement    +8.35     0        n/a         n/a    
 fab-t1-cts          8c17e5e  clock tree   +1.53     0        +5.03       n/a       n/a    n/a         Spare fabric
 fab-t1-grt          8c17e5e  global rte   -18.64    -600.7   -12.64      0         n/a    n/a         Spare fabric
 fab-t1-drt          8c17e5e  det. route   n/a       n/a      n/a         0         0      n/a         Spare fabric
+fab-t1-signoff      c511388  sign-off     +14.9     0        +5.35 (FF)  n/a       0      52.5%       Spare fabric
+rel-1.2-a           c511388  global rte   -23.30    -344.7   +12.71      0         n/a    52.5%       Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

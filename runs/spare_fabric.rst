@@ -316,6 +316,26 @@ with its test enable on a tie-low cell and its enable on ``scan_en`` holds
 it, in those two modes only (``199 held by 67 shut spare gates, 0 reached by
 no clock`` on fab-t1), and still fails on any other sink without a clock.
 
+The first release run of 1.2 (rel-1.2-a: ``make signoff`` from a clean
+clone of c511388, empty ``build/``, 8 threads) stopped before these
+findings were in. Its stages through scan stitching were byte for byte those
+of fab-t1, and its clock tree, which now kept the drain pointer's branch at
+the builder's cells, read +1.39 ps of setup and +5.03 ps of hold after
+repair. Global routing then left -23.30 ps (TNS -344.7 ps, no overflow), and
+the routing stage stopped at its own floor of -19 ps::
+
+  Error: route.tcl, 104 setup slack -23.298141287156152 ps at global route, detailed route not started
+
+The worst path runs from the reset synchronizer's output flop, through a
+chain of five hold buffers (140 ps) at its output and the reset's fanout
+buffers, to a stash key copy. In release 1.1 the reset net fans out at the
+flop. The hold buffers follow from the same spare loads: the reset flop is
+clocked about 80 ps ahead of the register mean for the clock gates'
+enables, and the ungated registers behind the slowed level-2 nets (the
+front end's ``head_valid`` and ``req_ready``, the result's ``res_valid``)
+came 30 to 40 ps later than in release 1.1, so their hold against the reset
+took the buffers that now delay every reset path.
+
 Fix: the core groups now take their clock from one root gate of their own
 (``spare_clock``, in the RTL), with ``scan_en`` on its enable and a tie-low
 cell on its test enable like each group's gate, placed in the middle of the
