@@ -339,10 +339,55 @@ took the buffers that now delay every reset path.
 Fix: the core groups now take their clock from one root gate of their own
 (``spare_clock``, in the RTL), with ``scan_en`` on its enable and a tie-low
 cell on its test enable like each group's gate, placed in the middle of the
-core groups. The tree builder balances that branch like any other gated
-branch, and in operation the spare tree is still, so it takes no clock
-power. A fix that uses a spare flop opens the root gate as well as the
-group's (specification, Spare cells). The TAP groups keep their place on
-the TAP registers' clock.
+core groups. In operation the root gate is shut and the spare tree below it
+is still, so it takes no clock power. A fix that uses a spare flop opens the
+root gate as well as the group's (specification, Spare cells). The TAP
+groups keep their place on the TAP registers' clock.
+
+Spare tree
+----------
+
+Trial fab-t2 (commit 01247b0, 6 threads) left the root gate's branch to the
+tree builder. Synthesis and placement went through with the root gate (``spare
+root gate at 74.30 74.79 um``, 37 clusters), but the builder delayed the
+root gate's clock by a chain of 15 delay buffers and put two levels of
+``BUFx24`` behind each group gate, so in shift the spare flops were clocked
+at 764 ps::
+
+     1    2.3   14.3   24.3  541.8 ^ delaybuf_26_core_clk/Y (BUFx4_ASAP7_75t_SL)
+     1    2.7   31.2   23.3  565.0 ^ u_spare_clock.u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_SL)
+     ...
+                10.9    0.1  764.3 ^ g_spare[38].u_group.spare_q[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The clock-tree stage now keeps the spare gates and the root gate off the
+builder and builds the spare tree itself: a ``BUFx16f`` driver at the root
+gate, a buffer for each quadrant of the 65 gates and one for each quarter of
+a quadrant, by bisection of the gates' places, each buffer in the middle of
+its loads. Its buffers step up while their loads see more than 48 ps of slew
+at SS, like the rest of the tree, and the root gate goes on the ungated tap
+near it that brings the spare flops' mean nearest the register mean, timed
+with ``scan_en`` free (OpenSTA passes no clock through a gate whose ENA is
+held at 1). The first version of this stage (fab-t2 again, from the clock
+tree on) read 81.7 ps of slew at the spare gates, so the buffers were sized
+after that. The stage of commit 1f8fdc9 (trial fab-t3, from the same scan
+stitch) reads::
+
+  spare tree: 30 buffer steps up, root gate on clknet_0_core_clk (10.4 um away), spare flops from 258.4 to 276.5 ps, mean 265.9 ps against register mean 272.9 ps, gate clock slew 47.3 ps
+
+With the spare loads off the ungated registers' tree, the port registers at
+the clock-tree stage spread from 281.6 to 311.3 ps (248.3 to 343.0 ps in
+fab-t1 and rel-1.2-a, 274.1 to 301.1 ps in release 1.1), and the reset
+synchronizer's output fans out at the flop again, with no hold chain, after
+the stage's repair (setup +0.14 ps, hold +5.08 ps in fab-t2).
+
+Two figures of this clock-tree stage moved for reasons that have nothing to
+do with the spares, and were left as they are. The TAP registers' mean in
+shift came 35 ps behind the core mean (308.4 against 272.9 ps, 275.9
+against 276.3 ps in fab-t1), because the builder put the TAP tree's root
+buffer 87 um from the TAP clock mux, whose ``AO21x1`` now drives that wire
+with 240 ps of slew at SS. The SRAM clock pins lead the register mean by
+39.8 to 44.2 ps at SS after three pads (48.1 to 52.5 ps before the spare
+tree change, 50.9 to 60.6 ps in fab-t1), against the 47 ps of the
+specification's macro branch lead, because a pad steps about 15 ps.
 
 The release run of 1.2 is one clean ``make signoff`` of main.
