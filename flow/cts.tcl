@@ -305,9 +305,11 @@ puts [format "register mean after sizing: %.1f ps" [mean_register_arrival]]
 # Slow leaf nets
 # The flops of a stash entry lie scattered over up to 100 um, and the builder stops its leaf
 # regions at 15 sinks however wide they are, so some leaf nets run 100 um and their far pins
-# see over 60 ps of slew at TT (about 4 ps more at SS). Each leaf net with a pin over 55 ps at SS
+# see over 60 ps of slew at TT (about 4 ps more at SS). Each leaf net with a pin over 48 ps at SS
 # is halved by location, the second half under a copy of its buffer on the same parent net. Each
 # buffer goes halfway from the old place towards its half, so the parent net grows little.
+# Routing raises these slews by about a quarter: in run fab-t1 a stash group pin at 54.7 ps here
+# read 68 ps at SS and 64.1 ps at TT once routed, over the limit of 60 ps.
 proc half_way {inst iterms} {
   set x_sum 0
   set y_sum 0
@@ -324,7 +326,7 @@ proc half_way {inst iterms} {
 
 set slow_nets {}
 foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[get_property $pin slew_max_rise] <= 55.0} continue
+  if {[get_property $pin slew_max_rise] <= 48.0} continue
   set net [[sta::sta_to_db_pin $pin] getNet]
   if {$net ni $slow_nets} { lappend slow_nets $net }
 }
