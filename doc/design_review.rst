@@ -651,7 +651,8 @@ that a functional fix found after tape-out can be made in the metal layers
 alone, and takes back setup margin at SS. It was read against release 1.1's
 results, the kit and the flow before the fabric was built. The five faults
 below were fixed in the plan. Each row names the check or run that covers
-it. The trial run fab-t1 is in the record *Spare fabric*, and the release
+it. The trial runs fab-t1 to fab-t3 and the first release run, rel-1.2-a,
+which stopped at global route, are in the record *Spare fabric*. The release
 run will have a record of its own.
 
 .. list-table::
@@ -679,7 +680,10 @@ run will have a record of its own.
      - ``make spare-cells`` on the final database: dense reach per region
        and the list of control endpoints with less than one spare stage of
        slack, which must be empty. Record *Spare fabric*:
-       in run fab-t1 the ECO took setup at SS to +15.7 ps in its own timing, and ``make spare-cells`` on the final database with the flow's extraction listed no control endpoint (worst 58.0 ps, in the result stage); sign-off's figures wait for the release run
+       in run fab-t1 sign-off read +14.9 ps of setup at SS in ``func``
+       and ``mbist``, and ``make spare-cells`` on the final database with
+       sign-off's SS parasitics listed no control endpoint (worst 58.0 ps,
+       in the result stage); the release run's figures are still to come
      - shown in trial run fab-t1; the release run is still to come
    * - E2
      - With every spare flop on ``core_clk``, a fix in the TAP that needs a

@@ -912,10 +912,12 @@ asynchronous and bounded inside the block by ``set_max_delay``.
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-From release 1.2 the slice carries spare cells in its base layers, 67 groups
-of two scan flops, a clock gate and 11 gates, and
-45 clusters of 11 gates beside the
-control registers. A functional fix found after tape-out can then be made in
+From release 1.2 the slice carries spare cells in its base layers: 67 groups
+of two scan flops, a clock gate and 11 gates, a root clock gate with a small
+tree of its own for the 65 core groups, and clusters of 11 gates beside the
+control registers (45 in run fab-t1, 37 in trial fab-t3). The root gate and
+the group gates are shut in operation, so the spare flops and their tree
+take no clock power until a fix opens them. A functional fix found after tape-out can then be made in
 the metal layers alone. Such a fix keeps the abstract, the pins and the
 interface of the timing models (their ports and clocks), so the parent's
 floorplan, routing and bump connections stay as they are. The models' arcs

@@ -1172,14 +1172,22 @@ swap adds nothing to them, and the spares count in full.
    * - 67 groups of 2.187 um2
      - 146.5
      - +0.66
-   * - 45 clusters of 1.196 um2
+   * - 45 clusters of 1.196 um2 (run fab-t1)
      - 53.8
      - +0.24
-   * - Release 1.2 after the scan swap
+   * - Root gate of the core groups and its two tie cells
+     - 0.35
+     - +0.00
+   * - Release 1.2 after the scan swap, run fab-t1 (no root gate)
      - 11,691 (cells 6,073)
      - 52.5
+   * - Release 1.2 after the scan swap, trial fab-t3 (37 clusters, root gate)
+     - 11,668 (cells 6,050)
+     - 52.4
 
-With the groups alone the design would read 11,604.5 / 22,261 = 52.1%. The
+The clock-tree stage adds the spare tree's 21 buffers later (4.0 um2 in
+trial fab-t3). With the groups alone the design would read 11,604.5 / 22,261
+= 52.1%. The
 upper bound of 54% is 12,021 um2, which leaves 416 um2, or room for 348
 clusters.
 

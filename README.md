@@ -137,22 +137,35 @@ Main carries the work for release 1.2: a spare-cell fabric in the base
 layers, so that a later functional fix can be made in the metal layers
 alone, and the setup margin at SS taken back (goals of at least +10 ps in
 `func` and `mbist` in `signoff/host_lookup.toml`). The function, ports,
-outline and the locked release 1.0 bench do not change. Release 1.2 needs one
-clean `make signoff` of main, which has not been run yet, so release 1.1
-stays the current release.
+outline and the locked release 1.0 bench do not change. Release 1.2 is not
+signed off, so release 1.1 stays the current release. Its first clean `make
+signoff` (run rel-1.2-a, commit c511388) stopped at global route, and the
+sign-off of trial run fab-t1 failed two checks; both causes are fixed on
+main but not yet shown in a full run (record *Spare fabric*).
 
 * Spare cells (specification, Spare cells): 67 groups from the RTL
   (`spare_group`, 16 cells each: two `SDFHx1` behind their own clock gate,
   ten x1 gates and a buffer, a tie-low and a tie-high cell), 65 on a lattice
   that keeps every standard cell within 15 um of a group and 2 on the TAP's
-  clock beside the TAP, and 45 logic clusters made by the flow, which keep
-  every control register of the engine, the front end's decode, the result
-  stage and the TAP within 5 um of spare gates. 1,072 spare cells in the
-  groups and 585 in the clusters, 200.3 um2 in all, counted apart from the
-  function's 29,361 cells after synthesis. They are placed and fixed
-  between a trial and an incremental global placement, sit on the 16 chains
-  behind lockup latches, and `make spare-cells`, part of `make signoff`,
-  checks them on the final database. Picture: `runs/fab_t1_spares.png`.
+  clock beside the TAP, a root clock gate for the 65 core groups
+  (`spare_clock`, with its own tie cells), and logic clusters made by the
+  flow, which keep every control register of the engine, the front end's
+  decode, the result stage and the TAP within 5 um of spare gates. In trial
+  fab-t3 that is 1,072 cells in the groups, 3 in the root gate and 481 in 37
+  clusters, 191.1 um2 in all, and the clock-tree stage adds a spare tree of
+  21 buffers (4.0 um2), counted apart from the function's cells. The spares
+  are placed and fixed between a trial and an incremental global placement,
+  sit on the 16 chains behind lockup latches, and `make spare-cells`, part
+  of `make signoff`, checks them on the final database.
+* Spare clock: in operation the root gate and the group gates are shut, so
+  the spare flops and their tree take no clock power. The clock-tree stage
+  builds the spare tree itself and hangs the root gate where the spare
+  flops' mean lands near the register mean (fab-t3: 258.4 to 276.5 ps
+  against 272.9 ps at the clock-tree stage). Hanging each spare gate on a
+  tap of the ungated tree, as fab-t1 did, put 47 gates on two nets with
+  512 ps of slew, clocked them at up to 514 ps and made the ECO add 26
+  buffers; the tree builder, given the root gate, delayed its branch by 15
+  delay buffers (fab-t2).
 * Setup (record *Spare fabric*): the drain pointer's clock branch and its
   gate's leaf keep the tree builder's cells, the ECO takes setup to 15 ps,
   the control registers' data pins to one spare stage (54.0 ps) and 4 ps
@@ -163,54 +176,57 @@ stays the current release.
   check-model` fails when the parent's request setup at SS falls below 1.1's
   73.25 ps.
 
-Run fab-t1 (record *Spare fabric*) took this work through the flow once,
-with 8 threads: the stages through detailed routing from commit 8c17e5e,
-and the ECO onwards from the later tree, whose clock-tree stage differs (the
-drain branch and the pad procedure), with the routed database kept (`make -o
-build/flow/8_cts.key`). It placed 65 core groups (53 on the lattice), 2 TAP
-groups and 45 clusters, read 52.5% after the scan swap (`make
-check-floorplan` passes), stitched 16 chains of 560 or 561 flops with 235
-lockup latches, and routed with no overflow (15 extra global-route
-iterations against 5 in release 1.1) and no router violation. On the
-clock-tree database, with placement parasitics, `make spare-cells` read a
-general reach of 14.31 um and dense reaches of 3.13 to 3.62 um, and listed
-one control endpoint, `u_frontend.req_ready` at 43.3 ps against the 54.0 ps
-of one spare stage. The ECO took setup at SS from -53.6 to +15.7 ps in its
-own timing (261 threshold-voltage swaps, hold +3.1 ps, 18.5% SLVT) and
-routed clean. On the final database, with the flow's own extraction, `make
-spare-cells` passed every check: general reach 14.31 um, dense reach 3.13 to
-3.62 um, and no control endpoint under one spare stage (worst 58.0 ps).
-Sign-off, the hand-off views and the other project checks were not run on
-fab-t1, so no sign-off figure of release 1.2 exists yet. CI (`.ci/run`, empty `HOME`, 3 threads) passed on b7239e1 in
-1,830 s beside fab-t1's routing.
+Run fab-t1 (record *Spare fabric*) took the fabric through the flow with
+each spare gate on a tap of the ungated tree, and sign-off then ran on its
+final database from commit c511388 (4 threads). Setup at SS read +14.9 ps in
+`func` and `mbist` (goal at least +10 ps), hold +5.35 ps at FF, power outside
+the macros 17.140 mW in the window (goal at most 17.16 mW), and `make
+latency-match` passed on its report (`core_clk` +0.8, -1.8 and -3.8 ps at
+SS, TT and FF). Every sign-off check passed but `clocks` (port skew
+45.5 ps against 40 ps, clock-pin slew 64.1 ps at TT against 60 ps) and
+`record`, and `make insertion-delay` failed (514.5 ps at a spare gate).
+`make spare-cells` passed on its final database with sign-off's SS
+parasitics: no control endpoint under one spare stage (worst 58.0 ps, in
+the result stage), general reach 14.31 um, dense reach 3.13 to 3.62 um.
+Picture: `runs/fab_t1_spares.png`. Run rel-1.2-a, the first clean `make
+signoff` of main (c511388, 8 threads), repeated fab-t1's stages through the
+scan stitch byte for byte and stopped at global route on -23.30 ps of setup
+against the routing stage's floor of -19 ps, on reset paths behind a chain
+of hold buffers that the spare gates' loads on the ungated tree caused.
 
-Open on main:
+Open on main (`signoff/pending` lists the checks):
 
-* Release 1.2 needs its clean `make signoff`; none of its sign-off figures
-  exists yet.
+* Release 1.2 needs its clean `make signoff` of main with the spare tree;
+  none of its sign-off figures exists yet. Trial fab-t3 (commit 1f8fdc9)
+  runs the flow from the scan stitch with the spare tree.
+* Clock-pin slew at TT: fab-t1 read 64.1 ps on a leaf of the stash group
+  compare branch (3 pins over 60 ps), which routing stretched beyond what
+  the tree stage's leaf split saw (55 ps at SS on the estimate). No fix is
+  in yet; release 1.1 read 55.81 ps.
 * Synthesis with the spare groups gives a different mapping of the function
   (29,361 cells against 29,238, 233 fewer SLVT `XOR2x2`), and placement
   read +8.35 ps of setup against +64.2 ps in release 1.1 at that stage, on
-  the stash's group compare. After routing, repair left -18.6 ps of setup
-  (TNS -601 ps) against -9.5 ps (TNS -37 ps) in 1.1, for the ECO.
-* `core_clk`'s mean: the trim was judged routed only on release 1.1's
-  database (+3.53 ps at SS, over the 3 ps aim). In fab-t1 the search chose
-  +2.38 and -2.52 ps at SS and FF on its estimate; the routed figure is not
-  read yet. Before the trim the FF mean was 7.0 ps under release 1.0's. A
-  made trim may now read 0.1 ps from its trial (fab-t1's first ECO attempt
-  stopped on a 0.06 ps gap).
-* The ECO's slew session in fab-t1 put 38 buffers on nets near the slew
-  limit (2 in release 1.1), and its incremental route started from 28,876
-  router violations against 2,916.
-* `u_frontend.req_ready` was the one control endpoint under one spare stage
-  before the ECO (43.3 ps at the clock tree, 28.7 ps in release 1.1 on
-  sign-off's extraction). After fab-t1's ECO no control endpoint was under
-  it on the flow's extraction; sign-off's SS parasitics have not been read.
+  the stash's group compare.
+* `core_clk`'s mean: fab-t1 read +0.8, -1.8 and -3.8 ps from release 1.0's
+  at SS, TT and FF, inside the 5 ps of `make latency-match` but 0.8 ps over
+  the 3 ps aim at FF.
+* Power: fab-t1's 17.140 mW in the window was 0.02 mW under the goal, with
+  the spare gates clocked in operation and 26 ECO buffers in front of them
+  (0.354 mW with the session's other buffers). The root gate keeps the
+  spare tree still in operation; its figure waits for a full run.
+* The TAP registers' mean in shift came 35 ps behind the core mean at the
+  clock-tree stage of fab-t2 and fab-t3 (the TAP tree's root 87 um from the
+  TAP clock mux), and the SRAM lead 40 to 44 ps at SS against the 47 ps of
+  the specification; both were left as they are (record *Spare fabric*).
 * Spare gates carry `scan_en` on ENA and the tie on SE, the other way round
   from the design's own gates, because timing analysis takes a gate with a
   constant ENA as shut (record *Spare fabric*).
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
+
+CI (`.ci/run`, empty `HOME`, 3 threads) passed on 1f8fdc9 in 2,230 s beside
+trial fab-t3's clock tree and routing, and on b7239e1 in 1,830 s beside
+fab-t1's routing.
 
 CI (`.ci/run` with an empty `HOME`) passed on 5bd4e35 in 1,662 s at 3
 threads, beside the release run's last checks and `--release`. Earlier it
@@ -225,8 +241,9 @@ and has changed three times since: for the second design review (8cf2a78),
 for the drain read register (2c92cde) and for a simulation-only check in the
 insert engine (1a1dd15, no netlist change). Release 1.1 changes no RTL.
 The release 1.2 work on main adds the spare groups (`rtl/spare_group.sv`,
-instanced as `g_spare` and `g_spare_tap`, 04e6e1a and d7132c4) and keeps
-the net name `tap_clk`; the function does not change, and the locked release
+instanced as `g_spare` and `g_spare_tap`, 04e6e1a and d7132c4) and their
+root gate (`rtl/spare_clock.sv`, `u_spare_clock`, 01247b0), and keeps the
+net name `tap_clk`; the function does not change, and the locked release
 1.0 bench passes on it with the spare module left out of coverage. The
 design has one level, so its sign-off timing is the flat timing.
 
