@@ -744,3 +744,50 @@ run will have a record of its own.
        reach on the final database). Record *Spare fabric*:
        in run fab-t1 ``FLOORPLAN CHECK PASS`` on ``5_scan_swap.odb`` (8,974 scan flops) and 16 chains of 560 or 561 flops with 235 lockup latches after stitching
      - shown in trial run fab-t1; the release run is still to come
+
+Review of the spare root gate
+-----------------------------
+
+The core groups' root gate and the spare tree that the clock-tree stage
+builds below it changed the plan's clocking of the spare flops (record
+*Spare fabric*, Spare tree). The change was reviewed by reading, and a fix
+was applied in memory to trial fab-t3's clock-tree database with the
+project's constraints (placement estimates, SS and FF, no routing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 25 27 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - S1
+     - The fix procedure opened the root gate, and in worked fix (d) a
+       group gate, by tying ENA to the tie-high cell. OpenSTA passes no
+       clock through an ``ICGx1`` whose ENA is constant or whose SE is held
+       at 1. With worked fix (a) applied that way, none of the 130 core
+       spare flops was clocked in shift and the new flop not in func, so
+       ``res_data[29]`` had no timed path and 130 endpoints were
+       unconstrained.
+     - Serious
+     - A fix opens a gate with wires: the spare tree's driver moves to the
+       root gate's clock net, and a flop that must take every edge moves its
+       clock pin to its gate's clock net. Applied that way, all 130 flops
+       were clocked in shift and the fix's flops in func. The specification
+       says so (Spare cells, Making a fix in metal, and worked fixes (a) and
+       (d)).
+     - The specification. A flow test that applies each worked fix to the
+       final database and checks the clocks, unconstrained endpoints and
+       insertion delay is not written yet.
+     - procedure corrected; the test is open
+   * - S2
+     - ``scripts/power_classes.py`` counted the spare tree's buffers as the
+       design's clock buffers, so after a fix that opens the root gate the
+       tree's power would show in the wrong class.
+     - Minor
+     - The spare tree's buffers (``spare_clock_*``) count as spare cells.
+     - The power table of the release record.
+     - fixed

@@ -1324,20 +1324,31 @@ A fix takes its spares by class.
      - A TAP cluster and the TAP groups, whose flops are on the TAP clock,
        so that the fix makes no crossing
 
-A group's gate has ``scan_en`` on ENA and its SE on the tie-low cell. A fix
-that uses a core group's flop first opens the root gate ``u_spare_clock``
-once for all core groups: ``scan_en`` moves to its SE and its ENA takes its
-tie-high cell. From then on the spare tree is clocked in operation. The fix
-then connects the group's gate as every other gate in the design is
-connected: ``scan_en`` moves to SE, and ENA takes either the group's tie-high
-cell, so that the flops take every clock edge, or the enable net of an
-existing gate, so that they load together with that gate's registers (reset
-term included). Both flops share the gate, so the second flop is then
-clocked as well. It keeps loading 0 from its tie and can serve a later fix
-only with the same enable. The flop's clock pin should stay on its own gate.
-A flop moved onto another branch puts the chain link between the group's two
-flops across two branches with no lockup latch, and the hold of that link in
-shift must then be timed again.
+A group's gate has ``scan_en`` on ENA and its SE on the tie-low cell. Timing
+analysis (OpenSTA, in the flow and in sign-off) passes no clock through an
+``ICGx1`` whose ENA is constant or whose SE is held at 1, so a fix opens a
+gate with wires and never with a tie. A fix that uses a core group's flop
+first opens the root gate ``u_spare_clock`` once for all core groups: the
+input of the spare tree's driver (``spare_clock_driver``, beside the root
+gate) moves from the root gate's output to the root gate's clock net, which
+bypasses the gate. From then on the spare tree is clocked in operation, and
+the spare flops arrive about one gate delay earlier (23 ps at SS on trial
+fab-t3's placement estimate). A new port register made from a spare flop
+must then be checked against the port-skew limit of 40 ps, since on that
+estimate it lands near 30 ps before the register mean.
+
+The fix then connects the group's gate in one of two ways. ENA takes the
+enable net of an existing gate and ``scan_en`` moves to SE, so that the
+flops load together with that gate's registers (reset term included), as
+every other gate in the design is connected. Or, for a flop that must take
+every clock edge, the flop's clock pin moves from the gate's output to the
+gate's clock net. Both flops share the gate, so with the first way the
+second flop is clocked as well. It keeps loading 0 from its tie and can serve
+a later fix only with the same enable. With the second way the chain link
+between the group's two flops crosses from one clock net to another with no
+lockup latch, and the hold of that link in shift must be timed again. The
+TAP groups have no root gate, and their gates are opened in the same two
+ways.
 
 The spare flop has only QN, which gives the complement of what it stores.
 Either the logic ahead of D stores the complement, or a spare ``INVx1``
@@ -1408,7 +1419,7 @@ store the complement, so that QN gives the bit.
    * - ``ICGx1``
      - ENA moved to the net on the enable pin of
        ``u_merge.u_result_gate`` and ``scan_en`` to SE, so the flop loads
-       with ``res_data``
+       with ``res_data`` (the root gate opened first, as above)
      - Same group
 
 The buffer's input then moves from the tie net to the flop's QN. The new path
@@ -1506,8 +1517,9 @@ enable net gives the select. We store the complement, so QN gives the new
    * - ``SDFHx1``
      - The new ``carry_hit`` at QN
      - Core group nearest to ``u_engine.carry_hit``
-   * - ``ICGx1``
-     - ENA moved to the group's tie-high cell and ``scan_en`` to SE
+   * - Clock pin
+     - Moved from the group gate's output to its clock net, so the flop
+       takes every edge (the root gate opened first, as above)
      - Same group
    * - ``INVx1``
      - Complement of the select, the net on the enable pin of
@@ -1529,9 +1541,9 @@ enable net gives the select. We store the complement, so QN gives the new
 
 The loads of the old flop's QN move to the second inverter. The old flop
 stays on its branch and its chain with no functional load. This takes one
-flop, the gate and 5 gates of a group, which leaves a ``NAND2x1``, a
+flop and 5 gates of a group, which leaves a ``NAND2x1``, a
 ``NOR2x1``, the ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``BUFx2`` and the
-second flop, clocked on every edge now and holding 0. Note that the compare
+second flop, still behind the group's gate, which stays shut. Note that the compare
 path into ``carry_hit`` then carries two spare stages and the wire to the
 group, up to 15 um, which is more than the one stage that the check keeps in
 reserve. The fix holds only where that path has the slack at SS

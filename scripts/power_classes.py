@@ -2,7 +2,7 @@
 # Usage: openroad -python scripts/power_classes.py LABEL FINAL.odb INSTANCES.tsv [LABEL ODB TSV ...]
 #
 # Classes, from the database's connectivity:
-#   spare cells    the spare groups, their root gate and the logic clusters, clock gates and flops included
+#   spare cells    the spare groups, their root gate and tree, and the logic clusters
 #   clock buffers  any cell other than a clock gate whose output drives a clock net (the tree, its
 #                  pads, the port buffers and the TAP clock mux)
 #   clock gates    ICG cells
@@ -34,7 +34,7 @@ for index in range(0, len(args), 3):
         name = master.getName()
         if master.isBlock():
             kind[inst.getName()] = "macros"
-        elif inst.getName().startswith(("g_spare", "u_spare_clock.", "spare_logic_")):
+        elif inst.getName().startswith(("g_spare", "u_spare_clock.", "spare_clock_", "spare_logic_")):
             kind[inst.getName()] = "spare cells"
         elif name.startswith("ICG"):
             kind[inst.getName()] = "clock gates"
