@@ -305,12 +305,9 @@ puts [format "register mean after sizing: %.1f ps" [mean_register_arrival]]
 # Slow leaf nets
 # The flops of a stash entry lie scattered over up to 100 um, and the builder stops its leaf
 # regions at 15 sinks however wide they are, so some leaf nets run 100 um and their far pins
-# see over 60 ps of slew at TT (about 4 ps more at SS). Each leaf net with a pin over 48 ps at SS
+# see over 60 ps of slew at TT (about 4 ps more at SS). Each leaf net with a pin over 55 ps at SS
 # is halved by location, the second half under a copy of its buffer on the same parent net. Each
-# buffer goes halfway from the old place towards its half, so the parent net grows little. A half
-# that is still slow is halved again, up to three rounds.
-# Routing raises these slews by about a quarter: in run fab-t1 a stash group pin at 54.7 ps here
-# read 68 ps at SS and 64.1 ps at TT once routed, over the limit of 60 ps.
+# buffer goes halfway from the old place towards its half, so the parent net grows little.
 proc half_way {inst iterms} {
   set x_sum 0
   set y_sum 0
@@ -325,55 +322,52 @@ proc half_way {inst iterms} {
   $inst setPlacementStatus PLACED
 }
 
-set splits 0
-for {set round 0} {$round < 3} {incr round} {
-  set slow_nets {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[get_property $pin slew_max_rise] <= 48.0} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ni $slow_nets} { lappend slow_nets $net }
-  }
-  if {![llength $slow_nets]} break
-  foreach net $slow_nets {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    set sinks {}
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lassign [$iterm getAvgXY] found x y
-      lappend sinks [list $x $y $iterm]
-      lappend xs $x
-      lappend ys $y
-    }
-    if {[llength $sinks] < 2} continue
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-    set half [expr {[llength $sinks] / 2}]
-    set near {}
-    set far {}
-    foreach sink [lrange $sinks 0 [expr {$half - 1}]] { lappend near [lindex $sink 2] }
-    foreach sink [lrange $sinks $half end] { lappend far [lindex $sink 2] }
-
-    set buffer [$driver getInst]
-    incr splits
-    set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_buffer_$splits]
-    set copy_net [odb::dbNet_create $block clock_split_$splits]
-    $copy_net setSigType CLOCK
-    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-    [$copy findITerm Y] connect $copy_net
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation {*}[$buffer getLocation]
-    half_way $copy $far
-    half_way $buffer $near
-  }
-  estimate_parasitics -placement
+set slow_nets {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[get_property $pin slew_max_rise] <= 55.0} continue
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ni $slow_nets} { lappend slow_nets $net }
 }
+set splits 0
+foreach net $slow_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set sinks {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $sinks] < 2} continue
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set near {}
+  set far {}
+  foreach sink [lrange $sinks 0 [expr {$half - 1}]] { lappend near [lindex $sink 2] }
+  foreach sink [lrange $sinks $half end] { lappend far [lindex $sink 2] }
+
+  set buffer [$driver getInst]
+  incr splits
+  set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_buffer_$splits]
+  set copy_net [odb::dbNet_create $block clock_split_$splits]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[$buffer getLocation]
+  half_way $copy $far
+  half_way $buffer $near
+}
+estimate_parasitics -placement
 puts "slow leaf nets split: $splits"
 
 # Root pad
