@@ -390,4 +390,33 @@ with 240 ps of slew at SS. The SRAM clock pins lead the register mean by
 tree change, 50.9 to 60.6 ps in fab-t1), against the 47 ps of the
 specification's macro branch lead, because a pad steps about 15 ps.
 
+Clock-pin slew
+--------------
+
+Sign-off failed fab-t1 on three register clock pins over 60 ps at TT, worst
+``u_stash.g_group[3].next_hop_q[5]`` at 64.1 ps (68 ps at SS on the routed
+extraction), against 55.81 ps in release 1.1. At the clock-tree stage of
+fab-t1 that pin read 54.7 ps at SS on the placement estimate, just under the
+55 ps at which the stage splits a leaf net. The clock-tree stage now logs its
+worst register clock pin, and on fab-t3's scan stitch it reads::
+
+  register clock pins: worst slew 67.5 ps at SS on the estimate, at u_stash.g_group[5].next_hop_q[8]$_SDFF_PN0_/CLK
+
+That pin hangs 21.5 ps of wire from a ``BUFx24`` with 15 loads and 23.6 fF.
+Trial fab-t4 ran the clock-tree stage alone from the same scan stitch with
+the split at 48 ps (66 nets split, against 39 at 55 ps) and then with up to
+three rounds of splits (208 nets), and the worst pin stayed at 67.5 ps in
+both, so it is not a leaf net that the split step sees as slow. Both changes
+were taken back, and the cause is still open (``signoff/pending``).
+
+Global route of fab-t3
+----------------------
+
+Trial fab-t3 (commit 1f8fdc9, 8 threads) placed with +73.0 ps of setup
+against +8.35 ps in fab-t1 (synthesis gave 30,435 cells against 30,425), and
+its clock tree repaired to +0.14 ps of setup and +5.08 ps of hold. Its global
+route needed at least 29 extra iterations to clear overflow, against 15 in
+fab-t1 and rel-1.2-a and 5 in release 1.1, and had not ended when this was
+written; its congestion map is not read yet.
+
 The release run of 1.2 is one clean ``make signoff`` of main.

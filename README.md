@@ -197,12 +197,17 @@ of hold buffers that the spare gates' loads on the ungated tree caused.
 Open on main (`signoff/pending` lists the checks):
 
 * Release 1.2 needs its clean `make signoff` of main with the spare tree;
-  none of its sign-off figures exists yet. Trial fab-t3 (commit 1f8fdc9)
-  runs the flow from the scan stitch with the spare tree.
+  none of its sign-off figures exists yet. Trial fab-t3 (commit 1f8fdc9),
+  which runs the flow from the scan stitch with the spare tree, placed with
+  +73.0 ps of setup and passed its clock tree (+0.14 ps, hold +5.08 ps), and
+  its global route needed 29 or more extra iterations to clear overflow
+  (15 in fab-t1 and rel-1.2-a, 5 in release 1.1).
 * Clock-pin slew at TT: fab-t1 read 64.1 ps on a leaf of the stash group
-  compare branch (3 pins over 60 ps), which routing stretched beyond what
-  the tree stage's leaf split saw (55 ps at SS on the estimate). No fix is
-  in yet; release 1.1 read 55.81 ps.
+  compare branch (3 pins over 60 ps; release 1.1 read 55.81 ps). At the
+  clock-tree stage of fab-t3 the worst register clock pin already reads
+  67.5 ps at SS on the estimate, and a lower leaf-split threshold (48 ps)
+  or three rounds of splitting (trial fab-t4) left it there, so the cause
+  is still to be found.
 * Synthesis with the spare groups gives a different mapping of the function
   (29,361 cells against 29,238, 233 fewer SLVT `XOR2x2`), and placement
   read +8.35 ps of setup against +64.2 ps in release 1.1 at that stage, on
