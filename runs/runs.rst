@@ -74,6 +74,11 @@ fab-t1-grt          8c17e5e  global rte   -18.64    -600.7   -12.64      0      
 fab-t1-drt          8c17e5e  det. route   n/a       n/a      n/a         0         0      n/a         Spare fabric
 fab-t1-signoff      c511388  sign-off     +14.9     0        +5.35 (FF)  n/a       0      52.5%       Spare fabric
 rel-1.2-a           c511388  global rte   -23.30    -344.7   +12.71      0         n/a    52.5%       Spare fabric
+fab-t2-place        01247b0  placement    +72.99    0        n/a         n/a       n/a    52.4%       Spare fabric
+fab-t2-cts          01247b0  clock tree   +1.88     0        +5.14       n/a       n/a    n/a         Spare fabric
+fab-t3-cts          1f8fdc9  clock tree   +0.14     0        +5.08       n/a       n/a    n/a         Spare fabric
+fab-t4-cts          d8a44a2  clock tree   +0.14     0        +5.08       n/a       n/a    n/a         Spare fabric
+fab-t4b-cts         ddc75b1  clock tree   +0.14     0        +5.08       n/a       n/a    n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
