@@ -243,6 +243,24 @@ proc load_slew {inst} {
   return $worst
 }
 
+# Each buffer whose loads see more than 48 ps of slew at SS steps up a size, for up to five passes
+proc step_up_slow {insts} {
+  global tree_sizes db
+  set upsized 0
+  for {set pass 0} {$pass < 5} {incr pass} {
+    set slow [lmap inst $insts {expr {[load_slew $inst] > 48.0 ? $inst : [continue]}}]
+    if {![llength $slow]} break
+    foreach inst $slow {
+      set index [lsearch $tree_sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $tree_sizes] - 1} continue
+      $inst swapMaster [$db findMaster [lindex $tree_sizes [expr {$index + 1}]]]
+      incr upsized
+    }
+    estimate_parasitics -placement
+  }
+  return $upsized
+}
+
 proc drives_sinks {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -708,18 +726,7 @@ estimate_parasitics -placement
 
 # A spare buffer whose loads see more than 48 ps of slew at SS takes the next size up, as in the
 # rest of the tree (Slow clock pins), whose step sees no slew here with scan_en held low.
-set upsized 0
-for {set pass 0} {$pass < 5} {incr pass} {
-  set slow [lmap inst $spare_buffers {expr {[load_slew $inst] > 48.0 ? $inst : [continue]}}]
-  if {![llength $slow]} break
-  foreach inst $slow {
-    set index [lsearch $tree_sizes [[$inst getMaster] getName]]
-    if {$index < 0 || $index == [llength $tree_sizes] - 1} continue
-    $inst swapMaster [$db findMaster [lindex $tree_sizes [expr {$index + 1}]]]
-    incr upsized
-  }
-  estimate_parasitics -placement
-}
+set upsized [step_up_slow $spare_buffers]
 if {[string match -nocase *inf* [arrival [[lindex $spare_flop_pins 0] getName]]]} {
   error "no clock arrives at [[lindex $spare_flop_pins 0] getName] with scan_en free"
 }
@@ -806,23 +813,10 @@ estimate_parasitics -placement
 # end up over its target. Every tree buffer whose loads see more than 48 ps of slew at SS takes
 # the next size up until they see less. Release 1.0 read 54 ps at SS at this stage and 58.35 ps
 # at TT once routed, against the 60 ps limit.
-set upsized 0
-for {set pass 0} {$pass < 5} {incr pass} {
-  set slow {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf|delaybuf|clock_split_buffer)_} [$inst getName]]} continue
-    if {[load_slew $inst] > 48.0} { lappend slow $inst }
-  }
-  if {![llength $slow]} break
-  foreach inst $slow {
-    set index [lsearch $tree_sizes [[$inst getMaster] getName]]
-    if {$index < 0 || $index == [llength $tree_sizes] - 1} continue
-    $inst swapMaster [$db findMaster [lindex $tree_sizes [expr {$index + 1}]]]
-    incr upsized
-  }
-  estimate_parasitics -placement
-}
-puts "slow clock pins: $upsized buffer steps up"
+set tree_buffers [lmap inst [$block getInsts] {
+  expr {[regexp {^(clkbuf|delaybuf|clock_split_buffer)_} [$inst getName]] ? $inst : [continue]}
+}]
+puts "slow clock pins: [step_up_slow $tree_buffers] buffer steps up"
 set worst_pin {}
 set worst_slew 0.0
 foreach pin [all_registers -clock core_clk -clock_pins] {
