@@ -209,9 +209,13 @@ Open on main (`signoff/pending` lists the checks):
   or three rounds of splitting (trial fab-t4) left it there, so the cause
   is still to be found.
 * Synthesis with the spare groups gives a different mapping of the function
-  (29,361 cells against 29,238, 233 fewer SLVT `XOR2x2`), and placement
-  read +8.35 ps of setup against +64.2 ps in release 1.1 at that stage, on
-  the stash's group compare.
+  each time the RTL around it changes: in fab-t1 29,361 cells against 29,238
+  in release 1.1, and placement read +8.35 ps of setup against +64.2 ps, on
+  the stash's group compare; with the root gate (fab-t2 and fab-t3) 30,435
+  cells with the spares, and +73.0 ps at placement.
+* A flow test that applies each worked fix of the specification to the final
+  database and checks that its flops are clocked and timed is not written
+  yet (design review S1).
 * `core_clk`'s mean: fab-t1 read +0.8, -1.8 and -3.8 ps from release 1.0's
   at SS, TT and FF, inside the 5 ps of `make latency-match` but 0.8 ps over
   the 3 ps aim at FF.
