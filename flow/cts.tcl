@@ -340,53 +340,61 @@ proc half_way {inst iterms} {
   $inst setPlacementStatus PLACED
 }
 
-set slow_nets {}
-foreach pin [all_registers -clock core_clk -clock_pins] {
-  if {[get_property $pin slew_max_rise] <= 55.0} continue
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  if {$net ni $slow_nets} { lappend slow_nets $net }
-}
-set splits 0
-foreach net $slow_nets {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set sinks {}
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $x $y $iterm]
-    lappend xs $x
-    lappend ys $y
+proc split_slow_leaves {limit {copy_master ""}} {
+  global block db splits
+  set slow_nets {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property $pin slew_max_rise] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ni $slow_nets} { lappend slow_nets $net }
   }
-  if {[llength $sinks] < 2} continue
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set near {}
-  set far {}
-  foreach sink [lrange $sinks 0 [expr {$half - 1}]] { lappend near [lindex $sink 2] }
-  foreach sink [lrange $sinks $half end] { lappend far [lindex $sink 2] }
+  set count 0
+  foreach net $slow_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $sinks] < 2} continue
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near {}
+    set far {}
+    foreach sink [lrange $sinks 0 [expr {$half - 1}]] { lappend near [lindex $sink 2] }
+    foreach sink [lrange $sinks $half end] { lappend far [lindex $sink 2] }
 
-  set buffer [$driver getInst]
-  incr splits
-  set copy [odb::dbInst_create $block [$buffer getMaster] clock_split_buffer_$splits]
-  set copy_net [odb::dbNet_create $block clock_split_$splits]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $copy_net
+    set buffer [$driver getInst]
+    incr splits
+    incr count
+    set master [expr {$copy_master eq "" ? [$buffer getMaster] : [$db findMaster $copy_master]}]
+    set copy [odb::dbInst_create $block $master clock_split_buffer_$splits]
+    set copy_net [odb::dbNet_create $block clock_split_$splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$buffer getLocation]
+    half_way $copy $far
+    half_way $buffer $near
   }
-  $copy setLocation {*}[$buffer getLocation]
-  half_way $copy $far
-  half_way $buffer $near
+  estimate_parasitics -placement
+  return $count
 }
-estimate_parasitics -placement
-puts "slow leaf nets split: $splits"
+
+set splits 0
+puts "slow leaf nets split: [split_slow_leaves 55.0]"
 
 # Root pad
 # The parent balances its port flops to the slice's mean register latency, 275.3 ps at this step
@@ -813,6 +821,16 @@ estimate_parasitics -placement
 # end up over its target. Every tree buffer whose loads see more than 48 ps of slew at SS takes
 # the next size up until they see less. Release 1.0 read 54 ps at SS at this stage and 58.35 ps
 # at TT once routed, against the 60 ps limit.
+# A wide leaf net's estimate also depends on its Steiner tree, which legalization can change:
+# a stash group's leaf read 44.9 ps before it and 67.5 ps after, with its BUFx24 driver moved
+# by 0.8 um, so the largest buffer cannot help there. Leaf nets with a pin over 48 ps after
+# legalization are therefore split once more before the buffers step up. The new half starts
+# from the smallest tree buffer, because a copy of the BUFx24 drivers costs clock power that the
+# half's few loads do not need.
+puts "slow leaf nets split after legalization: [split_slow_leaves 48.0 [lindex $tree_sizes 0]]"
+detailed_placement
+check_placement
+estimate_parasitics -placement
 set tree_buffers [lmap inst [$block getInsts] {
   expr {[regexp {^(clkbuf|delaybuf|clock_split_buffer)_} [$inst getName]] ? $inst : [continue]}
 }]
