@@ -12,13 +12,16 @@ global_connect
 # global placement
 # The standard cells fill about 42% of the free rows once the tree and repair are in. A target
 # near that spreads them over the whole core, where 0.60 packed the stash and the merge into
-# clumps that the router could not serve.
-global_placement -timing_driven -density 0.45 -pad_left 1 -pad_right 1
+# clumps that the router could not serve. With the spare cells fixed in the band as well, 0.45
+# put more of the stash and its logic into the south macro row, and 525 nets then crossed that
+# row over bank 6, against 376 in release 1.1. M4 and M6 are the only horizontal layers over a
+# macro, and they overflowed there at global route. At 0.50, 399 nets cross.
+global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
 
 # Spare cells go in at the control registers' trial places, fixed, and placement carries on
 # from there around them.
 source flow/spares.tcl
-global_placement -incremental -timing_driven -density 0.45 -pad_left 1 -pad_right 1
+global_placement -incremental -timing_driven -density 0.50 -pad_left 1 -pad_right 1
 
 # Port buffers go back beside their pins, just inside the core, before legalisation
 set block [ord::get_db_block]

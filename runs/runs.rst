@@ -79,6 +79,7 @@ fab-t2-cts          01247b0  clock tree   +1.88     0        +5.14       n/a    
 fab-t3-cts          1f8fdc9  clock tree   +0.14     0        +5.08       n/a       n/a    n/a         Spare fabric
 fab-t4-cts          d8a44a2  clock tree   +0.14     0        +5.08       n/a       n/a    n/a         Spare fabric
 fab-t4b-cts         ddc75b1  clock tree   +0.14     0        +5.08       n/a       n/a    n/a         Spare fabric
+fab-t5-cts          ddc8141  clock tree   +0.14     0        +5.08       n/a       n/a    n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

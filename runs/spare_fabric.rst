@@ -407,7 +407,31 @@ Trial fab-t4 ran the clock-tree stage alone from the same scan stitch with
 the split at 48 ps (66 nets split, against 39 at 55 ps) and then with up to
 three rounds of splits (208 nets), and the worst pin stayed at 67.5 ps in
 both, so it is not a leaf net that the split step sees as slow. Both changes
-were taken back, and the cause is still open (``signoff/pending``).
+were taken back.
+
+Trial fab-t5 then printed that pin's slew after each step of the stage
+(same scan stitch, 4 threads). It read 44.9 ps from the sizing through the
+spare tree and 67.5 ps after the legalization that follows the clock-net
+marking. Its flops had moved by less than 1 um, and the leaf's ``BUFx24``
+driver had moved by 0.8 um, which changed the Steiner tree of the estimate so
+that the five far flops hang at the end of one long run. On the final
+database the same pin reads 44.9 ps with the driver put back 0.8 um and
+67.5 ps where legalization left it. A wide leaf net's slew therefore depends
+on small moves, and the largest buffer cannot help, since the wire dominates.
+
+The stage now splits again after that legalization every leaf net with a
+register clock pin over 48 ps at SS, the new half under the smallest tree
+buffer, which the step-up pass then sizes for its loads::
+
+  slow leaf nets split after legalization: 32
+  slow clock pins: 139 buffer steps up
+  register clock pins: worst slew 47.4 ps at SS on the estimate, at u_stash.g_entry[42].key_q[3]$_DFF_P_/CLK
+
+Setup and hold after the stage's repair are as in fab-t3 (+0.14 ps, +5.08 ps).
+A copy of the driver's own master (``BUFx24`` for most of these nets) gave the
+same worst pin with 102 steps, and was not kept because of its clock power.
+Whether the routed tree stays under 60 ps at TT is not known until a routed
+run.
 
 Global route of fab-t3
 ----------------------
