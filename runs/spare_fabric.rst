@@ -439,8 +439,109 @@ Global route of fab-t3
 Trial fab-t3 (commit 1f8fdc9, 8 threads) placed with +73.0 ps of setup
 against +8.35 ps in fab-t1 (synthesis gave 30,435 cells against 30,425), and
 its clock tree repaired to +0.14 ps of setup and +5.08 ps of hold. Its global
-route needed at least 29 extra iterations to clear overflow, against 15 in
-fab-t1 and rel-1.2-a and 5 in release 1.1, and had not ended when this was
-written; its congestion map is not read yet.
+route needed more than 60 extra iterations to clear overflow, against 15 in
+fab-t1 and rel-1.2-a and 5 in release 1.1, and was stopped with the session
+at iteration 61.
+
+To read the congestion, global route ran again with three iterations and
+``-allow_congestion`` on fab-t3's clock-tree database and on fab-t1's, and
+its report was binned by 15 um. fab-t3 left 1,043 units of overflow (M6 647,
+M4 221, M2 143) against 130 for fab-t1, and 593 of its 872 congested gcells
+lie over bank 6 in the south macro row (x 75 to 105 um, y 0 to 45 um), where
+the capacity is 7 or 8 tracks per gcell edge on M6::
+
+  violation type: Horizontal congestion
+  	srcs: net:_03660_ net:_03777_ net:_03804_ net:_03894_ net:net5325 net:g_bank\[6\].u_bank.rdata\[19\] net:g_bank\[6\].u_bank.rdata\[22\] net:net8313
+  	comment: capacity:7 usage:8 overflow:1
+
+Over a macro, M2 and M3 are blocked and M4 and M6 are the only horizontal
+layers. The nets with pins on both sides of bank 6 within its row were
+counted on each stage's database:
+
+==============  ===========  ===========  ===========
+stage           release 1.1  fab-t1       fab-t3
+==============  ===========  ===========  ===========
+placement       376          479          525
+clock tree      454          497          559
+==============  ===========  ===========  ===========
+
+The count grows at placement, not at the clock tree or the scan stitch: the
+scan chains cross a macro fewer times in fab-t3 (140 hops) than in release
+1.1 (191). The spare groups and clusters take 140 um2 of fixed cells, 44 um2
+of them in the band between the macro rows, and at the placement target of
+0.45 more of the stash's entry flops and their logic went into the south
+row (352 um2 of entry flops there against 311 um2 in 1.1, 540 um2 of other
+logic against 470 um2). The three-iteration route of fab-t3's placement
+alone read 32, after the scan stitch 329, and after the clock tree 1,043.
+The tree adds its leaf wires on M4 and M6 in the same rows.
+
+Two placements of fab-t3's power grid database were tried, each judged by
+the same three-iteration route (6 threads). Routability-driven placement on
+the incremental pass after the spare cells gave the same placement as
+fab-t3 (525 crossing nets, overflow 32), and on both passes it moved a TAP
+register so that ``flow/spares.tcl`` found no spot for its cluster. A
+target density of 0.50 gave 399 crossing nets, 4.6% less routing demand and
+an overflow of 7, with +16.3 ps of setup at placement, and is now the
+placement stage's target (commit 28c3656). A fence for the stash in the
+band was tried too and failed legalization (31 cells outside the band found
+no site).
+
+Trial fab-t6
+------------
+
+Trial fab-t6 ran the flow from fab-t3's power grid with the placement at
+0.50 and the clock-tree stage of commit ddc8141 (commit 28c3656, 8 threads).
+Its placement is byte for byte the one judged above. The clock-tree stage
+read::
+
+  root pad: 0 buffers, port buffer BUFx12f_ASAP7_75t_SL, root BUFx12f_ASAP7_75t_SL, register mean 275.6 ps against 274.3 ps
+  TAP leg: 0 pad buffers, TAP mean 281.1 ps against core mean 275.6 ps
+  spare tree: 30 buffer steps up, root gate on delaynet_20_core_clk (13.1 um away), spare flops from 274.7 to 293.2 ps, mean 282.6 ps against register mean 275.6 ps, gate clock slew 47.3 ps
+  slow leaf nets split after legalization: 28
+  register clock pins: worst slew 47.9 ps at SS on the estimate, at u_stash.g_entry[47].next_hop_q[13]$_DFF_P_/CLK
+
+with +3.18 ps of setup and +5.58 ps of hold after its repair, and the SRAM
+clock pins 50.0 to 53.7 ps ahead of the register mean. Its global route had
+not cleared overflow after 36 extra iterations and was stopped. The
+three-iteration route put 1,647 units of overflow on its tree (M6 965, M4
+432, M2 241), now over bank 2 in the north row (x 75 to 105 um, y 105 to
+150 um), where the pin channel of banks 2 and 3 holds 170 um2 of cells in
+a 15 um bin.
+
+The horizontal guides that cross a vertical line were then counted on the
+three-iteration routes, one per gcell row (tracks in use):
+
+==============  ======  ======  ======
+line x = 95 um  fab-t1  fab-t3  fab-t6
+==============  ======  ======  ======
+south row       548     657     562
+band            2,494   2,613   2,720
+north row       562     576     656
+all             3,604   3,846   3,938
+==============  ======  ======  ======
+
+Over a macro row only M6 is horizontal, about 590 tracks at 8 per gcell, so
+the row that carries more than that overflows. The band holds about 2,900
+tracks across the line at the reserve of 0.30 on M2 and 0.20 on M4. The cut
+carries 7 to 9% more wiring than in fab-t1, spread over the function's nets
+(the stash entries and their logic, and the other logic, each up by about
+8%), not in the spare nets. The three-iteration route on fab-t6's tree was
+then run with other reserves:
+
+=======================================  ================  =====  =====  =====
+reserve                                   overflow (all)    M2     M4     M6
+=======================================  ================  =====  =====  =====
+0.30 M2, 0.20 M4 (as before)             1,647             241    432    965
+0.20 M2                                  830               116    250    456
+0.10 M4                                  977               107    323    540
+0.20 M2 and 0.10 M4                      332               34     94     195
+as before, without resistance-aware      1,773             190    577    1,001
+=======================================  ================  =====  =====  =====
+
+The routing stage and the ECO's route set-up now keep 0.20 on M2 and 0.10
+on M4 (commit 07d89b5). The reserve was set in release 1.0 for a placement
+at 0.60, where a flat 10% left 72,600 markers in the first detailed route,
+so whether the detailed router clears at the smaller reserve is shown by
+fab-t6's route from its clock tree.
 
 The release run of 1.2 is one clean ``make signoff`` of main.

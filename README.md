@@ -140,8 +140,10 @@ alone, and the setup margin at SS taken back (goals of at least +10 ps in
 outline and the locked release 1.0 bench do not change. Release 1.2 is not
 signed off, so release 1.1 stays the current release. Its first clean `make
 signoff` (run rel-1.2-a, commit c511388) stopped at global route, and the
-sign-off of trial run fab-t1 failed two checks; both causes are fixed on
-main but not yet shown in a full run (record *Spare fabric*).
+sign-off of trial run fab-t1 failed two checks. Both causes are fixed on
+main, and the trials since then found and treated a clock-pin slew step and
+a global-route overflow over the macro rows, none of it yet shown in a full
+run (record *Spare fabric*).
 
 * Spare cells (specification, Spare cells): 67 groups from the RTL
   (`spare_group`, 16 cells each: two `SDFHx1` behind their own clock gate,
@@ -197,17 +199,24 @@ of hold buffers that the spare gates' loads on the ungated tree caused.
 Open on main (`signoff/pending` lists the checks):
 
 * Release 1.2 needs its clean `make signoff` of main with the spare tree;
-  none of its sign-off figures exists yet. Trial fab-t3 (commit 1f8fdc9),
-  which runs the flow from the scan stitch with the spare tree, placed with
-  +73.0 ps of setup and passed its clock tree (+0.14 ps, hold +5.08 ps), and
-  its global route needed 29 or more extra iterations to clear overflow
-  (15 in fab-t1 and rel-1.2-a, 5 in release 1.1).
+  none of its sign-off figures exists yet. Trial fab-t3 (commit 1f8fdc9,
+  placement at 0.45) did not clear global-route overflow in 61 extra
+  iterations, over bank 6 in the south macro row, and trial fab-t6 (placement
+  at 0.50, commit 28c3656) moved it to bank 2 in the north row. Across
+  x = 95 um the horizontal wiring is within 5% of what the band and the rows
+  hold, and over a macro only M6 is horizontal. Main now places at 0.50 and
+  routes with a smaller reserve on M2 and M4 (07d89b5), which took the
+  overflow of three global-route iterations on fab-t6's tree from 1,647 to
+  332 and on fab-t3's from 1,043 to 244 (fab-t1, which converged after 15
+  iterations, read 130). Fab-t6's route from its clock tree is the test
+  (record *Spare fabric*).
 * Clock-pin slew at TT: fab-t1 read 64.1 ps on a leaf of the stash group
-  compare branch (3 pins over 60 ps; release 1.1 read 55.81 ps). At the
-  clock-tree stage of fab-t3 the worst register clock pin already reads
-  67.5 ps at SS on the estimate, and a lower leaf-split threshold (48 ps)
-  or three rounds of splitting (trial fab-t4) left it there, so the cause
-  is still to be found.
+  compare branch (3 pins over 60 ps; release 1.1 read 55.81 ps). A wide
+  leaf net's estimate changes with its driver's legalization (44.9 to
+  67.5 ps for a move of 0.8 um), so the clock-tree stage now splits leaf
+  nets again after that legalization (commit ddc8141), and the worst
+  register clock pin reads 47.4 ps at SS on the estimate of fab-t3's
+  database and 47.9 ps on fab-t6's. No routed figure yet.
 * Synthesis with the spare groups gives a different mapping of the function
   each time the RTL around it changes: in fab-t1 29,361 cells against 29,238
   in release 1.1, and placement read +8.35 ps of setup against +64.2 ps, on
