@@ -511,22 +511,31 @@ a 15 um bin.
 The horizontal guides that cross a vertical line were then counted on the
 three-iteration routes, one per gcell row (tracks in use):
 
-==============  ======  ======  ======
-line x = 95 um  fab-t1  fab-t3  fab-t6
-==============  ======  ======  ======
-south row       548     657     562
-band            2,494   2,613   2,720
-north row       562     576     656
-all             3,604   3,846   3,938
-==============  ======  ======  ======
+==============  ===========  ======  ======  ======
+line x = 95 um  release 1.1  fab-t1  fab-t3  fab-t6
+==============  ===========  ======  ======  ======
+south row       420          548     657     562
+band            2,282        2,494   2,613   2,720
+north row       393          562     576     656
+all             3,095        3,604   3,846   3,938
+==============  ===========  ======  ======  ======
 
 Over a macro row only M6 is horizontal, about 590 tracks at 8 per gcell, so
 the row that carries more than that overflows. The band holds about 2,900
-tracks across the line at the reserve of 0.30 on M2 and 0.20 on M4. The cut
-carries 7 to 9% more wiring than in fab-t1, spread over the function's nets
-(the stash entries and their logic, and the other logic, each up by about
-8%), not in the spare nets. The three-iteration route on fab-t6's tree was
-then run with other reserves:
+tracks across the line at the reserve of 0.30 on M2 and 0.20 on M4.
+Release 1.1's tree (5 units of overflow after three iterations) carries
+3,095 tracks there, and the trials 16 to 27% more. Against fab-t1 the
+increase is spread over the function's nets (the stash entries and their
+logic, and the other logic, each up by about 8%), not in the spare nets.
+Against release 1.1 it lies mostly in nets between unnamed logic cells, 952
+of them across the line in 1.1 and 1,547 in fab-t6. Among those, nets from
+an ``OAI22x1`` to one load went from 156 to 305 and nets from an ``OR4x1``
+from 86 to 137. Followed forward, 298 of the 305 end at ``u_stash.read_key``
+or ``read_next_hop``, so they are the stash's drain read, the one-hot AND-OR
+select over all 96 entries. Whether its mapping or its placement makes the
+difference is not known yet.
+
+The three-iteration route on fab-t6's tree was then run with other reserves:
 
 =======================================  ================  =====  =====  =====
 reserve                                   overflow (all)    M2     M4     M6
