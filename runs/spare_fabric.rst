@@ -553,4 +553,21 @@ at 0.60, where a flat 10% left 72,600 markers in the first detailed route,
 so whether the detailed router clears at the smaller reserve is shown by
 fab-t6's route from its clock tree.
 
+That route (commit 07d89b5, 8 threads, from fab-t6's clock-tree database)
+cleared overflow after 31 extra iterations in 46 minutes (fab-t1: 15). On
+its parasitics setup read -100.19 ps (TNS -5,112.8 ps, 227 endpoints), worst
+at ``u_stash.g_group[2].next_hop_q[4]``. The repair took setup to its
+10 ps margin with 566 cells resized, 475 of them to a faster threshold
+voltage, and 378 hold buffers, and the second global route read::
+
+  worst slack max -17.61
+  tns max -132.07
+  worst slack min 3.12
+
+inside the stage's floor of -19 ps, so detailed routing started. The worst
+path is the stash group compare of release 1.1, from
+``u_stash.g_group[9].key_copy[8]``, whose QN drives 16.65 fF with 209.5 ps
+of slew, through the compare's OR tree and two long-wire buffers to
+``next_hop_q[10]``.
+
 The release run of 1.2 is one clean ``make signoff`` of main.
