@@ -484,7 +484,11 @@ target density of 0.50 gave 399 crossing nets, 4.6% less routing demand and
 an overflow of 7, with +16.3 ps of setup at placement, and is now the
 placement stage's target (commit 28c3656). A fence for the stash in the
 band was tried too and failed legalization (31 cells outside the band found
-no site).
+no site). Later, routability-driven placement with the global router as its
+estimate (``-routability_use_grt``, reserve as below, 0.50) ran 13
+routability iterations of the first pass without reaching its target and
+then crashed in the resizer's buffer insertion (signal 8 in
+``dpl::Opendp::pointOffMacro``), so it gave no placement.
 
 Trial fab-t6
 ------------
