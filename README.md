@@ -240,6 +240,8 @@ Open on main (`signoff/pending` lists the checks):
   clock-tree stage of fab-t2 and fab-t3 (the TAP tree's root 87 um from the
   TAP clock mux), and the SRAM lead 40 to 44 ps at SS against the 47 ps of
   the specification; both were left as they are (record *Spare fabric*).
+  On fab-t6's placement the TAP mean came 5.5 ps behind and the SRAM lead
+  was 50.0 to 53.7 ps.
 * Spare gates carry `scan_en` on ENA and the tie on SE, the other way round
   from the design's own gates, because timing analysis takes a gate with a
   constant ENA as shut (record *Spare fabric*).
