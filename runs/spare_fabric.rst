@@ -562,7 +562,8 @@ cleared overflow after 31 extra iterations in 46 minutes (fab-t1: 15). On
 its parasitics setup read -100.19 ps (TNS -5,112.8 ps, 227 endpoints), worst
 at ``u_stash.g_group[2].next_hop_q[4]``. The repair took setup to its
 10 ps margin with 566 cells resized, 475 of them to a faster threshold
-voltage, and 378 hold buffers, and the second global route read::
+voltage, and 378 hold buffers (SLVT 18.08% of the cells after it, against
+17.97% in fab-t1 at the same stage), and the second global route read::
 
   worst slack max -17.61
   tns max -132.07
