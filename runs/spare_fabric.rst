@@ -536,7 +536,7 @@ of them across the line in 1.1 and 1,547 in fab-t6. Among those, nets from
 an ``OAI22x1`` to one load went from 156 to 305 and nets from an ``OR4x1``
 from 86 to 137. Followed forward, 298 of the 305 end at ``u_stash.read_key``
 or ``read_next_hop``, so they are the stash's drain read, the one-hot AND-OR
-select over all 96 entries. Whether its mapping or its placement makes the
+select over all 96 entries (155 such nets in 1.1 and 231 in fab-t1). Whether its mapping or its placement makes the
 difference is not known yet.
 
 The three-iteration route on fab-t6's tree was then run with other reserves:
