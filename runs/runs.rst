@@ -83,6 +83,7 @@ fab-t5-cts          ddc8141  clock tree   +0.14     0        +5.08       n/a    
 fab-t6-place        28c3656  placement    +16.31    0        n/a         n/a       n/a    52.4%       Spare fabric
 fab-t6-cts          28c3656  clock tree   +3.18     0        +5.58       n/a       n/a    n/a         Spare fabric
 fab-t6-grt          07d89b5  global rte   -17.61    -132.1   +3.12       0         n/a    n/a         Spare fabric
+fab-t6-drt          07d89b5  det. route   n/a       n/a      n/a         0         25957  n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

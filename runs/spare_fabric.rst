@@ -575,4 +575,12 @@ path is the stash group compare of release 1.1, from
 of slew, through the compare's OR tree and two long-wire buffers to
 ``next_hop_q[10]``.
 
+The detailed router then left 43,574 markers after its first pass and
+25,957 after the second, against 26,956 and 9,117 for fab-t1 and 25,915
+and 9,109 for release 1.1, with 35 and 24 minutes per pass. The run was
+stopped with the session after the second pass. The smaller reserve thus
+lets global routing converge but leaves the detailed router about three
+times the markers, the strain that the reserve was set against in release
+1.0, and whether they clear within the stage's 64 passes is not known.
+
 The release run of 1.2 is one clean ``make signoff`` of main.

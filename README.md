@@ -210,10 +210,11 @@ Open on main (`signoff/pending` lists the checks):
   332 and on fab-t3's from 1,043 to 244 (fab-t1, which converged after 15
   iterations, read 130). Fab-t6's route from its clock tree then cleared
   overflow after 31 iterations and read -17.61 ps of setup after its repair
-  and second global route, inside the stage's floor of -19 ps, and went on
-  to detailed routing. Release 1.1 carried 3,095 tracks across that line,
-  the trials 16 to 27% more, most of it in the stash's drain read (record
-  *Spare fabric*).
+  and second global route, inside the stage's floor of -19 ps, but its
+  detailed route left 25,957 markers after two passes (fab-t1 9,117, release
+  1.1 9,109) and was stopped there. Release 1.1 carried 3,095 tracks across
+  that line and the trials 16 to 27% more, the largest single part of the
+  increase in the stash's drain read (record *Spare fabric*).
 * Clock-pin slew at TT: fab-t1 read 64.1 ps on a leaf of the stash group
   compare branch (3 pins over 60 ps; release 1.1 read 55.81 ps). A wide
   leaf net's estimate changes with its driver's legalization (44.9 to
