@@ -140,4 +140,4 @@ include flow/back_end.mk
 include flow/checks.mk
 
 # hand-off checks in make signoff
-SIGNOFF_SCRIPTS += check-test-pins check-model mutant-proofs power-window latency-match spare-cells
+SIGNOFF_SCRIPTS += check-test-pins check-model mutant-proofs power-window latency-match spare-cells spare-fixes

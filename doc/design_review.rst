@@ -779,10 +779,16 @@ project's constraints (placement estimates, SS and FF, no routing).
        were clocked in shift and the fix's flops in func. The specification
        says so (Spare cells, Making a fix in metal, and worked fixes (a) and
        (d)).
-     - The specification. A flow test that applies each worked fix to the
-       final database and checks the clocks, unconstrained endpoints and
-       insertion delay is not written yet.
-     - procedure corrected; the test is open
+     - ``make spare-fixes`` applies the four worked fixes to the final
+       database in memory and times them at SS in func and shift. On trial
+       fab-t6's clock-tree database (placement estimate) the 17 flops of
+       the fixes were clocked in both modes, no endpoint became
+       unconstrained, the latest insertion delay at them was 278.7 ps and
+       every new path met setup and hold. A copy with the root gate's
+       clock pin open failed it. Fixes (b) and (d) did not match the
+       netlist as first written and were corrected in the specification.
+     - closed on the clock-tree estimate; the final database's figure
+       waits for a full run
    * - S2
      - ``scripts/power_classes.py`` counted the spare tree's buffers as the
        design's clock buffers, so after a fix that opens the root gate the

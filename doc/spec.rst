@@ -1432,9 +1432,12 @@ displacement limit comes down from 16 moves to 15. In ``insert_engine`` a
 moving insert in DECIDE goes on displacing while ``moves != 5'(MAX_MOVES)``,
 and the term becomes ``moves != 15``. It chooses the next state (WRITE with a
 carry load, or ACK with the carry going to the stash) and the plan that comes
-with it. In the synthesized netlist the term is one net, a ``NAND2`` of
-``moves[4]`` and ``moves[3:0] == 0`` with five loads. We build
-``moves[4] || moves[3:0] != 15`` and move the five loads onto it.
+with it. In the synthesized netlist the term is a ``NAND2`` of ``moves[4]``
+and ``moves[3:0] == 0``. Synthesis may also build its complement from the
+same two nets, and in run fab-t6 it did, an ``AND2`` with two of the five
+loads beside the ``NAND2`` with three. We build
+``moves[4] || moves[3:0] != 15`` and, where the netlist has the complement,
+its complement too, and move the loads of each old net onto the new one.
 
 .. list-table::
    :header-rows: 1
@@ -1457,11 +1460,15 @@ with it. In the synthesized netlist the term is one net, a ``NAND2`` of
      - ``moves[4]`` (the netlist's inverter on its QN) OR z, A2 and B2 tied
        high
      - Engine cluster
+   * - ``AOI22x1``
+     - The complement, the NOR of the same two, A2 and B2 tied high, only
+       where the netlist has the complement
+     - Engine cluster
 
 The counter is not touched. It now stops at 15 because the plan no longer
 asks for a move there. Three spare stages from the ``moves`` flops replace the
 two gates of the old term, so the loads see one stage more. The fix takes 4
-of the cluster's 11 gates.
+or 5 of the cluster's 11 gates.
 
 **(c) A changed decode in the front end.** Suppose the reserved opcodes 6 to
 15 must be dropped at S0, like an INSERT_DATA word that follows no first
@@ -1529,6 +1536,10 @@ enable net gives the select. We store the complement, so QN gives the new
    * - ``AO22x1``
      - The mux, select AND the old D net, OR its complement AND QN
      - Same group
+   * - ``XOR2x1``
+     - ``flush_entries``, from the QN of ``u_mbist.flush_entries``, B tied
+       high
+     - Same group
    * - ``NOR2x1``
      - y, the NOR of the reset and ``flush_entries``
      - Same group
@@ -1541,8 +1552,8 @@ enable net gives the select. We store the complement, so QN gives the new
 
 The loads of the old flop's QN move to the second inverter. The old flop
 stays on its branch and its chain with no functional load. This takes one
-flop and 5 gates of a group, which leaves a ``NAND2x1``, a
-``NOR2x1``, the ``AOI22x1``, ``OAI22x1``, ``XOR2x1`` and ``BUFx2`` and the
+flop and 6 gates of a group, which leaves a ``NAND2x1``, a
+``NOR2x1``, the ``AOI22x1``, ``OAI22x1`` and ``BUFx2`` and the
 second flop, still behind the group's gate, which stays shut. Note that the compare
 path into ``carry_hit`` then carries two spare stages and the wire to the
 group, up to 15 um, which is more than the one stage that the check keeps in

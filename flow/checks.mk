@@ -70,3 +70,18 @@ spare-cells:
 		fabric=0; \
 	done; \
 	if [ $$failed = 1 ]; then echo "SPARE-CELLS FAIL: see $(SPARE_OUT)"; exit 1; fi
+
+# The worked fixes of the specification, applied in memory to the final database and timed at SS
+# in func and shift. SPARE_FIXES_SPEF=estimate times a database before routing.
+.PHONY: spare-fixes
+
+SPARE_FIXES_ODB ?= $(SPARE_ODB)
+SPARE_FIXES_SPEF ?= $(SPARE_SPEF)
+
+spare-fixes:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	DATABASE=$(SPARE_FIXES_ODB) PARASITICS=$(SPARE_FIXES_SPEF) openroad -no_init -no_splash -exit -threads 1 \
+		scripts/spare_fixes.tcl > $(CHECKS)/spare_fixes.log 2>&1 || status=1; \
+	grep -v '^\[' $(CHECKS)/spare_fixes.log || true; \
+	exit $$status

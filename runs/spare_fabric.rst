@@ -584,3 +584,52 @@ times the markers, the strain that the reserve was set against in release
 1.0, and whether they clear within the stage's 64 passes is not known.
 
 The release run of 1.2 is one clean ``make signoff`` of main.
+
+Worked fixes on the database
+----------------------------
+
+``make spare-fixes`` (``scripts/spare_fixes.tcl``) applies the four worked
+fixes of the specification to a database in memory, finds the nets that
+each fix changes by their logic function within three cells of the named
+registers, checks every new net's function over all states of its inputs,
+and times the result at SS in func and shift. It was run on fab-t6's
+clock-tree database with the placement estimate (1 thread, 1 min 53 s)::
+
+  SPARE-FIXES PASS: func: 17 flops of the fixes clocked
+  SPARE-FIXES PASS: func: 199 unconstrained endpoints and unclocked register pins before the fixes, 195 after, 0 new
+  SPARE-FIXES PASS: shift: 134 of 134 spare flops clocked
+  SPARE-FIXES PASS: func: clock insertion delay at the flops of the fixes at most 350 ps at SS, latest 278.7 ps at u_frontend.back_second$_SDFF_PN0_
+  SPARE-FIXES PASS: every check in func and shift, database .../8_cts.odb
+
+==========  ==================  ==================  ===================
+Fix         Setup at SS (func)  Hold at SS (func)   Hold at SS (shift)
+==========  ==================  ==================  ===================
+(a)         +232.6 ps           +68.0 ps            +70.5 ps
+(b)         +291.7 ps           +179.1 ps           +179.1 ps
+(c)         +116.6 ps           +58.9 ps            +56.4 ps
+(d)         +212.2 ps           +83.5 ps            +28.9 ps
+==========  ==================  ==================  ===================
+
+The first version of the script applied fixes (b) and (d) as the
+specification then wrote them, and both failed. In fab-t6's netlist the
+engine's term ``moves != 16`` is a ``NAND2`` with three loads and its
+complement an ``AND2`` with two, not one net with five, and
+``flush_entries`` exists only as its complement, at the QN of its flop, so
+the ``NOR2`` of fix (d) needs an inverter. The specification now rebuilds
+the complement with the cluster's ``AOI22x1`` where synthesis made one, and
+inverts ``flush_entries`` with the group's ``XOR2x1``, which takes fix (d)
+to 6 gates of a group. Taking the nearest copy of the reset for fix (a)
+picked a late leaf of the reset tree and failed setup by 34.8 ps, so the
+script takes the earliest copy within 15 um.
+
+On a copy of the same database with the root spare gate's clock pin open the
+script failed, as it should::
+
+  SPARE-FIXES FAIL: func: fix (a), res_data[29] from a spare flop, not applied: the root gate u_spare_clock has no clock net
+  SPARE-FIXES FAIL: shift: 4 of 134 spare flops clocked, not g_spare[0].u_group.spare_q[0]$_DFF_P_, ...
+  SPARE-FIXES FAIL: failed checks 5 in func, 5 in shift, database .../bad_root_clock.odb
+
+Only SS is loaded, so hold at FF, which matters most for the +28.9 ps of fix
+(d)'s scan link, is not checked, and neither is the routing of the new wires.
+With a sign-off SPEF the nets that the fixes make or change still take the
+placement estimate. The script has not yet run on a routed database.
