@@ -463,7 +463,7 @@ Layer      Direction   Width (um)  Pitch per rail (um)  Role
 =========  ==========  ==========  ===================  ====================
 M1 and M2  horizontal  0.018       0.54                 Stacked cell rails
 M5         vertical    0.12        2.7                  Straps over cells
-M6         horizontal  0.288       5.4                  Straps over cells
+M6         horizontal  0.288       10.8                 Straps over cells
 M7         vertical    0.544       10.8                 Mesh
 M8         horizontal  2.0         6.25                 Mesh
 M9         vertical    2.0         6.25                 Mesh and bump pads
@@ -478,8 +478,10 @@ the most that the technology LEF allows on M8 (``MAXWIDTH``) and the DRC
 deck on M9, and the 1.125 um between neighbours clears the deck's 1 um
 spacing for long edges. A crossing of M7 and M8 has 182 cuts and one of M8
 and M9 has 306, at the cut pitches that keep V6 and V8 clear of the spacing
-rules (78 and 114 nm). The straps take 9% of M5, 11% of M6 and 10% of M7
-away from signals.
+rules (78 and 114 nm). The straps take 9% of M5, 5% of M6 and 10% of M7
+away from signals. M6 had a strap of each rail every 5.4 um until global
+routing overflowed over the macro rows, where M6 is the only horizontal
+signal layer.
 
 Bumps
 ~~~~~
@@ -563,9 +565,10 @@ We treat the upper mesh as one sheet per rail. For M8 and M9 we assume
 0.4 ohm/sq, the sign-off value (the IR stage gives them 8.4 and 8.9 ohm/um,
 which at the 40 nm minimum width is 0.34 and 0.36 ohm/sq). A 2 um strap
 every 6.25 um then makes 1.25 ohm/sq in each direction. M7 (0.544 um every
-10.8 um, vertical) and M6 (0.288 um every 5.4 um, horizontal) add 8.0 and
-7.1 ohm/sq in parallel, from the ``setRC.tcl`` resistances at their 32 nm
-minimum width, and the sheet comes to R = 1.07 ohm/sq in both directions.
+10.8 um, vertical) and M6 (0.288 um every 10.8 um, horizontal) add 8.0 and
+14.2 ohm/sq in parallel, from the ``setRC.tcl`` resistances at their 32 nm
+minimum width, and the sheet comes to 1.08 ohm/sq along the columns and
+1.15 ohm/sq across them, which we take as R = 1.11 ohm/sq.
 
 The checkerboard gives each rail about half the bumps of a 50 um array of
 its own (five or four instead of nine), so each bump serves 5,000 um2 and
@@ -577,15 +580,15 @@ the edge of the cell is::
 
    V = J p^2 R / (2 pi) * (ln(p / 16) - 1/2 + 128 / p^2)
 
-In the interior p = 70.7 um, which gives 3.9 mV. No current crosses the
+In the interior p = 70.7 um, which gives 4.0 mV. No current crosses the
 edges of the die, and near an edge a bump acts together with its mirror
 images. The die corners are the worst places for VSS. The VSS bumps nearest
 to the lower-left corner are at (25, 75) and (75, 25), 79 um away, and with
 their images they form a ring of radius a = 79 um around the corner with no
 VSS bump inside. An evenly loaded disc held at the bump voltage on its rim
-drops J R a^2 / 4 at its centre, here 7.6 mV. For VDD the worst places are
+drops J R a^2 / 4 at its centre, here 7.9 mV. For VDD the worst places are
 the middles of the die edges, 56 um from two corner bumps, and the same
-formula gives 3.8 mV. With the straps of the previous grid (1.6 um every
+formula gives 3.9 mV. With the straps of the previous grid (1.6 um every
 10 um per rail, R = 1.9 ohm/sq) the VSS corner would drop 13.5 mV in the
 sheet alone.
 
@@ -599,18 +602,18 @@ Segment                                       Current            Drop (mV)
 ============================================  =================  =========
 M1 and M2 rails between M5 straps             2.5 uA/um          0.06
 V2 to V4, three, two and two cuts (20 ohm)    6.6 uA per stack   0.13
-M5 strap between M6 straps                    12.3 uA/um         0.17
-V5, two cuts                                  66 uA              0.39
-M6 strap between M7 straps                    24.6 uA/um         0.47
-V6, 28 cuts                                   266 uA             0.08
+M5 strap between M6 straps                    12.3 uA/um         0.68
+V5, two cuts                                  132 uA             0.78
+M6 strap between M7 straps                    49.2 uA/um         0.94
+V6, 28 cuts                                   532 uA             0.16
 M7 strap between M8 straps                    49.2 uA/um         0.18
 V7, 182 cuts                                  308 uA             0.01
 V8, 306 cuts                                  178 uA             < 0.01
-Total                                                            1.5
+Total                                                            2.9
 ============================================  =================  =========
 
-The estimate is therefore 7.6 + 1.5 = 9.1 mV (1.4%) on VSS and
-3.8 + 1.5 = 5.3 mV (0.8%) on VDD. Two things are not in the model. Each
+The estimate is therefore 7.9 + 2.9 = 10.8 mV (1.7%) on VSS and
+3.9 + 2.9 = 6.8 mV (1.1%) on VDD. Two things are not in the model. Each
 macro draws 5.6 mA over 702 um2 (7.9 uA/um2), 1.7 times the average, and
 macros 0, 3, 4 and 7 sit in the four VSS corners. And a bump feeds its pad
 through four points on each of three straps, not over the whole pad.
@@ -645,6 +648,13 @@ power. The estimate on the placed design of the current RTL (65.9 mW) reads:
 Away from the hot spots the estimate lies 2.7 mV above the hand figure on
 VSS, at a corner macro, and 5 mV above on VDD, under the front end and hash
 at the west end of the band. Both leave more than 1 point of margin.
+
+That table was made with M6 straps every 5.4 um. On the clock-tree database
+of trial fab-t6 (vectorless, 121 mW at SS) the wider M6 pitch took the
+estimate's worst node from 16.1 to 20.1 mV on VDD and from 17.2 to 22.4 mV
+on VSS (3.2% and 3.6% at that power, against 44.74 mW in release 1.1's
+full-rate window at TT). Release 1.1 signed off at 0.97%
+and 1.00% in the full-rate window.
 
 Clocking
 --------
