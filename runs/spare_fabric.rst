@@ -633,3 +633,91 @@ Only SS is loaded, so hold at FF, which matters most for the +28.9 ps of fix
 (d)'s scan link, is not checked, and neither is the routing of the new wires.
 With a sign-off SPEF the nets that the fixes make or change still take the
 placement estimate. The script has not yet run on a routed database.
+
+Detailed route at the smaller reserve
+-------------------------------------
+
+The clean ``make signoff`` of 0454b5c (run rel-1.2-b, 8 threads) repeated
+fab-t6 exactly through the global route (31 extra iterations, -100.19 ps
+before repair), so fab-t6's detailed route is what that run would have met.
+We continued it from fab-t6's global-route database at 6 threads (the
+router's results differ slightly between thread counts, 42,811 markers
+after the first pass against 43,574 at 8 threads) and stopped the clean run
+in its repair, because its detailed route could not end within the session.
+
+=====  ========  ==========
+Pass   Markers   Time (min)
+=====  ========  ==========
+0      42,811    24
+1      23,613    28
+2      25,284    19
+3      10,593    22
+4      7,031     15
+5      5,266     14
+6      4,336     12
+7      3,678     10
+=====  ========  ==========
+
+Fab-t1 (reserve 0.30 on M2 and 0.20 on M4) went from 9,117 after pass 1 to
+623 after pass 3 and to none after pass 7. Here pass 3 left 10,593 and each
+later pass removed only 15 to 34%, so the route was stopped after pass 7
+with no sign of clearing within the stage's 64 passes in the hours left. The
+markers of pass 3 lie on M2, M3 and M4 alike (2,967, 2,652 and 3,091, most
+of them end-of-line keep-out and shorts), so the reserve that the global
+route gave up on M2 and M4 comes back as detailed-route strain.
+
+M6 straps
+---------
+
+Over a macro only M6 is horizontal, and the power grid's M6 straps, one of
+each rail every 5.4 um, take 11% of it. We rebuilt the grid on fab-t6's
+clock-tree database with ``pdngen -ripup`` and the M6 pitch at 10.8 um, the
+pitch of M7, and ran three global-route iterations (2 threads each). The
+rebuild at 5.4 um gave fab-t6's figure exactly, so the method adds nothing
+of its own:
+
+==========  =====================  =============  ==================
+M6 pitch    Reserve M2 / M3 / M4   M6 capacity    Overflow
+==========  =====================  =============  ==================
+5.4 um      0.30 / 0.25 / 0.20     480,811        1,647
+10.8 um     0.30 / 0.25 / 0.20     517,480        726
+10.8 um     0.20 / 0.25 / 0.10     517,480        83
+==========  =====================  =============  ==================
+
+The drop estimate of ``flow/ir.tcl`` (vectorless, 121 mW at SS) on the same
+database went from 16.1 to 20.1 mV on VDD and from 17.2 to 22.4 mV on VSS,
+and the hand estimate of the specification from 9.1 to 10.8 mV on VSS,
+against 18.9 mV. Main now has M6 straps every 10.8 um (e23f8ae).
+
+Two routes were started from the rebuilt database with the routing stage
+of e23f8ae: fab-t7 with the old reserve set back in a working copy (0.30
+and 0.20 on M2 and M4, 8 threads) and fab-t8 with main's (0.20 and 0.10,
+6 threads). Both take fab-t6's placement and clock tree
+as they are, which assumes that neither placement nor the clock tree
+depends on the straps above M2.
+CI's placement of e23f8ae (3 threads, new straps) and fab-t6's (8 threads,
+old straps) are identical in every cell's location and orientation, so at
+least the placement does not.
+
+Fab-t8's global route cleared after 14 extra iterations (fab-t6: 31) and
+read -67.42 ps before the repair (fab-t6: -100.19 ps). The repair resized
+454 cells (404 by threshold voltage) and added 366 hold buffers, and after
+the second global route::
+
+  worst slack max -17.12
+  tns max -224.39
+  worst slack min 14.24
+
+=====  ===============  ===============  ===============
+Pass   fab-t8 markers   fab-t6 markers   fab-t1 markers
+=====  ===============  ===============  ===============
+0      37,241           42,811           26,956
+1      18,941           23,613           9,117
+2      19,880           25,284           9,057
+3      5,981            10,593           623
+=====  ===============  ===============  ===============
+
+The wider pitch thus takes about 44% off the markers at pass 3, spread over
+M2 to M4 as before (1,694, 1,676 and 1,664), and still leaves ten times
+fab-t1's. Fab-t7, with the old reserve, had not cleared its global route
+after 77 extra iterations.

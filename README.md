@@ -199,22 +199,27 @@ of hold buffers that the spare gates' loads on the ungated tree caused.
 Open on main (`signoff/pending` lists the checks):
 
 * Release 1.2 needs its clean `make signoff` of main with the spare tree;
-  none of its sign-off figures exists yet. Trial fab-t3 (commit 1f8fdc9,
-  placement at 0.45) did not clear global-route overflow in 61 extra
-  iterations, over bank 6 in the south macro row, and trial fab-t6 (placement
-  at 0.50, commit 28c3656) moved it to bank 2 in the north row. Across
-  x = 95 um the horizontal wiring is within 5% of what the band and the rows
-  hold, and over a macro only M6 is horizontal. Main now places at 0.50 and
-  routes with a smaller reserve on M2 and M4 (07d89b5), which took the
-  overflow of three global-route iterations on fab-t6's tree from 1,647 to
-  332 and on fab-t3's from 1,043 to 244 (fab-t1, which converged after 15
-  iterations, read 130). Fab-t6's route from its clock tree then cleared
-  overflow after 31 iterations and read -17.61 ps of setup after its repair
-  and second global route, inside the stage's floor of -19 ps, but its
-  detailed route left 25,957 markers after two passes (fab-t1 9,117, release
-  1.1 9,109) and was stopped there. Release 1.1 carried 3,095 tracks across
-  that line and the trials 16 to 27% more, the largest single part of the
-  increase in the stash's drain read (record *Spare fabric*).
+  none of its sign-off figures exists yet. The route is the block. Across
+  x = 95 um, over banks 2 and 6, the spare fabric's layouts carry 16 to 27%
+  more horizontal wiring than release 1.1, and over a macro only M6 is
+  horizontal. With the reserve of 1.1 (0.30 on M2, 0.20 on M4) the global
+  route of trials fab-t3 and fab-t6 did not clear; with 0.20 and 0.10 it
+  cleared, but fab-t6's detailed route still had 3,678 markers after seven
+  passes (fab-t1 none) and was stopped. The clean run of 0454b5c (rel-1.2-b)
+  repeated fab-t6 and was stopped in its route stage. Main now draws the M6
+  straps every 10.8 um instead of 5.4 um (e23f8ae), which adds 7.6% to M6
+  and raises the IR stage's drop estimate by about a quarter.
+  On fab-t6's tree (trial fab-t8) the global route then cleared after 14
+  iterations, setup read -17.12 ps after the repair (floor -19 ps), and the
+  detailed route left 5,981 markers after pass 3 against fab-t6's 10,593
+  and fab-t1's 623. With the old reserve (trial fab-t7) the global route
+  had not cleared after 77 iterations. Record *Spare fabric*, sections
+  "Detailed route at the smaller reserve" and "M6 straps".
+* The four worked fixes of the specification are applied and timed on a
+  database by `make spare-fixes` (part of `make signoff`). On fab-t6's
+  clock-tree database the 17 flops of the fixes were clocked in func and
+  shift, no endpoint became unconstrained, and every new path met setup and
+  hold at SS. It has not run on a routed database.
 * Clock-pin slew at TT: fab-t1 read 64.1 ps on a leaf of the stash group
   compare branch (3 pins over 60 ps; release 1.1 read 55.81 ps). A wide
   leaf net's estimate changes with its driver's legalization (44.9 to
@@ -227,9 +232,6 @@ Open on main (`signoff/pending` lists the checks):
   in release 1.1, and placement read +8.35 ps of setup against +64.2 ps, on
   the stash's group compare; with the root gate (fab-t2 and fab-t3) 30,435
   cells with the spares, and +73.0 ps at placement.
-* A flow test that applies each worked fix of the specification to the final
-  database and checks that its flops are clocked and timed is not written
-  yet (design review S1).
 * `core_clk`'s mean: fab-t1 read +0.8, -1.8 and -3.8 ps from release 1.0's
   at SS, TT and FF, inside the 5 ps of `make latency-match` but 0.8 ps over
   the 3 ps aim at FF.
@@ -249,7 +251,8 @@ Open on main (`signoff/pending` lists the checks):
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
 
-CI (`.ci/run`, empty `HOME`, 3 threads) passed on 1f8fdc9 in 2,230 s beside
+CI (`.ci/run`, empty `HOME`, 3 threads) passed on e23f8ae in 1,695 s beside
+trials fab-t7 and fab-t8, on 1f8fdc9 in 2,230 s beside
 trial fab-t3's clock tree and routing, and on b7239e1 in 1,830 s beside
 fab-t1's routing.
 
