@@ -86,9 +86,9 @@ fab-t6-grt          07d89b5  global rte   -17.61    -132.1   +3.12       0      
 fab-t6-drt          07d89b5  det. route   n/a       n/a      n/a         0         25957  n/a         Spare fabric
 fab-t6-drt-cont     07d89b5  det. route   n/a       n/a      n/a         0         3678   n/a         Spare fabric
 rel-1.2-b           0454b5c  global rte   stopped   n/a      n/a         0         n/a    n/a         Spare fabric
-fab-t7-grt          e23f8ae  global rte   n/a       n/a      n/a         >0        n/a    n/a         Spare fabric
+fab-t7-grt          e23f8ae  global rte   n/a       n/a      n/a         24        n/a    n/a         Spare fabric
 fab-t8-grt          e23f8ae  global rte   -17.12    -224.4   +14.24      0         n/a    n/a         Spare fabric
-fab-t8-drt          e23f8ae  det. route   n/a       n/a      n/a         0         5981   n/a         Spare fabric
+fab-t8-drt          e23f8ae  det. route   n/a       n/a      n/a         0         1337   n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan

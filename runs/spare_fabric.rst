@@ -715,9 +715,32 @@ Pass   fab-t8 markers   fab-t6 markers   fab-t1 markers
 1      18,941           23,613           9,117
 2      19,880           25,284           9,057
 3      5,981            10,593           623
+4      2,667            7,031            51
+5      1,759            5,266            25
+6      1,337            4,336            25
 =====  ===============  ===============  ===============
 
 The wider pitch thus takes about 44% off the markers at pass 3, spread over
-M2 to M4 as before (1,694, 1,676 and 1,664), and still leaves ten times
-fab-t1's. Fab-t7, with the old reserve, had not cleared its global route
-after 77 extra iterations.
+M2 to M4 as before (1,694, 1,676 and 1,664), and 69% at pass 6, but fab-t8
+still trails fab-t1 by three passes or more, and whether it clears is not
+known at the time of writing. Fab-t7, with the old reserve, stopped after 77
+extra iterations with 24 units of overflow left::
+
+  [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 0%
+  [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Three global-route iterations on the rebuilt database with one of the two
+reserves set back show what each costs (2 threads):
+
+=====================  ========
+Reserve M2 / M3 / M4   Overflow
+=====================  ========
+0.30 / 0.25 / 0.20     726
+0.30 / 0.25 / 0.10     272
+0.20 / 0.25 / 0.20     260
+0.20 / 0.25 / 0.10     83
+=====================  ========
+
+Fab-t6's 332 cleared in 31 iterations, so either reserve alone can probably
+be given back, which the detailed router would feel on that layer. No route
+has been run with one of them yet.
