@@ -718,12 +718,20 @@ Pass   fab-t8 markers   fab-t6 markers   fab-t1 markers
 4      2,667            7,031            51
 5      1,759            5,266            25
 6      1,337            4,336            25
+7      975              3,678            0
+8      860
+9      790
+10     623
 =====  ===============  ===============  ===============
 
 The wider pitch thus takes about 44% off the markers at pass 3, spread over
 M2 to M4 as before (1,694, 1,676 and 1,664), and 69% at pass 6, but fab-t8
-still trails fab-t1 by three passes or more, and whether it clears is not
-known at the time of writing. Fab-t7, with the old reserve, stopped after 77
+still trails fab-t1 by seven passes, and whether it clears is not known at
+the time of writing. The report of pass 10 puts the 623 markers at the
+edges of the band next to the macro rows between x = 75 and 120 um: 237 in
+the 30 by 15 um box at (75, 45) and 222 in the 45 by 15 um box at (75, 90),
+most of them end-of-line keep-out (234), shorts (136) and metal spacing
+(124). Fab-t7, with the old reserve, stopped after 77
 extra iterations with 24 units of overflow left::
 
   [WARNING GRT-0704] Try reduce the layer adjustment from 10% to 0%

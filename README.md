@@ -212,7 +212,7 @@ Open on main (`signoff/pending` lists the checks):
   On fab-t6's tree (trial fab-t8) the global route then cleared after 14
   iterations, setup read -17.12 ps after the repair (floor -19 ps), and the
   detailed route left 5,981 markers after pass 3 against fab-t6's 10,593
-  and fab-t1's 623, and 1,337 after pass 6 (fab-t1 25). With the old
+  and fab-t1's 623, and 623 after pass 10 (fab-t1 none after pass 7). With the old
   reserve (trial fab-t7) the global route stopped after 77 iterations with
   24 units of overflow. Record *Spare fabric*, sections
   "Detailed route at the smaller reserve" and "M6 straps".
