@@ -722,6 +722,10 @@ Pass   fab-t8 markers   fab-t6 markers   fab-t1 markers
 8      860
 9      790
 10     623
+11     495
+12     362
+13     218
+14     162
 =====  ===============  ===============  ===============
 
 The wider pitch thus takes about 44% off the markers at pass 3, spread over
@@ -750,5 +754,18 @@ Reserve M2 / M3 / M4   Overflow
 =====================  ========
 
 Fab-t6's 332 cleared in 31 iterations, so either reserve alone can probably
-be given back, which the detailed router would feel on that layer. No route
-has been run with one of them yet.
+be given back, which the detailed router would feel on that layer. We gave
+back M2's, the layer that pin access needs most, in trial fab-t9 (0.30 on M2
+and 0.10 on M4 in a working copy of e23f8ae's routing stage, 8 threads, from
+the same rebuilt database). Its global route cleared after 24 extra
+iterations and read -79.69 ps before the repair, which resized 615 cells
+(520 by threshold voltage) and added 364 hold buffers, and the second
+global route then stopped the stage::
+
+  worst slack max -19.02
+  tns max -219.67
+  worst slack min 0.72
+  Error: route.tcl, 109 setup slack -19.016455153278 ps at global route, detailed route not started
+
+The wires that the M2 reserve pushes off M2 cost about 2 ps of setup
+against fab-t8, and the trial ended 0.02 ps below the floor.
