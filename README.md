@@ -212,11 +212,12 @@ Open on main (`signoff/pending` lists the checks):
   On fab-t6's tree (trial fab-t8) the global route then cleared after 14
   iterations, setup read -17.12 ps after the repair (floor -19 ps), and the
   detailed route left 5,981 markers after pass 3 against fab-t6's 10,593
-  and fab-t1's 623, and 162 after pass 14 (fab-t1 none after pass 7). With the old
-  reserve (trial fab-t7) the global route stopped after 77 iterations with
-  24 units of overflow, and with M2's alone given back (fab-t9) it cleared
-  but read -19.02 ps after the repair and stopped at the floor. Record *Spare fabric*, sections
-  "Detailed route at the smaller reserve" and "M6 straps".
+  and fab-t1's 623, and 162 after pass 14 (fab-t1 none after pass 7),
+  about 3.3 hours into the stage at 6 threads. With the old reserve (trial
+  fab-t7) the global route stopped after 77 iterations with 24 units of
+  overflow, and with M2's alone given back (fab-t9) it cleared but read
+  -19.02 ps after the repair and stopped at the floor. Record *Spare
+  fabric*, sections "Detailed route at the smaller reserve" and "M6 straps".
 * The four worked fixes of the specification are applied and timed on a
   database by `make spare-fixes` (part of `make signoff`). On fab-t6's
   clock-tree database the 17 flops of the fixes were clocked in func and
