@@ -88,7 +88,7 @@ fab-t6-drt-cont     07d89b5  det. route   n/a       n/a      n/a         0      
 rel-1.2-b           0454b5c  global rte   stopped   n/a      n/a         0         n/a    n/a         Spare fabric
 fab-t7-grt          e23f8ae  global rte   n/a       n/a      n/a         24        n/a    n/a         Spare fabric
 fab-t8-grt          e23f8ae  global rte   -17.12    -224.4   +14.24      0         n/a    n/a         Spare fabric
-fab-t8-drt          e23f8ae  det. route   n/a       n/a      n/a         0         162    n/a         Spare fabric
+fab-t8-drt          e23f8ae  det. route   n/a       n/a      n/a         0         142    n/a         Spare fabric
 fab-t9-grt          e23f8ae  global rte   -19.02    -219.7   +0.72       0         n/a    n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 

@@ -726,12 +726,15 @@ Pass   fab-t8 markers   fab-t6 markers   fab-t1 markers
 12     362
 13     218
 14     162
+15     154
+16     142
 =====  ===============  ===============  ===============
 
 The wider pitch thus takes about 44% off the markers at pass 3, spread over
 M2 to M4 as before (1,694, 1,676 and 1,664), and 69% at pass 6, but fab-t8
-still trails fab-t1 by seven passes, and whether it clears is not known at
-the time of writing. The report of pass 10 puts the 623 markers at the
+still trails fab-t1 by many passes. From pass 14 each pass removed less
+than a tenth of what was left, and the run was stopped with the session
+after pass 16 with 142 markers, so whether it clears is not known. The report of pass 10 puts the 623 markers at the
 edges of the band next to the macro rows between x = 75 and 120 um: 237 in
 the 30 by 15 um box at (75, 45) and 222 in the 45 by 15 um box at (75, 90),
 most of them end-of-line keep-out (234), shorts (136) and metal spacing

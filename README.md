@@ -212,8 +212,8 @@ Open on main (`signoff/pending` lists the checks):
   On fab-t6's tree (trial fab-t8) the global route then cleared after 14
   iterations, setup read -17.12 ps after the repair (floor -19 ps), and the
   detailed route left 5,981 markers after pass 3 against fab-t6's 10,593
-  and fab-t1's 623, and 162 after pass 14 (fab-t1 none after pass 7),
-  about 3.3 hours into the stage at 6 threads. With the old reserve (trial
+  and fab-t1's 623, and 142 after pass 16 (fab-t1 none after pass 7),
+  about 3.8 hours into the stage at 6 threads, when it was stopped. With the old reserve (trial
   fab-t7) the global route stopped after 77 iterations with 24 units of
   overflow, and with M2's alone given back (fab-t9) it cleared but read
   -19.02 ps after the repair and stopped at the floor. Record *Spare
