@@ -9,6 +9,35 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
   -halo_width_x 1 -halo_width_y 1
 global_connect
 
+# Pin channels
+# Each pair of SRAMs in a row faces its pin edges across a 20 um channel, which holds the banks'
+# own logic beside their pins. At 0.50 the stash's entries spilled into the channel of banks 2
+# and 3 as well: 37% of its area in cells after placement in trial fab-t6 against 21% in release
+# 1.1, and 56% after the clock tree, whose buffers for those entries went into the rows under
+# bank 2 (82% of a 5 um strip, 54% in release 1.1). The global route there needed the reserve
+# on M2 and M4 that the detailed router then missed across the stash. Global placement therefore
+# counts 70% of each channel as blocked, which left 10 to 12% of the channels in cells in trial
+# fab-t13 (placement setup +43.1 ps against +16.3 ps), and the blockages go before legalization,
+# which would take them as hard.
+set macros {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+foreach a $macros {
+  foreach b $macros {
+    set box_a [$a getBBox]
+    set box_b [$b getBBox]
+    if {[$a getOrient] ne "MY" || [$b getOrient] ne "R0" || [$box_a yMin] != [$box_b yMin]} continue
+    set gap [ord::dbu_to_microns [expr {[$box_b xMin] - [$box_a xMax]}]]
+    if {$gap < 19 || $gap > 21} continue
+    create_blockage -region [list [ord::dbu_to_microns [$box_a xMax]] [ord::dbu_to_microns [$box_a yMin]] \
+      [ord::dbu_to_microns [$box_b xMin]] [ord::dbu_to_microns [$box_a yMax]]] -max_density 30
+  }
+}
+set channels [llength [[ord::get_db_block] getBlockages]]
+if {$channels != 4} { error "expected 4 pin channels, found $channels" }
+puts "pin channels 70% blocked in global placement: $channels"
+
 # global placement
 # The standard cells fill about 42% of the free rows once the tree and repair are in. A target
 # near that spreads them over the whole core, where 0.60 packed the stash and the merge into
@@ -22,6 +51,7 @@ global_placement -timing_driven -density 0.50 -pad_left 1 -pad_right 1
 # from there around them.
 source flow/spares.tcl
 global_placement -incremental -timing_driven -density 0.50 -pad_left 1 -pad_right 1
+foreach blockage [[ord::get_db_block] getBlockages] { odb::dbBlockage_destroy $blockage }
 
 # Port buffers go back beside their pins, just inside the core, before legalisation
 set block [ord::get_db_block]
