@@ -90,6 +90,18 @@ fab-t7-grt          e23f8ae  global rte   n/a       n/a      n/a         24     
 fab-t8-grt          e23f8ae  global rte   -17.12    -224.4   +14.24      0         n/a    n/a         Spare fabric
 fab-t8-drt          e23f8ae  det. route   n/a       n/a      n/a         0         142    n/a         Spare fabric
 fab-t9-grt          e23f8ae  global rte   -19.02    -219.7   +0.72       0         n/a    n/a         Spare fabric
+fab-t9-drt          e23f8ae  det. route   n/a       n/a      n/a         0         34503  n/a         Spare fabric
+fab-t10-grt         trial    global rte   -15.85    -221.6   +11.93      0         n/a    n/a         Spare fabric
+fab-t10-drt         trial    det. route   n/a       n/a      n/a         0         37331  n/a         Spare fabric
+fab-t11-grt         trial    global rte   stopped   n/a      n/a         n/a       n/a    n/a         Spare fabric
+fab-t12-place       trial    placement    +22.59    0        n/a         n/a       n/a    n/a         Spare fabric
+fab-t13a-place      trial    placement    failed    n/a      n/a         n/a       n/a    n/a         Spare fabric
+fab-t13-place       172f2a9  placement    +43.11    0        n/a         n/a       n/a    n/a         Spare fabric
+fab-t13-cts         172f2a9  clock tree   +1.18     0        +5.03       n/a       n/a    n/a         Spare fabric
+fab-t13-grt         172f2a9  global rte   -9.48     -72.3    +10.04      0         n/a    n/a         Spare fabric
+fab-t13-drt         172f2a9  det. route   n/a       n/a      n/a         0         40     n/a         Spare fabric
+fab-t14-grt         trial    global rte   -12.12    -120.9   +14.27      0         n/a    n/a         Spare fabric
+fab-t14-drt         trial    det. route   n/a       n/a      n/a         0         91     n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -102,6 +114,14 @@ by a script in four wirings (record *Spare fabric*). Run fab-t1 ran the
 stages through routing from commit 8c17e5e and the ECO and later from
 b7239e1, whose clock-tree stage differs (``make -o build/flow/8_cts.key``
 kept the routed database); its later rows give the tree's commit.
+
+In rows fab-t9-drt to fab-t14-drt the DRC column of a detailed route that
+was stopped gives the markers after its last pass. Their commit column says
+``trial`` for a working copy of 9bc3b23 with the one change that record
+*Spare fabric* (section "Trials on the detailed route") describes. Fab-t13
+ran from a working copy whose flow differs from 172f2a9's only in the
+comment and log line of the pin-channel step, and fab-t14 routed
+fab-t13's clock-tree database with the reserve of release 1.1.
 
 The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
 and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages

@@ -199,25 +199,25 @@ of hold buffers that the spare gates' loads on the ungated tree caused.
 Open on main (`signoff/pending` lists the checks):
 
 * Release 1.2 needs its clean `make signoff` of main with the spare tree;
-  none of its sign-off figures exists yet. The route is the block. Across
-  x = 95 um, over banks 2 and 6, the spare fabric's layouts carry 16 to 27%
-  more horizontal wiring than release 1.1, and over a macro only M6 is
-  horizontal. With the reserve of 1.1 (0.30 on M2, 0.20 on M4) the global
-  route of trials fab-t3 and fab-t6 did not clear; with 0.20 and 0.10 it
-  cleared, but fab-t6's detailed route still had 3,678 markers after seven
-  passes (fab-t1 none) and was stopped. The clean run of 0454b5c (rel-1.2-b)
-  repeated fab-t6 and was stopped in its route stage. Main now draws the M6
-  straps every 10.8 um instead of 5.4 um (e23f8ae), which adds 7.6% to M6
-  and raises the IR stage's drop estimate by about a quarter.
-  On fab-t6's tree (trial fab-t8) the global route then cleared after 14
-  iterations, setup read -17.12 ps after the repair (floor -19 ps), and the
-  detailed route left 5,981 markers after pass 3 against fab-t6's 10,593
-  and fab-t1's 623, and 142 after pass 16 (fab-t1 none after pass 7),
-  about 3.8 hours into the stage at 6 threads, when it was stopped. With the old reserve (trial
-  fab-t7) the global route stopped after 77 iterations with 24 units of
-  overflow, and with M2's alone given back (fab-t9) it cleared but read
-  -19.02 ps after the repair and stopped at the floor. Record *Spare
-  fabric*, sections "Detailed route at the smaller reserve" and "M6 straps".
+  none of its sign-off figures exists yet. The route was the block. The
+  fabric's layouts carry as much wiring as release 1.1's plus the spares,
+  but trial fab-t6's placement put the stash's entries into the pin channel
+  of banks 2 and 3 (37% cells against 21% in 1.1), and their clock buffers
+  into the rows under bank 2 (82% of a 5 um strip). Its global route then
+  needed the reserve on M2 and M4 given back (07d89b5), and the detailed
+  router left 19,017 markers after pass 1, three quarters of them across the
+  stash, and 142 after pass 16 (trial fab-t8, with the M6 straps every
+  10.8 um of e23f8ae). Global placement now counts 70% of each pin channel
+  as blocked (172f2a9). In trial fab-t13 (main's flow, 8 threads) the
+  channels hold 10 to 12% cells, placement reads +43.11 ps, the global route
+  clears after 2 extra iterations, setup reads -9.48 ps after the repair
+  (fab-t8: -17.12 ps) and the detailed route came down to 40 markers after pass 13 and was still
+  running at 40 after pass 15 (fab-t8: 218 and 154); with the reserve of
+  release 1.1 on the same tree (fab-t14) the global route cleared too and
+  the detailed route read 91 markers after pass 9. Whether either clears,
+  and the figures after the ECO, are not known yet. Record *Spare
+  fabric*, sections "Where the detailed router's markers lie", "Trials on
+  the detailed route" and "Pin channels".
 * The four worked fixes of the specification are applied and timed on a
   database by `make spare-fixes` (part of `make signoff`). On fab-t6's
   clock-tree database the 17 flops of the fixes were clocked in func and
@@ -229,7 +229,9 @@ Open on main (`signoff/pending` lists the checks):
   67.5 ps for a move of 0.8 um), so the clock-tree stage now splits leaf
   nets again after that legalization (commit ddc8141), and the worst
   register clock pin reads 47.4 ps at SS on the estimate of fab-t3's
-  database and 47.9 ps on fab-t6's. No routed figure yet.
+  database and 47.9 ps on fab-t6's. With the pin channels held (fab-t13)
+  it reads 60.3 ps at `u_engine.victim_word[3]` after 201 buffer steps up,
+  which the stage's rules did not bring under 48 ps. No routed figure yet.
 * Synthesis with the spare groups gives a different mapping of the function
   each time the RTL around it changes: in fab-t1 29,361 cells against 29,238
   in release 1.1, and placement read +8.35 ps of setup against +64.2 ps, on
@@ -247,14 +249,15 @@ Open on main (`signoff/pending` lists the checks):
   TAP clock mux), and the SRAM lead 40 to 44 ps at SS against the 47 ps of
   the specification; both were left as they are (record *Spare fabric*).
   On fab-t6's placement the TAP mean came 5.5 ps behind and the SRAM lead
-  was 50.0 to 53.7 ps.
+  was 50.0 to 53.7 ps, on fab-t13's the TAP mean 36.3 ps behind.
 * Spare gates carry `scan_en` on ENA and the tie on SE, the other way round
   from the design's own gates, because timing analysis takes a gate with a
   constant ENA as shut (record *Spare fabric*).
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
 
-CI (`.ci/run`, empty `HOME`, 3 threads) passed on e23f8ae in 1,695 s beside
+CI (`.ci/run`, empty `HOME`, 3 threads) passed on 172f2a9 in 1,592 s beside
+trials fab-t13 and fab-t14, on e23f8ae in 1,695 s beside
 trials fab-t7 and fab-t8, on 1f8fdc9 in 2,230 s beside
 trial fab-t3's clock tree and routing, and on b7239e1 in 1,830 s beside
 fab-t1's routing.
