@@ -6,9 +6,9 @@
 proc eco_route_begin {} {
   # routing set-up as in the routing stage
   set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2 0.20
+  set_global_routing_layer_adjustment M2 0.30
   set_global_routing_layer_adjustment M3 0.25
-  set_global_routing_layer_adjustment M4 0.10
+  set_global_routing_layer_adjustment M4 0.20
   set_global_routing_layer_adjustment M5-M7 0.10
   global_route -start_incremental
 }

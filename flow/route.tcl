@@ -31,14 +31,15 @@ foreach {layer resistance capacitance} {
 # let a placement at 0.60 density route globally with M2 to M4 at 84 to 87% over the stash, and
 # the first detailed pass left 72,600 markers there. 0.45, 0.35 and 0.25 on M2 to M4 overflowed
 # M4 and M6 even at 0.45 density.
-# With the spare cells in, the horizontal cut at x = 95 um (over banks 2 and 6) carries about 3,900
-# tracks at the clock tree against about 4,100 at 0.30 and 0.20 on M2 and M4, and over a macro
-# only M6 runs horizontally. Three iterations on trial fab-t6's tree left 1,647 units of overflow
-# there, and 332 with 0.20 on M2 and 0.10 on M4, the two layers that the standard cells' pins
-# need least after M3, and 83 with the M6 straps every 10.8 um instead of 5.4 um.
-set_global_routing_layer_adjustment M2 0.20
+# With the spare cells in, trial fab-t6's placement filled the pin channel of banks 2 and 3, and
+# its global route cleared only with 0.20 on M2 and 0.10 on M4; the detailed router then still
+# had 154 markers after 15 passes (fab-t8), and 40 with the pin channels held (fab-t13). With them
+# held in global
+# placement the global route clears at release 1.1's reserve too (trial fab-t14: 9 extra
+# iterations, -12.12 ps after the repair), and the detailed route cleared after pass 14.
+set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
 
 # global route
