@@ -365,8 +365,22 @@ proc split_slow_leaves {limit {copy_master ""}} {
     if {[llength $sinks] < 2} continue
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set sinks [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $sinks]
-    set half [expr {[llength $sinks] / 2}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set sinks [lsort -integer -index $axis $sinks]
+    # The cut along the net's longer side that leaves the two halves the shortest spans. A cut at
+    # the middle by count left two flops 78 um apart under one buffer in trial fab-t13 (60.3 ps at
+    # SS), where the far one alone was the half to take away.
+    set first [lindex $sinks 0 $axis]
+    set last [lindex $sinks end $axis]
+    set half 1
+    set best ""
+    for {set i 1} {$i < [llength $sinks]} {incr i} {
+      set span [expr {[lindex $sinks [expr {$i - 1}] $axis] - $first + $last - [lindex $sinks $i $axis]}]
+      if {$best eq "" || $span < $best} {
+        set best $span
+        set half $i
+      }
+    }
     set near {}
     set far {}
     foreach sink [lrange $sinks 0 [expr {$half - 1}]] { lappend near [lindex $sink 2] }
