@@ -34,9 +34,8 @@ foreach {layer resistance capacitance} {
 # With the spare cells in, trial fab-t6's placement filled the pin channel of banks 2 and 3, and
 # its global route cleared only with 0.20 on M2 and 0.10 on M4; the detailed router then still
 # had 154 markers after 15 passes (fab-t8), and 40 with the pin channels held (fab-t13). With them
-# held in global
-# placement the global route clears at release 1.1's reserve too (trial fab-t14: 9 extra
-# iterations, -12.12 ps after the repair), and the detailed route cleared after pass 14.
+# held in global placement the global route clears at release 1.1's reserve too (trial fab-t14:
+# 9 extra iterations, -12.12 ps after the repair), and the detailed route cleared after pass 14.
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.20

@@ -211,11 +211,13 @@ Open on main (`signoff/pending` lists the checks):
   as blocked (172f2a9). In trial fab-t13 (main's flow, 8 threads) the
   channels hold 10 to 12% cells, placement reads +43.11 ps, the global route
   clears after 2 extra iterations, setup reads -9.48 ps after the repair
-  (fab-t8: -17.12 ps) and the detailed route came down to 40 markers after pass 13 and was still
-  running at 40 after pass 15 (fab-t8: 218 and 154); with the reserve of
-  release 1.1 on the same tree (fab-t14) the global route cleared too and
-  the detailed route read 91 markers after pass 9. Whether either clears,
-  and the figures after the ECO, are not known yet. Record *Spare
+  (fab-t8: -17.12 ps), and the detailed route came down to 40 markers after
+  pass 13 and stayed there to pass 15. On the same tree with release 1.1's
+  reserve (fab-t14) the global route cleared after 9 extra iterations,
+  setup read -12.12 ps after the repair, and the detailed route cleared
+  after pass 14 (1 h 50 min at 6 threads), so main takes that reserve
+  again (72225f6). The ECO and sign-off of that database, and a clean run
+  of main, have not run yet. Record *Spare
   fabric*, sections "Where the detailed router's markers lie", "Trials on
   the detailed route" and "Pin channels".
 * The four worked fixes of the specification are applied and timed on a
@@ -230,8 +232,10 @@ Open on main (`signoff/pending` lists the checks):
   nets again after that legalization (commit ddc8141), and the worst
   register clock pin reads 47.4 ps at SS on the estimate of fab-t3's
   database and 47.9 ps on fab-t6's. With the pin channels held (fab-t13)
-  it reads 60.3 ps at `u_engine.victim_word[3]` after 201 buffer steps up,
-  which the stage's rules did not bring under 48 ps. No routed figure yet.
+  it read 60.3 ps at `u_engine.victim_word[3]`, under a split buffer whose
+  two flops lay 78 um apart; a leaf net is now split where its halves span
+  least (dd65d46), and the stage reads 49.4 ps on fab-t13's scan stitch.
+  No routed figure yet.
 * Synthesis with the spare groups gives a different mapping of the function
   each time the RTL around it changes: in fab-t1 29,361 cells against 29,238
   in release 1.1, and placement read +8.35 ps of setup against +64.2 ps, on
