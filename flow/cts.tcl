@@ -689,7 +689,9 @@ proc spare_buffer {name master loads} {
     incr x $load_x
     incr y $load_y
   }
-  set net [odb::dbNet_create $block $name]
+  # The net does not take the buffer's name: with an instance and a net of one name, a reader of
+  # the parasitics takes the net's nodes (name:N) for the instance's pins and drops them.
+  set net [odb::dbNet_create $block ${name}_net]
   set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   [$buffer findITerm Y] connect $net
   foreach iterm $loads {
