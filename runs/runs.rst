@@ -103,6 +103,8 @@ fab-t13-drt         172f2a9  det. route   n/a       n/a      n/a         0      
 fab-t14-grt         trial    global rte   -12.12    -120.9   +14.27      0         n/a    n/a         Spare fabric
 fab-t14-drt         trial    det. route   n/a       n/a      n/a         0         0      n/a         Spare fabric
 fab-t15-cts         trial    clock tree   +1.20     0        +5.03       n/a       n/a    n/a         Spare fabric
+fab-t14-eco         trial    ECO          +15.2     0        -5.9 (sh.)  n/a       n/a    n/a         Spare fabric
+fab-t16-cts         894a433  clock tree   +1.20     0        +5.03       n/a       n/a    n/a         Spare fabric
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -123,7 +125,10 @@ was stopped gives the markers after its last pass. Their commit column says
 ran from a working copy whose flow differs from 172f2a9's only in the
 comment and log line of the pin-channel step, and fab-t14 routed
 fab-t13's clock-tree database with the reserve of release 1.1 (72225f6's).
-Fab-t15 is dd65d46's clock-tree stage alone on fab-t13's scan stitch.
+Fab-t15 is dd65d46's clock-tree stage alone on fab-t13's scan stitch, and
+fab-t16 the same for 894a433. Fab-t14-eco gives the ECO's func session (setup,
+at SS on the flow's extraction) and its shift session's hold before the
+buffer session, which had not ended.
 
 The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
 and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages

@@ -216,8 +216,12 @@ Open on main (`signoff/pending` lists the checks):
   reserve (fab-t14) the global route cleared after 9 extra iterations,
   setup read -12.12 ps after the repair, and the detailed route cleared
   after pass 14 (1 h 50 min at 6 threads), so main takes that reserve
-  again (72225f6). The ECO and sign-off of that database, and a clean run
-  of main, have not run yet. Record *Spare
+  again (72225f6). Its ECO read +15.2 ps of setup and +6.0 ps of hold in
+  func at SS on the flow's extraction after 116 swaps (shift hold -5.9 ps
+  before the buffer session, which had not ended); it also showed the spare
+  tree's nets named as their buffers, whose parasitics the reader dropped,
+  now renamed (894a433). Sign-off of that database and a clean run of main
+  have not run yet. Record *Spare
   fabric*, sections "Where the detailed router's markers lie", "Trials on
   the detailed route" and "Pin channels".
 * The four worked fixes of the specification are applied and timed on a
