@@ -127,8 +127,8 @@ comment and log line of the pin-channel step, and fab-t14 routed
 fab-t13's clock-tree database with the reserve of release 1.1 (72225f6's).
 Fab-t15 is dd65d46's clock-tree stage alone on fab-t13's scan stitch, and
 fab-t16 the same for 894a433. Fab-t14-eco gives the ECO's func session (setup,
-at SS on the flow's extraction) and its shift session's hold before the
-buffer session, which had not ended.
+at SS on the flow's extraction) and its shift session's hold; its buffer
+session stopped on a hold miss at an output port.
 
 The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
 and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages

@@ -217,8 +217,10 @@ Open on main (`signoff/pending` lists the checks):
   setup read -12.12 ps after the repair, and the detailed route cleared
   after pass 14 (1 h 50 min at 6 threads), so main takes that reserve
   again (72225f6). Its ECO read +15.2 ps of setup and +6.0 ps of hold in
-  func at SS on the flow's extraction after 116 swaps (shift hold -5.9 ps
-  before the buffer session, which had not ended); it also showed the spare
+  func at SS on the flow's extraction after 116 swaps; shift hold read
+  -5.9 ps, and the buffer session then stopped on that miss at the output
+  port scan_out[15], which flow/eco_buffers.tcl looks up as a pin (open,
+  to fix before the release run); it also showed the spare
   tree's nets named as their buffers, whose parasitics the reader dropped,
   now renamed (894a433). Sign-off of that database and a clean run of main
   have not run yet. Record *Spare
