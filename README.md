@@ -266,7 +266,8 @@ Open on main (`signoff/pending` lists the checks):
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
 
-CI (`.ci/run`, empty `HOME`, 3 threads) passed on 833fbfe in 1,634 s beside
+CI (`.ci/run`, empty `HOME`, 3 threads) passed on 0896da9 in 1,675 s beside
+fab-t14's ECO, on 833fbfe in 1,634 s beside
 fab-t14's ECO, on 172f2a9 in 1,592 s beside
 trials fab-t13 and fab-t14, on e23f8ae in 1,695 s beside
 trials fab-t7 and fab-t8, on 1f8fdc9 in 2,230 s beside
