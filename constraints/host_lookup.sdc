@@ -59,3 +59,7 @@ set_input_delay {*}$tap_mean 0 [get_ports trst_n]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n trst_n}]
 # asynchronous reset pins, no hold check
 set_false_path -hold -from [get_ports {rst_n trst_n}]
+# trst_n also gates tdo and tdo_en. Its fall clears them at once, without a clock, and its rise
+# finds the output flops already cleared by the tck cycles that precede it (checked at each rise
+# in the reset simulation), so no edge of this path is sampled.
+set_false_path -from [get_ports trst_n] -to [get_ports {tdo tdo_en}]

@@ -61,18 +61,34 @@ dict for {pin_name slacks} $misses {
     puts $log "skipped $pin_name hold $hold setup $setup"
     continue
   }
-  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
-  if {[llength $pin] != 1} { error "hold miss $pin_name not found" }
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
+  # An output port takes its buffers between the driver and the port, which keeps its net.
+  set bterm [$block findBTerm $pin_name]
+  if {$bterm ne {NULL}} {
+    set box [$bterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  } else {
+    set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+    if {[llength $pin] != 1} { error "hold miss $pin_name not found" }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+  }
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for {set index 0} {$index < $buffers} {incr index} {
     incr count
-    set net [$iterm getNet]
-    lappend touched_nets [$net getName]
-    insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_hold_buffer_$count -net_name eco_hold_net_$count
-    lappend added [[[$iterm getNet] getFirstOutput] getInst]
+    if {$bterm ne {NULL}} {
+      set net [$bterm getNet]
+      lappend touched_nets [$net getName]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -location $location \
+        -buffer_name eco_hold_buffer_$count -net_name eco_hold_net_$count
+      lappend added [[[$bterm getNet] getFirstOutput] getInst]
+    } else {
+      set net [$iterm getNet]
+      lappend touched_nets [$net getName]
+      insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+        -location $location -buffer_name eco_hold_buffer_$count -net_name eco_hold_net_$count
+      lappend added [[[$iterm getNet] getFirstOutput] getInst]
+    }
   }
   puts $log "buffered $pin_name hold $hold setup $setup buffers $buffers"
 }

@@ -92,6 +92,7 @@ module host_lookup
   tap_ctrl u_tap (
     .tck(tap_clk),
     .rst(tap_rst),
+    .trst_n(trst_n),
     .tms(tms),
     .tdi(tdi),
     .tdo(tdo),

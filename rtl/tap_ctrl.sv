@@ -1,11 +1,12 @@
 // IEEE 1149.1 TAP with a 4-bit instruction register, BYPASS and the two MBIST data registers.
 // The state machine and all registers run on the rising edge of tck, while tdo and tdo_en come
-// from falling-edge flops. MBIST_CTRL raises a start request that stays up until the core's
-// synchronized acknowledgement is seen, and MBIST_STAT reads a copy of the core's status that is
-// loaded once, when the synchronized done rises.
+// from falling-edge flops, held at 0 by the trst_n pin itself. MBIST_CTRL raises a start request
+// that stays up until the core's synchronized acknowledgement is seen, and MBIST_STAT reads a copy
+// of the core's status that is loaded once, when the synchronized done rises.
 module tap_ctrl (
   input  logic        tck,
   input  logic        rst,
+  input  logic        trst_n,
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
@@ -47,6 +48,8 @@ module tap_ctrl (
   logic [STATUS_LENGTH-1:0] dr_shift;
   logic [STATUS_LENGTH-1:0] capture_word;
 
+  logic                     tdo_q;
+  logic                     tdo_en_q;
   logic                     ack_seen;
   logic                     done_seen;
   logic                     status_loaded;
@@ -161,18 +164,24 @@ module tap_ctrl (
   // Falling-edge outputs
   always_ff @(negedge tck) begin
     if (rst) begin
-      tdo <= 1'b0;
-      tdo_en <= 1'b0;
+      tdo_q <= 1'b0;
+      tdo_en_q <= 1'b0;
     end
     else begin
-      tdo_en <= (state == SHIFT_IR) || (state == SHIFT_DR);
+      tdo_en_q <= (state == SHIFT_IR) || (state == SHIFT_DR);
       if (state == SHIFT_IR)
-        tdo <= ir_shift[0];
+        tdo_q <= ir_shift[0];
       else if (state == SHIFT_DR)
-        tdo <= dr_shift[0];
+        tdo_q <= dr_shift[0];
       else
-        tdo <= 1'b0;
+        tdo_q <= 1'b0;
     end
   end
+
+  // The synchronous reset needs tck, which may be stopped while trst_n is low, so the pin gates
+  // the outputs directly. When trst_n rises the flops have been cleared by the tck cycles that
+  // must run before it, so the gate never changes an output on that edge.
+  assign tdo = tdo_q & trst_n;
+  assign tdo_en = tdo_en_q & trst_n;
 
 endmodule

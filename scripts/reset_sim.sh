@@ -22,7 +22,7 @@ done
 
 rtl_files=$(cd "$root" && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 package="$root/rtl/host_lookup_pkg.sv"
-rm -f "$out/reset_sim.vvp" "$out/reset_sim.log"
+rm -f "$out/reset_sim.vvp" "$out"/reset_sim_*.log
 
 # sources
 if [[ $view == rtl ]]; then
@@ -53,12 +53,19 @@ if [[ ! -s $out/reset_sim.vvp ]]; then
   exit 1
 fi
 
-status=0
-(cd "$out" && timeout 600 vvp -n reset_sim.vvp) > "$out/reset_sim.log" 2>&1 || status=$?
-grep -E "^(ERROR|RESET-SIM)" "$out/reset_sim.log" | head -25
-
-if [[ $status -ne 0 ]] || grep -q "^ERROR" "$out/reset_sim.log" || ! grep -q "^RESET-SIM PASS" "$out/reset_sim.log"; then
-  echo "RESET-SIM FAIL: $view, exit status $status, log $out/reset_sim.log"
-  exit 1
-fi
+# Two cases: the TAP reset with tck running, and the TAP parked (trst_n low, tck stopped).
+failed=0
+for case in reset parked; do
+  log=$out/reset_sim_$case.log
+  plusargs=()
+  [[ $case == parked ]] && plusargs=(+parked_tap)
+  status=0
+  (cd "$out" && timeout 600 vvp -n reset_sim.vvp "${plusargs[@]}") > "$log" 2>&1 || status=$?
+  grep -E "^(ERROR|RESET-SIM)" "$log" | head -25
+  if [[ $status -ne 0 ]] || grep -q "^ERROR" "$log" || ! grep -q "^RESET-SIM PASS" "$log"; then
+    echo "RESET-SIM FAIL: $view, case $case, exit status $status, log $log"
+    failed=1
+  fi
+done
+[[ $failed -eq 0 ]] || exit 1
 echo "RESET-SIM PASS: $view"

@@ -55,11 +55,15 @@ module reset_sim_tb;
     .scan_out (scan_out)
   );
 
+  // The parked case holds trst_n low and tck stopped from power-up, as in operation without a TAP.
+  bit parked_tap = $test$plusargs("parked_tap");
+
   always #(CORE_PERIOD / 2) core_clk = ~core_clk;
 
   initial begin
     #(TCK_PHASE);
-    forever #(TCK_PERIOD / 2) tck = ~tck;
+    if (!parked_tap)
+      forever #(TCK_PERIOD / 2) tck = ~tck;
   end
 
   // internal state
@@ -157,6 +161,16 @@ module reset_sim_tb;
   always @(negedge core_clk) begin
     if (tap_released && ($isunknown(tdo) || $isunknown(tdo_en)))
       fail("tap", $sformatf("tdo %b, tdo_en %b", tdo, tdo_en));
+    if (parked_tap && core_released && (tdo !== 1'b0 || tdo_en !== 1'b0))
+      fail("parked tap", $sformatf("tdo %b, tdo_en %b with trst_n low and tck stopped", tdo, tdo_en));
+  end
+
+  // The constraints take no timing from trst_n to tdo and tdo_en, because its rise must find both
+  // output flops cleared.
+  always @(posedge trst_n) begin
+    #1.0;
+    if (tdo !== 1'b0 || tdo_en !== 1'b0)
+      fail("trst_n rise", $sformatf("tdo %b, tdo_en %b after trst_n rose", tdo, tdo_en));
   end
 
   // core reset, after a few cycles with the pin unknown
@@ -172,6 +186,10 @@ module reset_sim_tb;
 
   // TAP reset, held in Test-Logic-Reset afterwards
   initial begin
+    if (parked_tap) begin
+      trst_n = 1'b0;
+      wait (0);
+    end
     @(negedge tck);
     trst_n = 1'b0;
     tms = 1'b1;
@@ -219,8 +237,8 @@ module reset_sim_tb;
                      STASH_ENTRIES_DEFAULT));
 
     if (errors == 0)
-      $display("RESET-SIM PASS: outputs and state known for %0d cycles, req_ready after %0d, lookup missed",
-               core_cycle, ready_cycle);
+      $display("RESET-SIM PASS: TAP %0s, outputs and state known for %0d cycles, req_ready after %0d, lookup missed",
+               parked_tap ? "parked" : "reset", core_cycle, ready_cycle);
     else
       foreach (failed_checks[i])
         $display("RESET-SIM FAIL: %s check failed %0d times", failed_checks[i], failed_counts[i]);
