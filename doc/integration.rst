@@ -118,6 +118,11 @@ with 4 fF of load. Setup uncertainty is 25 ps and hold uncertainty 8 ps.
      - none, the slice bounds the path from the pin into its first
        synchronizer flop to 800 ps
      - no hold check
+   * - ``trst_n`` to ``tdo``, ``tdo_en``
+     - no clock
+     - none (false path), since the pin's fall clears both outputs and they
+       are already 0 at its rise
+     - none
 
 A minimum of 0 means that the slice takes inputs that change as early as the
 reference edge, and that its outputs hold until 8 ps after that edge. The
@@ -143,11 +148,13 @@ Clocks
 in ``shift``. One tree serves every mode. Its root is at the die centre, fed
 from the pin in the middle of the south edge through a ``BUFx6f`` and a
 ``BUFx16f`` beside the pin (one ``BUFx24`` in release 1.0; release 1.1 chose
-the two to keep the mean register latency at release 1.0's). The insertion delay and sign-off's timing both take the SDC's ``BUFx4``
-driver on that pin (19 ps of slew at SS in the second pass), and a slower edge
-from the parent adds to the delay.
-``tck`` (50 MHz, asynchronous to ``core_clk``) has a small tree of its own at
-the TAP. In ``shift`` the TAP's 180 registers move to ``core_clk`` through the
+the two to keep the mean register latency at release 1.0's). The insertion
+delay and sign-off's timing both take the SDC's ``BUFx4`` driver on that pin
+(19 ps of slew at SS in the second pass), and a slower edge from the parent
+adds to the delay.
+
+``tck`` (at most 50 MHz, asynchronous to ``core_clk``) has a small tree of its
+own at the TAP. In ``shift`` the TAP's 180 registers move to ``core_clk`` through the
 TAP clock mux, which is why the shift rows count more sinks.
 
 Insertion delay
@@ -315,14 +322,17 @@ had +428 ps of slack at SS for ``rst_n`` and +400 ps for ``trst_n`` (in
 
 ``core_clk`` must run while either reset is low. The parser must wait for
 ``req_ready`` after a core reset and not count cycles, although the clear
-takes about 260 cycles. A word transferred in the two cycles after ``rst_n``
-falls is discarded with no result, and the first word offered when
+takes about 260 cycles. Until the synchronized reset acts, three or four
+edges after ``rst_n`` falls, ``req_ready`` can still be 1 and earlier results
+can still leave, as the interface's Reset section gives in full. The first
+word offered when
 ``req_ready`` rises is taken in that cycle. The tables are empty after a core
 reset, so routes have to be loaded again.
 
 When the TAP is not used, ``trst_n`` must be held low, and ``tck`` may then be
 stopped. The TAP's flops can power up to any value, but the core ignores them,
-and after ``rst_n`` only the post-reset clear runs. To use the TAP later,
+and after ``rst_n`` only the post-reset clear runs. The pin itself holds
+``tdo`` and ``tdo_en`` at 0, so a parked slice never drives a shared TDO line. To use the TAP later,
 ``tck`` must run for the last 4 of its cycles before ``trst_n`` rises. The
 effects at the pins are specified in *Host-table lookup slice: interface*,
 sections Reset and MBIST from the port's view, and these notes follow them.
@@ -380,7 +390,8 @@ TAP and MBIST
 Each slice has its own 1149.1 TAP with a 4-bit instruction register.
 Capture-IR loads ``0001`` and Test-Logic-Reset selects BYPASS. Registers shift
 least significant bit first, from ``tdi`` towards ``tdo``, and ``tdo_en`` is 1
-while ``tdo`` carries data (Shift-IR and Shift-DR).
+while ``tdo`` carries data (Shift-IR and Shift-DR) and 0 while ``trst_n`` is
+low.
 
 ===========  ==========================  ======  ==========================
 Instruction  Code                        Length  Register

@@ -27,13 +27,16 @@ Port           Dir   Width  Function
 ``res_valid``  out   1      A result word is on ``res_data`` for this cycle
                             only; there is no backpressure
 ``res_data``   out   32     Result word, valid while ``res_valid`` is 1
-``tck``        in    1      TAP clock, 50 MHz, asynchronous to ``core_clk``
+``tck``        in    1      TAP clock, at most 50 MHz, asynchronous to
+                            ``core_clk``
 ``tms``        in    1      TAP mode select, sampled on the rising edge of
                             ``tck``
 ``tdi``        in    1      TAP data in, sampled on the rising edge of ``tck``
-``tdo``        out   1      TAP data out, changes on the falling edge of ``tck``
+``tdo``        out   1      TAP data out, changes on the falling edge of
+                            ``tck``; 0 while ``trst_n`` is low
 ``tdo_en``     out   1      1 while ``tdo`` carries data (Shift-IR, Shift-DR);
-                            changes on the falling edge of ``tck``
+                            changes on the falling edge of ``tck``, and goes
+                            to 0 when ``trst_n`` falls, without a clock
 ``trst_n``     in    1      TAP reset, active low, asynchronous
 ``test_mode``  in    1      0 in operation; 1 for scan, when the TAP is clocked
                             from ``core_clk``
@@ -167,11 +170,11 @@ the engine's carry register.
 An insert of a new key is stored in the lowest free way of its bucket in
 table 0, or else in the lowest free way of its bucket in table 1, counting
 enabled tables only. Otherwise, if the stash has a free entry, the engine
-displaces entries between the two tables. The first move writes the new key
-over the victim of one table, and the victim is then placed in the lowest
-free way of its bucket in the other table, or written over the victim there,
-which is placed in turn. After 16 moves the entry still displaced goes into
-the lowest free stash entry. With a full stash the insert is refused with
+displaces entries between the two tables. A move writes an entry over the
+victim of one table, the new key in the first move. Each victim is then
+placed in the lowest free way of its bucket in the other table, or written
+over the victim there in the next move. A victim of the 16th move whose other
+bucket is full goes into the lowest free stash entry. With a full stash the insert is refused with
 TABLE_FULL. With only one table enabled an insert with a full bucket goes
 straight to the stash, and with none enabled every new key goes to the stash.
 A disabled table receives no new entries. Because enables change only while
@@ -253,8 +256,10 @@ two-beat insert                    beat's tag when the run starts. Its second be
                                    result word. Nothing is stored.
 =================================  =====================================================
 
-The configuration queue holds four requests. An insert takes one queue place
-once both its beats are in.
+The configuration queue holds four requests besides the one that the engine
+executes. One more configuration word can wait at the head of the stream, and
+an MBIST start acknowledges it ABORTED with the queued ones. An insert takes
+one queue place once both its beats are in.
 
 Throughput and latency
 ----------------------
@@ -291,9 +296,11 @@ TAP's start request. ``core_clk`` must run while either reset is low.
 In operation without a TAP, ``trst_n`` is held low and ``tck`` may be
 stopped. The TAP's flops can then hold any value, a start request included,
 but the core ignores them: after ``rst_n`` the post-reset clear runs,
-``req_ready`` rises and no MBIST run follows. To use the TAP, ``tck`` must
+``req_ready`` rises and no MBIST run follows. ``tdo`` and ``tdo_en`` stay 0. To use the TAP, ``tck`` must
 run for the last 4 of its cycles before ``trst_n`` rises, so that the TAP is
-reset before the core listens to it again.
+reset before the core listens to it again. The TAP follows ``tms`` from the
+third or fourth rising edge of ``tck`` after ``trst_n`` rises, so ``tms`` must
+be 1 at the first three.
 
 ======================  ===================================================
 Reset                   Effect
@@ -322,8 +329,11 @@ Minimum lengths: ``rst_n`` low for at least 4 cycles of ``core_clk``, and
 synchronizer flops and one cycle of synchronous reset, which clears every
 pipeline valid bit and the core side of the MBIST handshake.
 
-A request transferred in the two cycles after ``rst_n`` falls, before the
-synchronized reset acts, is discarded with no result word. No result word
+Until the synchronized reset acts, at the first three rising edges of
+``core_clk`` after ``rst_n`` falls (four if the pin falls close to an edge),
+``req_ready`` can still be 1 and result words of earlier requests can still
+leave. Those results are correct, and every word transferred after the fall
+is discarded with no result word. No result word
 leaves between reset and the first accepted request. The first word offered
 when ``req_ready`` rises after the clear is taken in that cycle.
 
@@ -339,7 +349,7 @@ stash and carry register are empty, so every lookup misses, and
 ``req_ready`` rises again. Seeds and enables keep their values.
 
 A start request that is pending when ``rst_n`` acts runs exactly once after
-the post-reset clear. A core reset during a run aborts it, and the run is
+the post-reset clear, and ``req_ready`` stays low until that run has ended. A core reset during a run aborts it, and the run is
 not repeated.
 
 TAP
@@ -372,7 +382,8 @@ MBIST_STAT is read only:
 =========  =========================================================
 Bits       Field
 =========  =========================================================
-0          done: a run has completed since the last core reset
+0          done: the last run started has completed; 0 during a run,
+           after a core reset and before the first run
 8:1        fail flags, bit 1 + *i* for macro *i*; 1 means failed
 72:9       first failing address, bits 16 + 8\ *i* to 9 + 8\ *i* for
            macro *i*; 0 for a macro that passed

@@ -187,8 +187,8 @@ When both buckets of a new key are full, both tables are enabled and the
 stash has a free entry, the key is written over the victim of one table and
 the victim moves to the carry register. The key in the carry register is
 then probed and written into a free way of its other table, or over the
-victim there, for up to 16 moves. An entry still in the carry after 16 moves
-goes to the stash. With one table enabled a full bucket sends the key
+victim there, for up to 16 moves. The victim of the 16th move is probed like
+the others and goes to the stash only if its other bucket is full. With one table enabled a full bucket sends the key
 straight to the stash. A 12-bit entry count decides whether a seed or enable
 write is refused with NOT_EMPTY. The table enables are kept in the engine,
 and the seeds only as their share of the bucket index in the hash unit (the
@@ -822,6 +822,7 @@ a TAP, where ``trst_n`` is held low and ``tck`` is stopped. The TAP's flops
 then power up to any value and are never cleared, since their reset is
 synchronous, and a start request of 1 would otherwise run MBIST after every
 core reset and leave a handshake that the stopped TAP can never close. The
+TAP's outputs are held at 0 by the pin, as described in the TAP section. The
 gate sits behind the request's synchronizer, not in front of it.
 
 With both low, both of the above happen. Since no request is left pending
@@ -939,7 +940,10 @@ TAP
 register. The instructions, codes, register lengths and the MBIST_STAT
 layout are in the interface's TAP section. The state machine and registers
 run on the rising edge of the TAP clock, and ``tdo`` and ``tdo_en`` come
-from falling-edge flops. The status copy is loaded once, when the TAP first
+from falling-edge flops. Their reset is synchronous and needs ``tck``, so
+the ``trst_n`` pin also gates both outputs to 0 directly. When the pin rises
+the flops are already clear, because ``tck`` must run for 4 cycles before
+that, so the gate never changes an output on the rising edge. The status copy is loaded once, when the TAP first
 sees the synchronized done. A read through MBIST_STAT therefore does not
 catch a word that is still changing.
 
