@@ -219,13 +219,19 @@ Open on main (`signoff/pending` lists the checks):
   again (72225f6). Its ECO read +15.2 ps of setup and +6.0 ps of hold in
   func at SS on the flow's extraction after 116 swaps; shift hold read
   -5.9 ps, and the buffer session then stopped on that miss at the output
-  port scan_out[15], which flow/eco_buffers.tcl looks up as a pin (open,
-  to fix before the release run); it also showed the spare
+  port scan_out[15], which flow/eco_buffers.tcl looked up as a pin (it now
+  buffers a port between its driver and the port, 75101f3); it also showed the spare
   tree's nets named as their buffers, whose parasitics the reader dropped,
   now renamed (894a433). Sign-off of that database and a clean run of main
   have not run yet. Record *Spare
   fabric*, sections "Where the detailed router's markers lie", "Trials on
   the detailed route" and "Pin channels".
+* Release 1.2 also takes a fix of the TAP's outputs (75101f3): with
+  `trst_n` low and `tck` stopped, `tdo` and `tdo_en` kept their power-up
+  value, because their flops' reset is synchronous on the TAP clock. The
+  `trst_n` pin now gates both to 0, and `make reset-sim` runs a parked-TAP
+  case that failed before. Release 1.1 (5bd4e35) still has the fault; its
+  layout needs the new run of main, which the release run is.
 * The four worked fixes of the specification are applied and timed on a
   database by `make spare-fixes` (part of `make signoff`). On fab-t6's
   clock-tree database the 17 flops of the fixes were clocked in func and
