@@ -41,15 +41,17 @@ $(BUILD)/9_route.odb: $(BUILD)/9_route.key | $(BUILD)/8_cts.odb
 
 # post-route ECO
 # Extraction of the routed database, buffers on the nets whose slew comes near the limit, a second
-# extraction, flavour swaps in func and then in shift, and hold buffers for what is left, each in
-# a session of its own. Each session lists its changes in 9_eco_*.changes. A session whose router
-# stops on a pin without access point names the pin's cell in its marker file's .access list and
-# is started again, at most three times (flow/eco_route.tcl). A restart takes the latency trims that
+# extraction, flavour swaps in func and then in shift, hold buffers for what is left, and a last
+# slew session on a fresh extraction of the result, each in a session of its own. Each session
+# lists its changes in 9_eco_*.changes. A session whose router stops on a pin without access point
+# names the pin's cell in its marker file's .access list and is started again, at most three times
+# (flow/eco_route.tcl). A restart takes the latency trims that
 # the first attempt chose, from 9_eco_slew.trims.
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.key | $(BUILD)/9_route.odb
 	ECO_INPUT=$(BUILD)/9_route.odb ECO_SPEF=$(BUILD)/9_route.spef \
 		$(OPENROAD) -log $(BUILD)/9_eco_extract_route.log flow/extract.tcl
-	rm -f $(BUILD)/9_eco_slew_drc.rpt.access $(BUILD)/9_eco_drc.rpt.access $(BUILD)/9_eco_slew.trims
+	rm -f $(BUILD)/9_eco_slew_drc.rpt.access $(BUILD)/9_eco_drc.rpt.access $(BUILD)/9_eco_slew.trims \
+		$(BUILD)/9_eco_slew_late_drc.rpt.access
 	for attempt in 1 2 3; do \
 		ECO_INPUT=$(BUILD)/9_route.odb ECO_OUTPUT=$(BUILD)/9_eco_slew.odb \
 			$(OPENROAD) -log $(BUILD)/9_eco_slew.log flow/eco_slew.tcl && break; \
@@ -63,10 +65,18 @@ $(BUILD)/9_eco.odb: $(BUILD)/9_eco.key | $(BUILD)/9_route.odb
 	MODE=shift ECO_INPUT=$(BUILD)/9_eco_func.odb ECO_OUTPUT=$(BUILD)/9_eco_shift.odb \
 		$(OPENROAD) -log $(BUILD)/9_eco_shift.log flow/eco.tcl
 	for attempt in 1 2 3; do \
-		ECO_INPUT=$(BUILD)/9_eco_shift.odb ECO_OUTPUT=$(BUILD)/9_eco.tmp.odb \
+		ECO_INPUT=$(BUILD)/9_eco_shift.odb ECO_OUTPUT=$(BUILD)/9_eco_buffers.odb \
 			$(OPENROAD) -log $(BUILD)/9_eco_buffers.log flow/eco_buffers.tcl && break; \
 		[ $$attempt -lt 3 ] && [ -s $(BUILD)/9_eco_drc.rpt.access ] || exit 1; \
 		cp $(BUILD)/9_eco_buffers.log $(BUILD)/9_eco_buffers_attempt$$attempt.log; \
+	done
+	ECO_INPUT=$(BUILD)/9_eco_buffers.odb ECO_SPEF=$(BUILD)/9_eco_late.spef \
+		$(OPENROAD) -log $(BUILD)/9_eco_extract_late.log flow/extract.tcl
+	for attempt in 1 2 3; do \
+		ECO_SESSION=slew_late ECO_INPUT=$(BUILD)/9_eco_buffers.odb ECO_OUTPUT=$(BUILD)/9_eco.tmp.odb \
+			$(OPENROAD) -log $(BUILD)/9_eco_slew_late.log flow/eco_slew.tcl && break; \
+		[ $$attempt -lt 3 ] && [ -s $(BUILD)/9_eco_slew_late_drc.rpt.access ] || exit 1; \
+		cp $(BUILD)/9_eco_slew_late.log $(BUILD)/9_eco_slew_late_attempt$$attempt.log; \
 	done
 	mv $(BUILD)/9_eco.tmp.odb $@
 

@@ -6,18 +6,24 @@
 # new buffers are routed incrementally. The session runs before the flavour swaps, which then
 # see the new buffers in a fresh extraction.
 
+# The session runs twice: first on the routed database with the latency trims, and last on the
+# ECO's result (ECO_SESSION slew_late), because the incremental routes of the later sessions can
+# lengthen a net that was under the limit. The late session makes no trims.
+set session [expr {[info exists ::env(ECO_SESSION)] ? $::env(ECO_SESSION) : "slew"}]
+set spef [expr {$session eq "slew" ? "$::env(BUILD)/9_route.spef" : "$::env(BUILD)/9_eco_late.spef"}]
+
 read_db $::env(ECO_INPUT)
 source flow/kit.tcl
 source flow/eco_route.tcl
 foreach corner $corners {
-  read_spef -corner $corner $::env(BUILD)/9_route.spef
+  read_spef -corner $corner $spef
 }
 # constraints after the parasitics, so that the port budgets count from sign-off's register
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
-set log [open $::env(BUILD)/9_eco_slew.changes w]
+set log [open $::env(BUILD)/9_eco_$session.changes w]
 
 # Limits in ps and um
 # A net is repaired when a pin reads over 300 ps at either corner (the limit is 320 ps). Its loads
@@ -75,9 +81,11 @@ foreach line [split $text \n] {
 # The latency trims are chosen before the incremental route begins and made after the slew
 # buffers (flow/eco_latency.tcl). An attempt after a router stop takes the first attempt's choice.
 source flow/eco_latency.tcl
-lassign [latency_trims $log $::env(BUILD)/9_eco_slew.trims \
-           [list $::env(ECO_INPUT) $::env(BUILD)/9_route.spef flow/kit.tcl flow/clock_pads.tcl \
-              flow/eco_latency.tcl constraints/func.sdc constraints/host_lookup.sdc]] tck_choice core_choice
+if {$session eq "slew"} {
+  lassign [latency_trims $log $::env(BUILD)/9_eco_slew.trims \
+             [list $::env(ECO_INPUT) $::env(BUILD)/9_route.spef flow/kit.tcl flow/clock_pads.tcl \
+                flow/eco_latency.tcl constraints/func.sdc constraints/host_lookup.sdc]] tck_choice core_choice
+}
 
 set count 0
 set added {}
@@ -159,9 +167,9 @@ dict for {net_name net} $nets {
     set cell [buffer_for [llength $pins]]
     lappend touched_nets [get_full_name $net]
     insert_buffer -buffer_cell $cell -net $net -load_pins $pins -location $centre \
-      -buffer_name eco_slew_buffer_$count -net_name eco_slew_net_$count
+      -buffer_name eco_${session}_buffer_$count -net_name eco_${session}_net_$count
     set buffer [[[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getFirstOutput] getInst]
-    if {![string match eco_slew_buffer_* [$buffer getName]]} {
+    if {![string match eco_${session}_buffer_* [$buffer getName]]} {
       error "buffer $count not found before [get_full_name [lindex $pins 0]]"
     }
     lappend added $buffer
@@ -169,29 +177,31 @@ dict for {net_name net} $nets {
   }
 }
 
-# mean latency of tck, trimmed to release 1.0's (flow/eco_latency.tcl)
-lassign [tck_latency_apply $tck_choice $log] pads pad_nets
-lappend added {*}$pads
-lappend touched_nets {*}$pad_nets
-# and core_clk's (flow/eco_latency.tcl)
-lassign [core_latency_apply $core_choice $log] cells cell_nets
-lappend added {*}$cells
-lappend touched_nets {*}$cell_nets
+if {$session eq "slew"} {
+  # mean latency of tck, trimmed to release 1.0's (flow/eco_latency.tcl)
+  lassign [tck_latency_apply $tck_choice $log] pads pad_nets
+  lappend added {*}$pads
+  lappend touched_nets {*}$pad_nets
+  # and core_clk's (flow/eco_latency.tcl)
+  lassign [core_latency_apply $core_choice $log] cells cell_nets
+  lappend added {*}$cells
+  lappend touched_nets {*}$cell_nets
+}
 
 flush $log
 
 if {[llength $added] == 0} {
-  puts "ECO slew: no net to repair"
+  puts "ECO $session: no net to repair"
   puts $log "# no net to repair"
   close $log
   write_db $::env(ECO_OUTPUT)
   exit
 }
-set markers [eco_route_end $added $touched_nets $::env(BUILD)/9_eco_slew_drc.rpt $log]
-puts "ECO slew: $count buffers added, detailed route $markers violations"
+set markers [eco_route_end $added $touched_nets $::env(BUILD)/9_eco_${session}_drc.rpt $log]
+puts "ECO $session: $count buffers added, detailed route $markers violations"
 puts $log "# $count buffers added, detailed route $markers violations"
 close $log
 if {$markers > 0} {
-  error "ECO slew detailed route ended with $markers violations, see 9_eco_slew_drc.rpt"
+  error "ECO $session detailed route ended with $markers violations, see 9_eco_${session}_drc.rpt"
 }
 write_db $::env(ECO_OUTPUT)

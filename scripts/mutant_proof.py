@@ -82,7 +82,8 @@ def cut_boxes(entry, design, folder):
     with open(os.path.join(folder, "cut.ys"), "w") as out:
         out.write(f"{slang('host_lookup_operation', design)}\n"
                   f"tee -q -o modules.txt ls\n"
-                  f"tee -q -o children.txt select -list {pattern(dut_module)}/c:*\n")
+                  f"tee -q -o children.txt select -list {pattern(dut_module)}/c:*\n"
+                  f"tee -q -o outputs.txt select -list */o:*\n")
     run(["yosys", "-q", "-l", "cut.log", "-s", "cut.ys"], os.path.join(folder, "cut.out"), folder,
         600)
     with open(os.path.join(folder, "modules.txt")) as text:
@@ -219,8 +220,15 @@ def prove(entry, rtl_files):
     # the outputs of every box of the cut are inputs now, and those of a kept instance are not
     with open(os.path.join(folder, "miter.il")) as text:
         ports = re.findall(r"^\s*wire .*\binput \d+ \\(\S+)", text.read(), re.M)
+    # A box without outputs (a spare group) leaves nothing behind to check.
+    with open(os.path.join(folder, "outputs.txt")) as text:
+        driving = {line.strip().split("/", 1)[0] for line in text if "/" in line}
+    if boxes and not any(box in driving for box in boxes):
+        raise ProofError(f"no box of the cut has an output in {folder}/outputs.txt")
     for box in boxes:
         path = box.split("$host_lookup_operation.", 1)[1]
+        if box not in driving:
+            continue
         if not any(port.startswith(f"in_{path}.") for port in ports):
             raise ProofError(f"{path} was not taken out of the design")
     for kept in entry.get("cut", []):
