@@ -105,6 +105,12 @@ fab-t14-drt         trial    det. route   n/a       n/a      n/a         0      
 fab-t15-cts         trial    clock tree   +1.20     0        +5.03       n/a       n/a    n/a         Spare fabric
 fab-t14-eco         trial    ECO          +15.2     0        -5.9 (sh.)  n/a       n/a    n/a         Spare fabric
 fab-t16-cts         894a433  clock tree   +1.20     0        +5.03       n/a       n/a    n/a         Spare fabric
+rel-1.2-c-place     75101f3  placement    +54.49    0        +5.46       n/a       n/a    52.3%       Release 1.2
+rel-1.2-c-cts       75101f3  clock tree   +2.16     0        +5.17       n/a       n/a    n/a         Release 1.2
+rel-1.2-c-grt       75101f3  global rte   -7.39     -31.7    +15.06      0         n/a    n/a         Release 1.2
+rel-1.2-c-drt       75101f3  det. route   n/a       n/a      n/a         0         0      n/a         Release 1.2
+rel-1.2-c-eco       75101f3  ECO          +16.2     0        -1.0 (sh.)  n/a       0      n/a         Release 1.2
+rel-1.2-c           75101f3  sign-off     +16.2     0        +5.05 (FF)  n/a       0      52.3%       Release 1.2
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -129,6 +135,11 @@ Fab-t15 is dd65d46's clock-tree stage alone on fab-t13's scan stitch, and
 fab-t16 the same for 894a433. Fab-t14-eco gives the ECO's func session (setup,
 at SS on the flow's extraction) and its shift session's hold; its buffer
 session stopped on a hold miss at an output port.
+
+Run rel-1.2-c is the first clean ``make signoff`` of main that routed; its
+sign-off failed data slew and the two pending rows that it cleared (record
+*Release 1.2*). Its ECO row gives func setup at SS on the flow's extraction
+and the shift session's hold before its one hold buffer.
 
 The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
 and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages

@@ -136,14 +136,32 @@ What release 1.1 changed:
 Main carries the work for release 1.2: a spare-cell fabric in the base
 layers, so that a later functional fix can be made in the metal layers
 alone, and the setup margin at SS taken back (goals of at least +10 ps in
-`func` and `mbist` in `signoff/host_lookup.toml`). The function, ports,
-outline and the locked release 1.0 bench do not change. Release 1.2 is not
-signed off, so release 1.1 stays the current release. Its first clean `make
-signoff` (run rel-1.2-a, commit c511388) stopped at global route, and the
-sign-off of trial run fab-t1 failed two checks. Both causes are fixed on
-main, and the trials since then found and treated a clock-pin slew step and
-a global-route overflow over the macro rows, none of it yet shown in a full
-run (record *Spare fabric*).
+`func` and `mbist` in `signoff/host_lookup.toml`). It also holds `tdo` and
+`tdo_en` at 0 while `trst_n` is low, with or without `tck` (75101f3):
+release 1.1 leaves them at their power-up value when the TAP is parked, so
+its layout is not reused. The function otherwise, the ports, the outline
+and the locked release 1.0 bench do not change. Release 1.2 is not signed
+off, so release 1.1 stays the current release.
+
+Run rel-1.2-c, a clean `make signoff` of 75101f3 (8 threads, record
+*Release 1.2*), is the first of main to route: the detailed route cleared
+after 25 passes in 40 minutes. Sign-off on its final database read setup
++16.2 ps at SS in `func` and `mbist`, hold +5.05 ps at FF, 16.413 mW
+outside the macros in the full-rate window (goal at most 17.16 mW), and
+passed every check but two. `clocks` asked for the pending rows of port
+skew and clock-pin slew at TT to go, since both now pass, and `electrical`
+failed on data slew (349.5 ps at SS on one net, 337.6 ps at FF on a scan
+enable branch, limit 320 ps) left by the ECO's incremental routes. The ECO
+now runs its slew session again on its own result (3352183). Of the
+project's checks, `make mutant-proofs` failed on the spare groups, which
+have no outputs (fixed in 3352183), and `make chain-lengths` and `make
+check-test-pins` on the old pin map (rewritten, b75989a); the others
+passed, `make spare-fixes` on a routed database for the first time. Run
+rel-1.2-d, the same flow with those fixes, was running when this was
+written.
+
+Picture of rel-1.2-c's routed database by unit:
+`runs/release_1_2_units.png`.
 
 * Spare cells (specification, Spare cells): 67 groups from the RTL
   (`spare_group`, 16 cells each: two `SDFHx1` behind their own clock gate,
@@ -172,113 +190,32 @@ run (record *Spare fabric*).
   gate's leaf keep the tree builder's cells, the ECO takes setup to 15 ps,
   the control registers' data pins to one spare stage (54.0 ps) and 4 ps
   more, and the request inputs to 40 ps.
+
+Open on main (`signoff/pending` lists the checks; it is empty because
+rel-1.2-c's only sign-off miss, data slew, has its fix on main):
+
+* Release 1.2 needs a `make signoff` of main that passes every check, and
+  then `signoff run --release`. Run rel-1.2-d, started from rel-1.2-c's
+  routed database with the ECO's second slew session, had not ended when
+  this was written.
 * 1.1's open items: one pad unhook procedure (`flow/clock_pads.tcl`); a
   restart of the ECO's route after DRT-1231 reuses the latency trims of the
   first attempt; the trims are timed with their pads' wires; `make
   check-model` fails when the parent's request setup at SS falls below 1.1's
   73.25 ps.
-
-Run fab-t1 (record *Spare fabric*) took the fabric through the flow with
-each spare gate on a tap of the ungated tree, and sign-off then ran on its
-final database from commit c511388 (4 threads). Setup at SS read +14.9 ps in
-`func` and `mbist` (goal at least +10 ps), hold +5.35 ps at FF, power outside
-the macros 17.140 mW in the window (goal at most 17.16 mW), and `make
-latency-match` passed on its report (`core_clk` +0.8, -1.8 and -3.8 ps at
-SS, TT and FF). Every sign-off check passed but `clocks` (port skew
-45.5 ps against 40 ps, clock-pin slew 64.1 ps at TT against 60 ps) and
-`record`, and `make insertion-delay` failed (514.5 ps at a spare gate).
-`make spare-cells` passed on its final database with sign-off's SS
-parasitics: no control endpoint under one spare stage (worst 58.0 ps, in
-the result stage), general reach 14.31 um, dense reach 3.13 to 3.62 um.
-Picture: `runs/fab_t1_spares.png`. Run rel-1.2-a, the first clean `make
-signoff` of main (c511388, 8 threads), repeated fab-t1's stages through the
-scan stitch byte for byte and stopped at global route on -23.30 ps of setup
-against the routing stage's floor of -19 ps, on reset paths behind a chain
-of hold buffers that the spare gates' loads on the ungated tree caused.
-
-Open on main (`signoff/pending` lists the checks):
-
-* Release 1.2 needs its clean `make signoff` of main with the spare tree;
-  none of its sign-off figures exists yet. The route was the block. The
-  fabric's layouts carry as much wiring as release 1.1's plus the spares,
-  but trial fab-t6's placement put the stash's entries into the pin channel
-  of banks 2 and 3 (37% cells against 21% in 1.1), and their clock buffers
-  into the rows under bank 2 (82% of a 5 um strip). Its global route then
-  needed the reserve on M2 and M4 given back (07d89b5), and the detailed
-  router left 19,017 markers after pass 1, three quarters of them across the
-  stash, and 142 after pass 16 (trial fab-t8, with the M6 straps every
-  10.8 um of e23f8ae). Global placement now counts 70% of each pin channel
-  as blocked (172f2a9). In trial fab-t13 (main's flow, 8 threads) the
-  channels hold 10 to 12% cells, placement reads +43.11 ps, the global route
-  clears after 2 extra iterations, setup reads -9.48 ps after the repair
-  (fab-t8: -17.12 ps), and the detailed route came down to 40 markers after
-  pass 13 and stayed there to pass 15. On the same tree with release 1.1's
-  reserve (fab-t14) the global route cleared after 9 extra iterations,
-  setup read -12.12 ps after the repair, and the detailed route cleared
-  after pass 14 (1 h 50 min at 6 threads), so main takes that reserve
-  again (72225f6). Its ECO read +15.2 ps of setup and +6.0 ps of hold in
-  func at SS on the flow's extraction after 116 swaps; shift hold read
-  -5.9 ps, and the buffer session then stopped on that miss at the output
-  port scan_out[15], which flow/eco_buffers.tcl looked up as a pin (it now
-  buffers a port between its driver and the port, 75101f3); it also showed the spare
-  tree's nets named as their buffers, whose parasitics the reader dropped,
-  now renamed (894a433). Sign-off of that database and a clean run of main
-  have not run yet. Record *Spare
-  fabric*, sections "Where the detailed router's markers lie", "Trials on
-  the detailed route" and "Pin channels".
-* Release 1.2 also takes a fix of the TAP's outputs (75101f3): with
-  `trst_n` low and `tck` stopped, `tdo` and `tdo_en` kept their power-up
-  value, because their flops' reset is synchronous on the TAP clock. The
-  `trst_n` pin now gates both to 0, and `make reset-sim` runs a parked-TAP
-  case that failed before. Release 1.1 (5bd4e35) still has the fault; its
-  layout needs the new run of main, which the release run is.
-* The four worked fixes of the specification are applied and timed on a
-  database by `make spare-fixes` (part of `make signoff`). On fab-t6's
-  clock-tree database the 17 flops of the fixes were clocked in func and
-  shift, no endpoint became unconstrained, and every new path met setup and
-  hold at SS. It has not run on a routed database.
-* Clock-pin slew at TT: fab-t1 read 64.1 ps on a leaf of the stash group
-  compare branch (3 pins over 60 ps; release 1.1 read 55.81 ps). A wide
-  leaf net's estimate changes with its driver's legalization (44.9 to
-  67.5 ps for a move of 0.8 um), so the clock-tree stage now splits leaf
-  nets again after that legalization (commit ddc8141), and the worst
-  register clock pin reads 47.4 ps at SS on the estimate of fab-t3's
-  database and 47.9 ps on fab-t6's. With the pin channels held (fab-t13)
-  it read 60.3 ps at `u_engine.victim_word[3]`, under a split buffer whose
-  two flops lay 78 um apart; a leaf net is now split where its halves span
-  least (dd65d46), and the stage reads 49.4 ps on fab-t13's scan stitch.
-  No routed figure yet.
-* Synthesis with the spare groups gives a different mapping of the function
-  each time the RTL around it changes: in fab-t1 29,361 cells against 29,238
-  in release 1.1, and placement read +8.35 ps of setup against +64.2 ps, on
-  the stash's group compare; with the root gate (fab-t2 and fab-t3) 30,435
-  cells with the spares, and +73.0 ps at placement.
-* `core_clk`'s mean: fab-t1 read +0.8, -1.8 and -3.8 ps from release 1.0's
-  at SS, TT and FF, inside the 5 ps of `make latency-match` but 0.8 ps over
-  the 3 ps aim at FF.
-* Power: fab-t1's 17.140 mW in the window was 0.02 mW under the goal, with
-  the spare gates clocked in operation and 26 ECO buffers in front of them
-  (0.354 mW with the session's other buffers). The root gate keeps the
-  spare tree still in operation; its figure waits for a full run.
-* The TAP registers' mean in shift came 35 ps behind the core mean at the
-  clock-tree stage of fab-t2 and fab-t3 (the TAP tree's root 87 um from the
-  TAP clock mux), and the SRAM lead 40 to 44 ps at SS against the 47 ps of
-  the specification; both were left as they are (record *Spare fabric*).
-  On fab-t6's placement the TAP mean came 5.5 ps behind and the SRAM lead
-  was 50.0 to 53.7 ps, on fab-t13's the TAP mean 36.3 ps behind.
+* The TAP registers' mean sits 36 ps behind the core mean at the clock-tree
+  stage (309.3 against 273.4 ps in rel-1.2-c); the shift timing and the
+  latency match pass with it (record *Spare fabric*).
 * Spare gates carry `scan_en` on ENA and the tie on SE, the other way round
   from the design's own gates, because timing analysis takes a gate with a
   constant ENA as shut (record *Spare fabric*).
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
 
-CI (`.ci/run`, empty `HOME`, 3 threads) passed on 0896da9 in 1,675 s beside
-fab-t14's ECO, on 833fbfe in 1,634 s beside
-fab-t14's ECO, on 172f2a9 in 1,592 s beside
-trials fab-t13 and fab-t14, on e23f8ae in 1,695 s beside
-trials fab-t7 and fab-t8, on 1f8fdc9 in 2,230 s beside
-trial fab-t3's clock tree and routing, and on b7239e1 in 1,830 s beside
-fab-t1's routing.
+CI (`.ci/run`, empty `HOME`, 3 threads) passed on 75101f3 in 944 s on a new
+machine, beside run rel-1.2-c; earlier on 0896da9 in 1,675 s, 833fbfe in
+1,634 s, 172f2a9 in 1,592 s, e23f8ae in 1,695 s, 1f8fdc9 in 2,230 s and
+b7239e1 in 1,830 s, beside trial runs.
 
 CI (`.ci/run` with an empty `HOME`) passed on 5bd4e35 in 1,662 s at 3
 threads, beside the release run's last checks and `--release`. Earlier it
