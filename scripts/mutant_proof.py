@@ -221,10 +221,12 @@ def prove(entry, rtl_files):
     with open(os.path.join(folder, "miter.il")) as text:
         ports = re.findall(r"^\s*wire .*\binput \d+ \\(\S+)", text.read(), re.M)
     # A box without outputs (a spare group) leaves nothing behind to check.
-    with open(os.path.join(folder, "outputs.txt")) as text:
-        driving = {line.strip().split("/", 1)[0] for line in text if "/" in line}
-    if boxes and not any(box in driving for box in boxes):
-        raise ProofError(f"no box of the cut has an output in {folder}/outputs.txt")
+    driving = set()
+    if boxes:
+        with open(os.path.join(folder, "outputs.txt")) as text:
+            driving = {line.strip().split("/", 1)[0] for line in text if "/" in line}
+        if not any(box in driving for box in boxes):
+            raise ProofError(f"no box of the cut has an output in {folder}/outputs.txt")
     for box in boxes:
         path = box.split("$host_lookup_operation.", 1)[1]
         if box not in driving:
