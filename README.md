@@ -212,7 +212,8 @@ rel-1.2-c's only sign-off miss, data slew, has its fix on main):
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
 
-CI (`.ci/run`, empty `HOME`, 3 threads) passed on c3e9267 in 923 s and on
+CI (`.ci/run`, empty `HOME`, 3 threads) passed on 98e0474 in 1,141 s, on
+c3e9267 in 923 s and on
 75101f3 in 944 s on a new machine, beside runs rel-1.2-c and rel-1.2-d;
 earlier on 0896da9 in 1,675 s, 833fbfe in
 1,634 s, 172f2a9 in 1,592 s, e23f8ae in 1,695 s, 1f8fdc9 in 2,230 s and
