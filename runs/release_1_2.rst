@@ -89,9 +89,44 @@ The project's checks after sign-off on the same database:
 Run rel-1.2-d
 -------------
 
-``make signoff NUM_CORES=8`` in a clone of 3352183 (b75989a from the
-sign-off step on, which changes only ``doc/test_pins.rst`` and
-``signoff/pending``), with rel-1.2-c's ``build/`` copied in. The stage keys
-hash their inputs' content, so synthesis to the detailed route were taken
-from rel-1.2-c unchanged and the ECO ran again from ``9_route.odb``. Its
-results follow when the run has ended.
+``make signoff NUM_CORES=8`` in a clone of 3352183 with rel-1.2-c's
+``build/`` copied in, started at 19:09. The clone was moved forward to
+b75989a and dbecc89 before the sign-off step; those commits change only
+``doc/test_pins.rst``, ``signoff/pending`` and ``scripts/mutant_proof.py``,
+none of them an input of a flow stage. The stage keys hash their inputs'
+content, so synthesis to the detailed route were taken from rel-1.2-c
+unchanged, and the ECO ran again from ``9_route.odb``.
+
+The ECO repeated rel-1.2-c's sessions exactly: the same ``.changes`` files
+for the slew, func, shift and buffer sessions (each a byte-for-byte match,
+DRT-1231 restarts included), and its buffer session wrote a database equal
+to rel-1.2-c's ``9_eco.odb``. The new last slew session then found the same
+three nets as the trial above and added six buffers::
+
+    net net5325 driver place5325/Y BUFx6f_ASAP7_75t_SL slew 128.5 ps, 20 loads, worst 349.5 ps
+    net net7944 driver wire7944/Y BUFx24_ASAP7_75t_L slew 40.8 ps, 68 loads, worst 337.6 ps
+    net net7963 driver wire7963/Y BUFx24_ASAP7_75t_R slew 55.2 ps, 62 loads, worst 307.5 ps
+    # 6 buffers added, detailed route 0 violations
+
+Its incremental route cleared after pass 16 (16060, 3712, 2883, 867, 450,
+237, 164, 66, 55, 52, 13, 8, 7, 7, 2, 2, 0). The final database was written
+at 21:20.
+
+Sign-off (``signoff run --record`` inside the run, with an empty
+``signoff/pending``) gave::
+
+    PASS  electrical   19 of 19 items passed, 597 s
+    PASS  clocks       21 of 21 items passed, 835 s
+    figures: ... power_mw=44.63 period_ns=0.8 setup_slack_ns=0.015613 hold_slack_ns=0.005371 ... logic_power_mw=16.414
+    SIGNOFF PASS host_lookup: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The worst data slew is now 292.1 ps at SS (``_47099_/D``) and 299.0 ps at
+FF, against 320 ps. Setup at SS reads +15.6 ps (rel-1.2-c: +16.2 ps), hold
++5.37 ps at FF, and power outside the macros 16.414 mW in the full-rate
+window. The static drop is 1.00% on VDD and on VSS. ``lock`` was not
+applicable because the clone lay outside the project's folder, and
+``record`` because a recording run writes ``runs/signoff.csv``, which is
+committed from this run.
+
+The project's checks that ``make signoff`` runs after sign-off were still
+running when this section was written.

@@ -111,6 +111,8 @@ rel-1.2-c-grt       75101f3  global rte   -7.39     -31.7    +15.06      0      
 rel-1.2-c-drt       75101f3  det. route   n/a       n/a      n/a         0         0      n/a         Release 1.2
 rel-1.2-c-eco       75101f3  ECO          +16.2     0        -1.0 (sh.)  n/a       0      n/a         Release 1.2
 rel-1.2-c           75101f3  sign-off     +16.2     0        +5.05 (FF)  n/a       0      52.3%       Release 1.2
+rel-1.2-d-eco       3352183  ECO          +16.2     0        +5.5        n/a       0      n/a         Release 1.2
+rel-1.2-d           dbecc89  sign-off     +15.6     0        +5.37 (FF)  n/a       0      52.3%       Release 1.2
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -140,6 +142,9 @@ Run rel-1.2-c is the first clean ``make signoff`` of main that routed; its
 sign-off failed data slew and the two pending rows that it cleared (record
 *Release 1.2*). Its ECO row gives func setup at SS on the flow's extraction
 and the shift session's hold before its one hold buffer.
+Run rel-1.2-d took rel-1.2-c's stages through the detailed route by their
+keys and ran the ECO again with its last slew session (3352183); its
+sign-off, from dbecc89's checks and pending list, passed.
 
 The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
 and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages

@@ -156,9 +156,18 @@ now runs its slew session again on its own result (3352183). Of the
 project's checks, `make mutant-proofs` failed on the spare groups, which
 have no outputs (fixed in 3352183), and `make chain-lengths` and `make
 check-test-pins` on the old pin map (rewritten, b75989a); the others
-passed, `make spare-fixes` on a routed database for the first time. Run
-rel-1.2-d, the same flow with those fixes, was running when this was
-written.
+passed, `make spare-fixes` on a routed database for the first time.
+
+Run rel-1.2-d ran the same `make signoff` with those fixes in a clone of
+3352183 (dbecc89 from its sign-off step on) with rel-1.2-c's `build/`
+copied in: the stage keys took synthesis to the detailed route unchanged,
+and the ECO ran again, repeating rel-1.2-c's sessions byte for byte before
+its last slew session added six buffers on the three nets over 300 ps.
+Sign-off gave `SIGNOFF PASS host_lookup: 27 passed` with setup +15.6 ps at
+SS, hold +5.37 ps at FF, 16.414 mW in the window, the worst data slew
+299.0 ps and a static drop of 1.00% per rail. `runs/signoff.csv` is that
+run's record. The project's checks of that run were still running at the
+last commit of this README, and `signoff run --release` has not run.
 
 Picture of rel-1.2-c's routed database by unit:
 `runs/release_1_2_units.png`.
@@ -191,13 +200,12 @@ Picture of rel-1.2-c's routed database by unit:
   the control registers' data pins to one spare stage (54.0 ps) and 4 ps
   more, and the request inputs to 40 ps.
 
-Open on main (`signoff/pending` lists the checks; it is empty because
-rel-1.2-c's only sign-off miss, data slew, has its fix on main):
+Open on main (`signoff/pending` lists the checks; it is empty, and run
+rel-1.2-d's sign-off passed with it):
 
-* Release 1.2 needs a `make signoff` of main that passes every check, and
-  then `signoff run --release`. Run rel-1.2-d, started from rel-1.2-c's
-  routed database with the ECO's second slew session, had not ended when
-  this was written.
+* Release 1.2 needs the project's checks of run rel-1.2-d to pass and then
+  `signoff run --release` at the commit that records it; until then the
+  README's table keeps release 1.1's figures.
 * 1.1's open items: one pad unhook procedure (`flow/clock_pads.tcl`); a
   restart of the ECO's route after DRT-1231 reuses the latency trims of the
   first attempt; the trims are timed with their pads' wires; `make
