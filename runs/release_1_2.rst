@@ -128,5 +128,24 @@ applicable because the clone lay outside the project's folder, and
 ``record`` because a recording run writes ``runs/signoff.csv``, which is
 committed from this run.
 
-The project's checks that ``make signoff`` runs after sign-off were still
-running when this section was written.
+The project's checks that ``make signoff`` runs after sign-off, on the same
+database, all passed, and the run ended at 22:28 with ``make signoff: every
+check passed``:
+
+* ``make insertion-delay``: latest sink 330.7 ps at SS, mean 288.6 ps,
+  macro lead 52.9 to 69.5 ps (``INSERTION-DELAY PASS``);
+* ``make slvt-share``: 17.39% of the cells;
+* ``make reset-sim``: both TAP cases on the RTL and the synthesis netlist;
+* ``make scan-sim``: 16 chains and 8 macros over 1,210 shift cycles;
+* ``make chain-lengths``, ``make check-floorplan`` and ``make
+  check-test-pins`` (``doc/test_pins.rst matches build/flow/final.odb``);
+* ``make check-model``, ``make mutant-proofs`` (4 mutants equivalent in
+  operation) and ``make power-window``;
+* ``make latency-match``: ``core_clk`` +3.3, +0.4 and -1.8 ps from release
+  1.0's mean at SS, TT and FF, ``tck`` -0.9, -2.4 and -4.0 ps (15 figures
+  within 5 ps);
+* ``make spare-cells`` and ``make spare-fixes``: every check in func,
+  mbist and shift.
+
+Pictures of the final database: ``runs/release_1_2_units.png`` (cells by
+unit) and ``runs/release_1_2_clock.png`` (the clock network by level).

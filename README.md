@@ -166,11 +166,12 @@ its last slew session added six buffers on the three nets over 300 ps.
 Sign-off gave `SIGNOFF PASS host_lookup: 27 passed` with setup +15.6 ps at
 SS, hold +5.37 ps at FF, 16.414 mW in the window, the worst data slew
 299.0 ps and a static drop of 1.00% per rail. `runs/signoff.csv` is that
-run's record. The project's checks of that run were still running at the
-last commit of this README, and `signoff run --release` has not run.
+run's record, and every project check of `make signoff` passed on it
+(`make signoff: every check passed`). `signoff run --release` was running
+at the last commit of this README.
 
-Picture of rel-1.2-c's routed database by unit:
-`runs/release_1_2_units.png`.
+Pictures of rel-1.2-d's final database by unit and of its clock network:
+`runs/release_1_2_units.png`, `runs/release_1_2_clock.png`.
 
 * Spare cells (specification, Spare cells): 67 groups from the RTL
   (`spare_group`, 16 cells each: two `SDFHx1` behind their own clock gate,
@@ -203,9 +204,9 @@ Picture of rel-1.2-c's routed database by unit:
 Open on main (`signoff/pending` lists the checks; it is empty, and run
 rel-1.2-d's sign-off passed with it):
 
-* Release 1.2 needs the project's checks of run rel-1.2-d to pass and then
-  `signoff run --release` at the commit that records it; until then the
-  README's table keeps release 1.1's figures.
+* Release 1.2 needs `signoff run --release` at the commit that records run
+  rel-1.2-d, and its release record; until then the README's table keeps
+  release 1.1's figures.
 * 1.1's open items: one pad unhook procedure (`flow/clock_pads.tcl`); a
   restart of the ECO's route after DRT-1231 reuses the latency trims of the
   first attempt; the trims are timed with their pads' wires; `make
