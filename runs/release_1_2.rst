@@ -149,3 +149,18 @@ check passed``:
 
 Pictures of the final database: ``runs/release_1_2_units.png`` (cells by
 unit) and ``runs/release_1_2_clock.png`` (the clock network by level).
+
+Release verdict
+---------------
+
+``signoff run signoff/host_lookup.toml -j 4 --release --out DIR`` at commit
+d61cf48 (which holds this run's ``runs/signoff.csv``), in a clone beside the
+project's folder so that the lock is compared, on run rel-1.2-d's
+``build/``, started at 21:54 and gave::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS host_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The comparison of release 1.2's reports with release 1.1's and the
+README's table of release 1.2 figures have not been written yet.

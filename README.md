@@ -167,8 +167,9 @@ Sign-off gave `SIGNOFF PASS host_lookup: 27 passed` with setup +15.6 ps at
 SS, hold +5.37 ps at FF, 16.414 mW in the window, the worst data slew
 299.0 ps and a static drop of 1.00% per rail. `runs/signoff.csv` is that
 run's record, and every project check of `make signoff` passed on it
-(`make signoff: every check passed`). `signoff run --release` was running
-at the last commit of this README.
+(`make signoff: every check passed`). `signoff run --release` at d61cf48
+gave `SIGNOFF PASS host_lookup: 29 passed` with the lock compared (record
+*Release 1.2*, section "Release verdict").
 
 Pictures of rel-1.2-d's final database by unit and of its clock network:
 `runs/release_1_2_units.png`, `runs/release_1_2_clock.png`.
@@ -204,9 +205,10 @@ Pictures of rel-1.2-d's final database by unit and of its clock network:
 Open on main (`signoff/pending` lists the checks; it is empty, and run
 rel-1.2-d's sign-off passed with it):
 
-* Release 1.2 needs `signoff run --release` at the commit that records run
-  rel-1.2-d, and its release record; until then the README's table keeps
-  release 1.1's figures.
+* Release 1.2 has passed `signoff run --release` at d61cf48 but is not yet
+  declared: its release record still lacks the comparison with release
+  1.1, and the README's table keeps release 1.1's figures until it gets
+  release 1.2's.
 * 1.1's open items: one pad unhook procedure (`flow/clock_pads.tcl`); a
   restart of the ECO's route after DRT-1231 reuses the latency trims of the
   first attempt; the trims are timed with their pads' wires; `make
