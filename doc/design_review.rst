@@ -683,8 +683,11 @@ run will have a record of its own.
        in run fab-t1 sign-off read +14.9 ps of setup at SS in ``func``
        and ``mbist``, and ``make spare-cells`` on the final database with
        sign-off's SS parasitics listed no control endpoint (worst 58.0 ps,
-       in the result stage); the release run's figures are still to come
-     - shown in trial run fab-t1; the release run is still to come
+       in the result stage). In release run rel-1.2-e sign-off read
+       +15.6 ps at SS in ``func`` and ``mbist``, and ``make spare-cells``
+       listed no control endpoint (worst 79.5 ps in the decode, against one
+       spare stage of 54.0 ps)
+     - shown in release 1.2 (run rel-1.2-e)
    * - E2
      - With every spare flop on ``core_clk``, a fix in the TAP that needs a
        register would make an unsynchronized crossing from ``core_clk`` to
@@ -698,8 +701,11 @@ run will have a record of its own.
        branch), ``make chain-lengths`` and ``make scan-sim``.
        ``make spare-cells`` (reach of the tap region, TAP group flops behind
        their gates). Record *Spare fabric*:
-       in run fab-t1 the stitch stage read ``spare branches behind tap_clk: g_spare_tap[0] ... g_spare_tap[1]``, and the TAP groups sit beside the TAP's registers at (30.9, 7.6) um
-     - shown in trial run fab-t1; the release run is still to come
+       in run fab-t1 the stitch stage read ``spare branches behind tap_clk: g_spare_tap[0] ... g_spare_tap[1]``, and the TAP groups sit beside the TAP's registers at (30.9, 7.6) um. Run
+       rel-1.2-e's stitch read the same two branches, and ``make
+       spare-cells`` put every TAP control register within 3.19 um of spare
+       gates
+     - shown in release 1.2 (run rel-1.2-e)
    * - E3
      - The kit has no MUX2, so a hold mux had no spare to go in. And one
        spare clock gate per region would couple every fix that uses a flop
@@ -711,8 +717,9 @@ run will have a record of its own.
        that the mix suffices.
      - The specification (Spare cells, Worked fixes). ``make spare-cells``
        (every group complete).
-     - fixes worked against the RTL and its synthesized netlist,
-       ``make spare-cells`` passed on run fab-t1's final database
+     - fixes worked against the RTL and its synthesized netlist; in run
+       rel-1.2-e ``make spare-cells`` passed and ``make spare-fixes``
+       applied and timed all four fixes on the routed database
    * - E4
      - The plan counted 90 to 120 groups, while the general reach of 15 um
        needs about 70.
@@ -726,8 +733,10 @@ run will have a record of its own.
        utilization). The placement log of the run (spots on the lattice and
        in all), ``make spare-cells`` (general reach) and ``make
        check-floorplan``. Record *Spare fabric*:
-       run fab-t1 placed ``65 spots (53 on the lattice)``, with a worst general reach of 14.31 um on the clock-tree database, and 52.5% after the scan swap
-     - shown in trial run fab-t1; the release run is still to come
+       run fab-t1 placed ``65 spots (53 on the lattice)``, with a worst general reach of 14.31 um on the clock-tree database, and 52.5% after the scan swap.
+       Run rel-1.2-e placed the same 65 spots, with a worst general reach
+       of 14.28 um on the final database, and 52.3% after the scan swap
+     - shown in release 1.2 (run rel-1.2-e)
    * - E5
      - Spare flops with SI and SE tied break the chains and fail CI's
        floorplan check, which wants every scan flop's SE on ``scan_en``. And
@@ -742,8 +751,10 @@ run will have a record of its own.
        ``5_scan_swap.odb``), ``make chain-lengths`` and ``make scan-sim``.
        ``make spare-cells`` (every spare flop on a chain behind its gate,
        reach on the final database). Record *Spare fabric*:
-       in run fab-t1 ``FLOORPLAN CHECK PASS`` on ``5_scan_swap.odb`` (8,974 scan flops) and 16 chains of 560 or 561 flops with 235 lockup latches after stitching
-     - shown in trial run fab-t1; the release run is still to come
+       in run fab-t1 ``FLOORPLAN CHECK PASS`` on ``5_scan_swap.odb`` (8,974 scan flops) and 16 chains of 560 or 561 flops with 235 lockup latches after stitching. In run rel-1.2-e the same
+       checks passed with the same counts, and ``make spare-cells`` found
+       every spare cell FIXED on the final database
+     - shown in release 1.2 (run rel-1.2-e)
 
 Review of the spare root gate
 -----------------------------

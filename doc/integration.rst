@@ -9,15 +9,18 @@ east edge, and the TAP, scan and clock pins are on the south edge. The slice
 has its own power mesh up to M9, which is fed by the chip's bumps directly
 above it, so the parent routes nothing over it.
 
-Release 1.1 is commit 5bd4e35 with the database of run rel-1.1, which
-``make signoff`` built from a clean checkout of commit 1bff6d5 (*Runs*,
-Release 1.1). That run gives the clock, latency, power, drop and model check
-figures in these notes, with release 1.0's (run rel-1.0, clean checkout of
-cf04719) beside them where the parent needs both. Release 1.1 changed only
-the clock tree and the post-route ECO, so the ports, pins, floorplan, grid,
-test pin map and constraints are those of release 1.0. The pin positions,
-straps and wire lengths come from the second full pass (commit 210d729),
-whose floorplan and grid are the same. Each table names its run.
+Release 1.2 is commit 6295497 with the database of run rel-1.2-e, one
+``make signoff`` from a clean checkout (*Runs*, Release 1.2). Its final
+database is byte for byte that of run rel-1.2-d, an earlier run of the same
+design, whose reports give the clock, latency, power, drop and model check
+figures in these notes, with release 1.1's (run rel-1.1, commit 5bd4e35)
+beside them where the parent needs to know what moved. Release 1.2 adds a spare-cell fabric to the base
+layers, takes setup at SS back to +15.6 ps (release 1.1: +5.0 ps) and holds
+``tdo`` and ``tdo_en`` at 0 while ``trst_n`` is low. The ports, pins,
+outline and the M7 to M9 mesh are those of release 1.1. The scan chains are
+longer, because the spare flops are on them. The pin positions and straps
+were read from the final database of the second full pass (commit 210d729)
+and are the same in that of run rel-1.2-d. Each table names its run.
 
 Ports
 -----
@@ -25,11 +28,12 @@ Ports
 Pins
 ~~~~
 
-The pin centres below were read from the final database of the second pass
-(210d729) with a database query. They are given from the slice's lower-left
-corner in its own orientation (R0), and every pin sits on the die edge. The
-M4 pins are 0.084 x 0.024 um and the M5 pins 0.024 x 0.084 um, except
-``core_clk``, which is 0.24 um long. The north edge has no pins.
+The pin centres below were read from the final databases of the second pass
+(210d729) and of run rel-1.2-d with a database query, and the two agree. They
+are given from the slice's lower-left corner in its own orientation (R0), and
+every pin sits on the die edge. The M4 pins are 0.084 x 0.024 um and the M5
+pins 0.024 x 0.084 um, except ``core_clk``, which is 0.24 um long. The north
+edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +133,14 @@ reference edge, and that its outputs hold until 8 ps after that edge. The
 receiving flops must cover their own hold time beyond that. ``test_mode`` and
 ``scan_en`` are held at 0 by case analysis in ``func`` and ``mbist``.
 
-In the second pass (210d729) the result pins and ``req_ready`` left with at
-least +155.6 ps of setup slack at SS and +61.3 ps of hold slack at FF. On the
-request side, sign-off's endpoint listing shows ``req_valid`` reaching the
-``req_ready`` flop with +14.2 ps at SS, the least margin we found on a request
-pin, so the 320 ps input budget leaves the slice almost nothing to spare.
+In run rel-1.2-d the result pins and ``req_ready`` leave with at least
++111.1 ps of setup slack at SS (``res_valid``) and +47.2 ps of hold slack at
+FF (``res_data[13]``) in ``func``. On the request side, sign-off's endpoint
+listing shows ``req_data[63]`` reaching the ``req_ready`` flop with +81.3 ps
+at SS, the least margin on a request pin, and ``req_valid`` keeps +121.1 ps.
 
 ``tdo`` and ``tdo_en`` change on the falling edge of ``tck``, about 0.4 ns
-after it at SS in the second pass, and the next device takes them on the
+after it at SS, and the next device takes them on the
 rising edge. Their 8 ns budget is therefore counted back from the rising
 edge, which leaves the slice half a period less the budget (2 ns in
 ``func``, 1 ns in ``shift``).
@@ -144,18 +148,21 @@ edge, which leaves the slice half a period less the budget (2 ns in
 Clocks
 ------
 
-``core_clk`` runs at 1.25 GHz in ``func`` and ``mbist`` and at most 100 MHz
-in ``shift``. One tree serves every mode. Its root is at the die centre, fed
-from the pin in the middle of the south edge through a ``BUFx6f`` and a
-``BUFx16f`` beside the pin (one ``BUFx24`` in release 1.0; release 1.1 chose
-the two to keep the mean register latency at release 1.0's). The insertion
-delay and sign-off's timing both take the SDC's ``BUFx4`` driver on that pin
-(19 ps of slew at SS in the second pass), and a slower edge from the parent
-adds to the delay.
+``core_clk`` runs at 1.25 GHz in ``func`` and ``mbist`` and at most 100 MHz in
+``shift``. One tree serves every mode. Its root is at the die centre, fed from
+the pin in the middle of the south edge through one ``BUFx24`` beside the pin.
+The ECO's latency trim picks that buffer to bring the mean register latency
+close to release 1.0's, and in release 1.1 it had picked a ``BUFx16f`` with a
+``BUFx6f`` pad instead. The insertion delay and sign-off's timing both take
+the SDC's ``BUFx4`` driver on that pin (19 ps of slew at SS in the second
+pass), and a slower edge from the parent adds to the delay.
 
 ``tck`` (at most 50 MHz, asynchronous to ``core_clk``) has a small tree of its
-own at the TAP. In ``shift`` the TAP's 180 registers move to ``core_clk`` through the
-TAP clock mux, which is why the shift rows count more sinks.
+own at the TAP. In ``shift`` the TAP's 180 registers and the clock gates of
+its two spare groups move to ``core_clk`` through the TAP clock mux.
+``scan_en`` also opens the spare fabric's clock gates, which keep 264 sinks
+still in ``func`` and ``mbist``. The shift rows therefore count 446 more
+sinks.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -164,7 +171,7 @@ The specification limits ``core_clk`` to 350 ps at every sink at SS, macro
 clock pins included. ``make insertion-delay`` measures each sink on the routed
 layout with sign-off's extraction and without OCV derates, and takes the later
 of the rising and the falling edge. The table gives its result for run
-rel-1.1 (release 1.1, database of 1bff6d5).
+rel-1.2-d.
 
 .. list-table::
    :header-rows: 1
@@ -179,63 +186,65 @@ rel-1.1 (release 1.1, database of 1bff6d5).
      - Macro lead (ps)
    * - func, mbist
      - SS
-     - 9,003
-     - 320.8
-     - 140.3
-     - 289.3
-     - 52.5 to 61.5
+     - 9,006
+     - 330.7
+     - 109.0
+     - 288.6
+     - 52.9 to 69.5
    * - func, mbist
      - TT
-     - 9,003
-     - 249.5
-     - 107.9
-     - 222.7
-     - 46.4 to 49.0
+     - 9,006
+     - 254.4
+     - 85.4
+     - 222.8
+     - 45.6 to 52.9
    * - func, mbist
      - FF
-     - 9,003
-     - 211.5
-     - 90.7
-     - 187.1
-     - 39.7 to 45.8
+     - 9,006
+     - 213.9
+     - 72.9
+     - 187.6
+     - 41.8 to 44.9
    * - shift
      - SS
-     - 9,183
-     - 320.8
-     - 140.3
-     - 288.7
-     - 51.9 to 61.0
+     - 9,452
+     - 330.7
+     - 109.0
+     - 287.9
+     - 52.2 to 68.8
    * - shift
      - TT
-     - 9,183
-     - 249.5
-     - 107.9
+     - 9,452
+     - 254.4
+     - 85.4
      - 222.0
-     - 45.7 to 48.3
+     - 44.8 to 52.1
    * - shift
      - FF
-     - 9,183
-     - 211.5
-     - 90.7
-     - 186.4
-     - 38.9 to 45.0
+     - 9,452
+     - 213.9
+     - 72.9
+     - 186.8
+     - 40.9 to 44.0
 
-The latest sinks are stash flops inside the slice, 29.2 ps under the limit
-at SS (release 1.0: 310.1 ps, mean 285.7 ps). The tree's buffers and clock
-gates are SLVT. Release 1.1 sized them for power, which made the latest sink
-10.7 ps later; the second pass, with LVT buffers, had reached 357.0 ps.
+The latest sinks are a stash flop and a lockup latch, 19.3 ps under the limit
+at SS (release 1.1: 320.8 ps, mean 289.3 ps). The earliest is the root clock
+gate of the spare fabric. The tree's buffers and clock gates are SLVT, apart
+from three LVT pads on SRAM branches. Release 1.1 sized the tree for power,
+which made the latest sink 10.7 ps later than in release 1.0. The second pass,
+with LVT buffers, had reached 357.0 ps.
 
 Macro lead
 ~~~~~~~~~~
 
 The eight SRAM clock pins hang on branches without a clock gate, which the
-clock-tree script pads until they arrive about 50 ps ahead of the register mean
-at SS. The lead gives the macro read the
+clock-tree script pads until they arrive at least about 50 ps ahead of the
+register mean at SS. The lead gives the macro read the
 time that it takes from the address path, and at FF it covers part of the
 macro's 50 ps hold time. It is wholly inside the slice and changes nothing at
-the ports. In run rel-1.1 it was 52.5 to 61.5 ps at SS and 39.7 to 45.8 ps
-at FF in ``func`` and ``mbist`` (release 1.0: 49.8 to 59.7 and 40.9 to
-45.2 ps).
+the ports. In run rel-1.2-d it was 52.9 to 69.5 ps at SS and 41.8 to
+44.9 ps at FF in ``func`` and ``mbist`` (release 1.1: 52.5 to 61.5 and 39.7
+to 45.8 ps).
 
 Balancing the parser and the action stage
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -251,36 +260,73 @@ on the other.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 12 18 18 18
 
-   * - Mean register latency, release 1.1 (run rel-1.1) and 1.0
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+   * - Mean register latency (ps)
+     - Corner
+     - 1.2 (rel-1.2-d)
+     - 1.1 (rel-1.1)
+     - 1.0 (rel-1.0)
    * - ``core_clk`` in ``func`` and ``mbist``
-     - 267.3 (1.0: 263.3)
-     - 208.0 (207.2)
-     - 176.4 (178.0)
+     - SS
+     - 266.6
+     - 267.3
+     - 263.3
+   * -
+     - TT
+     - 207.6
+     - 208.0
+     - 207.2
+   * -
+     - FF
+     - 176.2
+     - 176.4
+     - 178.0
    * - ``core_clk`` in ``shift``
-     - 266.9 (263.1)
-     - 207.4 (206.6)
-     - 175.6 (177.3)
+     - SS
+     - 266.2
+     - 266.9
+     - 263.1
+   * -
+     - TT
+     - 206.9
+     - 207.4
+     - 206.6
+   * -
+     - FF
+     - 175.4
+     - 175.6
+     - 177.3
    * - ``tck`` in ``func`` and ``mbist``
-     - 227.3 (227.2)
-     - 162.1 (160.4)
-     - 127.5 (125.1)
+     - SS
+     - 226.3
+     - 227.3
+     - 227.2
+   * -
+     - TT
+     - 158.0
+     - 162.1
+     - 160.4
+   * -
+     - FF
+     - 121.0
+     - 127.5
+     - 125.1
 
-Release 1.1 holds every mean within 5 ps of release 1.0's, so that a parent
-balanced to release 1.0 keeps its port budgets within that much; ``make
-latency-match`` fails beyond it. The figures are sign-off's
-``clock_arrival_*`` of each run.
+Release 1.2 holds every mean within 5 ps of release 1.0's, so that a parent
+balanced to release 1.0 keeps its port budgets within that much. ``make
+latency-match`` fails beyond it. The closest to the limit is ``tck`` at FF,
+4.0 ps early. Against release 1.1 the ``core_clk`` means moved by less than
+1 ps, and ``tck`` arrives 1.0, 4.1 and 6.5 ps earlier at SS, TT and FF. The
+figures are sign-off's ``clock_arrival_*`` of each run.
 
-In run rel-1.1 the 183 ``core_clk`` port registers of the slice sit within
-26.1 ps of the ``core_clk`` mean at SS (20.6 ps at FF; release 1.0: 25.6 and
-16.6 ps) against sign-off's 40 ps limit. The requirement gives 350 ps as the figure that the parser and
-the action stage balance their trees to. The port budgets need more than
-that, namely the parent's port flops at the mean above, and any difference
-from it comes out of the budgets.
+In run rel-1.2-d the 184 ``core_clk`` port registers of the slice sit within
+36.3 ps of the ``core_clk`` mean at SS and 24.6 ps at FF, against sign-off's
+40 ps limit (release 1.1: 183 registers, 26.1 and 20.6 ps). The farthest is
+``u_frontend.back_word[54]``, which is clocked early. The requirement gives
+350 ps as the figure that the parser and the action stage balance their trees
+to. The port budgets need more than that, namely the parent's port flops at
+the mean above, and any difference from it comes out of the budgets.
 
 Resets
 ------
@@ -290,8 +336,8 @@ low. Each is synchronized by two flops into its own clock domain and then acts
 as a synchronous reset. ``trst_n`` is also synchronized into ``core_clk``, and
 while it is low the core ignores the TAP's start request. The parent may drive
 either pin from any clock or from none. The SDC bounds each pin to 800 ps into
-its first synchronizer flop and checks no hold. In the second pass that path
-had +428 ps of slack at SS for ``rst_n`` and +400 ps for ``trst_n`` (in
+its first synchronizer flop and checks no hold. In run rel-1.2-d that path
+has +460.6 ps of slack at SS for ``rst_n`` and +396.5 ps for ``trst_n`` (in
 ``shift``).
 
 .. list-table::
@@ -343,9 +389,11 @@ Test access
 Scan
 ~~~~
 
-Every flop is on one of 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 552
-or 553 flops each and 168 lockup latches in all (release 1.0). The latches
-add no shift cycle. Chain 0 starts with the TAP's two falling-edge flops.
+Every flop is on one of 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with 560
+or 561 flops each and 235 lockup latches in all in release 1.2 (552 or 553
+flops and 168 latches in releases 1.0 and 1.1), since the spare flops are on
+the chains. The latches add no shift cycle. Chain 0 starts with the TAP's two
+falling-edge flops.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +492,9 @@ Straps
 
 The slice owns its whole grid, from the M1 and M2 cell rails through the M5
 and M6 straps to the M7, M8 and M9 mesh. The upper mesh was counted in the
-final database of the second pass (210d729).
+final databases of the second pass (210d729) and of run rel-1.2-d, which
+agree. Release 1.2 places the M6 straps at 10.8 um per rail, twice release
+1.1's pitch, to leave global routing more room over the macros.
 
 =====  ==========  ==========  ===================  ===  ===
 Layer  Direction   Width (um)  Pitch per rail (um)  VDD  VSS
@@ -463,90 +513,94 @@ Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's power check measures the power at TT (0.7 V) in the full-rate
-window of the ``test=workload`` run of the testbench, 10,477.6 to
-13,037.6 ns at 0.8 ns (cycles 200 to 3,400 of its full-rate loop, 2,560 ns),
-and the static drop at that power with ideal sources at the bump points.
-Release 1.0 was judged over the whole run (13,219 ns), which also covers the
-reset, the stash fill, 300 inserts and a lookup of every stored route, and of
-which the full-rate part is about a fifth. The table gives both for both
-releases: the window figures of release 1.1 are its sign-off (run rel-1.1),
-its whole-run figures a study run of the same check without the window (run
-rel-1.1-whole), and release 1.0's come from runs rel-1.0-window and rel-1.0
-(record *Power window*).
+window of the ``test=workload`` run of the testbench, 10,477.6 to 13,037.6 ns
+at 0.8 ns (cycles 200 to 3,400 of its full-rate loop, 2,560 ns), and the
+static drop at that power with ideal sources at the bump points. Release 1.0
+was judged over the whole run (13,219 ns), which also covers the reset, the
+stash fill, 300 inserts and a lookup of every stored route, and of which the
+full-rate part is about a fifth (record *Power window*). The table gives both
+for releases 1.2 and 1.1. The window figures are each release's sign-off (runs
+rel-1.2-d and rel-1.1), and the whole-run figures come from study runs of the
+same check on the same databases without the window (runs rel-1.2-whole and
+rel-1.1-whole).
 
 .. list-table::
    :header-rows: 1
    :widths: 32 17 17 17 17
 
    * - TT, one slice (mW)
+     - 1.2, window
+     - 1.2, whole run
      - 1.1, window
      - 1.1, whole run
-     - 1.0, window
-     - 1.0, whole run
    * - Macros (estimate, see Estimates)
-     - 28.25
+     - 28.22
      - 28.05
      - 28.25
      - 28.05
    * - Clock network
+     - 4.66
+     - 3.31
      - 4.54
      - 3.24
-     - 8.24
-     - 5.26
    * - Sequential cells
+     - 5.32
+     - 2.45
      - 5.28
      - 2.43
-     - 5.26
-     - 2.43
    * - Combinational cells
+     - 6.44
+     - 2.83
      - 6.67
      - 2.93
-     - 6.69
-     - 2.94
    * - Total
+     - 44.630
+     - 36.639
      - 44.737
      - 36.658
-     - 48.443
-     - 38.673
    * - Outside the macros
+     - 16.414
+     - 8.594
      - 16.487
      - 8.604
-     - 20.193
-     - 10.618
    * - Leakage, included in the rows above
+     - 1.31
+     - 1.31
      - 1.30
      - 1.30
-     - 1.32
-     - 1.32
 
 The macros hold 1.03 mW of the leakage in every column. Eight slices take
-357.9 mW at full rate in release 1.1 (387.5 mW in 1.0), which is about 64 mA
-on each rail of one slice at 0.7 V. The figures come from the figures
-``power_mw``, ``macro_power_mw``, ``clock_power_mw``,
-``sequential_power_mw``, ``combinational_power_mw`` and
+357.0 mW at full rate in release 1.2 (357.9 mW in 1.1), which is about 64 mA
+on each rail of one slice at 0.7 V. The insert-heavy run of the testbench
+(``test=seed_enable+load+placement``, run rel-1.2-load) takes 34.85 mW, of
+which 6.80 mW is outside the macros (release 1.1: 6.79 mW, run rel-1.1-load).
+The figures come from the figures ``power_mw``, ``macro_power_mw``,
+``clock_power_mw``, ``sequential_power_mw``, ``combinational_power_mw`` and
 ``leakage_power_mw`` of each run's ``report.json``, and the macros' leakage
-from its per-instance table. In the fourth pass (d977b10) the SLVT clock
-tree had put 1.5 mW more into the clock network than the second pass's tree;
-release 1.1's power-sized tree takes 3.7 mW out of it in the window.
+from its per-instance table. In the fourth pass (d977b10) the SLVT clock tree
+had put 1.5 mW more into the clock network than the second pass's tree, and
+release 1.1's power-sized tree took 3.7 mW out of it in the window. Release
+1.2's clock network takes 0.12 mW more than release 1.1's in the window.
 
 ====  ==========  ========  =========  ==================================
 Rail  Worst drop  Of 0.7 V  Of the 3%  Where (um)
 ====  ==========  ========  =========  ==================================
-VDD   6.77 mV     0.97%     32%        clock buffer at (84.0, 129.3)
-VSS   7.01 mV     1.00%     33%        clock buffer at (84.0, 108.5)
+VDD   7.00 mV     1.00%     33%        clock gate at (84.3, 7.3)
+VSS   6.97 mV     1.00%     33%        SRAM macro at (19.9, 127.2)
 ====  ==========  ========  =========  ==================================
 
-The table gives the static drop of run rel-1.1 in the window; release 1.0
-read 7.04 mV (1.01%) on VDD and 7.05 mV (1.01%) on VSS in the same window
-(run rel-1.0-window), and 4.56 and 5.82 mV over its whole run. The worst
-nodes are the clock buffers beside the bucket banks' compare stages.
+The table gives the static drop of run rel-1.2-d in the window. Release 1.1
+read 6.77 mV (0.97%) on VDD and 7.01 mV (1.00%) on VSS in the same window
+(run rel-1.1). The worst VDD node is the clock gate of bank 4's compare
+stage, and the worst VSS node is bank 0's SRAM macro. The drop over the
+whole run was not computed for release 1.2.
 
 The specification limits the static drop to 3% per rail. In a hierarchy that
 limit is divided between the levels, because their drops add. The drop in the
 package, the bumps and the parent's connection down to M9 comes on top of the
 figures above, so if the chip holds the whole path to 3%, the parent has 2.0
-points left on each rail. The specification also states the limit as
-18.9 mV at SS (0.63 V), and against that the VSS drop uses 37%. Power and drop
+points left on each rail. The specification also states the limit as 18.9 mV
+at SS (0.63 V), and against that each rail's drop uses 37%. Power and drop
 both rest on the macro estimate below.
 
 Placement
@@ -556,17 +610,18 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals use M2 to M7 and nothing above M7. Sign-off measured this wire length
-per layer on the second pass (210d729).
+per layer in run rel-1.2-d.
 
 ======  ====  =====  =====  ====  =====  ====
 Layer   M2    M3     M4     M5    M6     M7
 ======  ====  =====  =====  ====  =====  ====
-mm      90.6  179.2  108.0  85.9  112.9  56.8
+mm      89.5  181.6  113.4  84.0  102.0  48.3
 ======  ====  =====  =====  ====  =====  ====
 
-The 1,897 clock nets are part of these figures. They are routed at minimum
-width with no non-default rule, almost all on M6 and M7 (about 64 of their
-77 mm, from the database query). Supply shapes are on M1 to M9. The macros
+The clock nets (2,059 drivers in run rel-1.2-d) are part of these figures.
+In the second pass (210d729) they were routed at minimum width with no
+non-default rule, almost all on M6 and M7 (about 64 of their 77 mm, from a
+database query); their layers were not measured again on release 1.2. Supply shapes are on M1 to M9. The macros
 block M1 to M4 over their area, and signals cross them on M5 to M7.
 
 The parent must not route over the slice on any layer from M1 to M9. M1 to
@@ -655,11 +710,12 @@ rather than kit data.
   Every path to or from a macro, the macro hold margin at FF and the timing
   models built from the layout therefore rest on that view.
 * Each macro is counted at what its view gives on the workload, 3.51 to
-  3.55 mW in the window of run rel-1.1 (3.50 to 3.51 mW over the whole run
-  of rel-1.0), most of it the 1.345 pJ of internal energy on each clock edge.
-  That is at least the 3.5 mW per macro that the requirements count, so
-  nothing is added. The macros make 28.25 of the 44.737 mW in the window, and
-  the static drop rests on the same figure.
+  3.55 mW in the window of run rel-1.2-d (as in rel-1.1) and 3.50 to
+  3.51 mW over the whole run (rel-1.2-whole), most of it the 1.345 pJ of
+  internal energy on each clock edge. That is at least the 3.5 mW per macro
+  that the requirements count, so nothing is added. The macros make 28.22 of
+  the 44.630 mW in the window, and the static drop rests on the same
+  figure.
 
 The activity for power comes from a simulation without cell delays, so
 glitch power is not included.
@@ -670,8 +726,8 @@ Hand-off views
 ``make handoff`` writes the views of ``host_lookup`` into ``build/flow`` from
 the final database, and none of them is committed. The figures in this
 section were measured on the final database of the second full pass (commit
-210d729), except the table of the model check and the parent's latencies
-in it, which come from run rel-1.1.
+210d729), except the models' clock tree paths, the table of the model check
+and the parent's latencies in it, which come from run rel-1.2-d.
 
 .. list-table::
    :header-rows: 1
@@ -751,7 +807,7 @@ The models hold nominal delays. ``write_timing_model`` ignores
 ``set_timing_derate``, and a model written with the 5% derates is identical
 to one written without them. The clock pins carry the insertion delay as
 ``min_clock_tree_path`` and ``max_clock_tree_path`` (``core_clk`` rising
-199 to 330 ps at SS, 128 to 211 ps at FF).
+172 to 303 ps at SS, 119 to 201 ps at FF in run rel-1.2-d).
 
 Constraints
 ~~~~~~~~~~~
@@ -765,10 +821,11 @@ the func file, as ``mbist.sdc`` reads ``func.sdc``. The files follow
 Test pin map
 ~~~~~~~~~~~~
 
-The map is written again from ``final.odb`` (16 chains of 552 to 553 flops
-with 168 lockup latches in releases 1.0 and 1.1), and ``make check-test-pins`` fails if the committed
-*Test pins and scan chains* differs from it. It passed, and it failed on a copy
-with one chain length changed.
+The map is written again from ``final.odb`` (16 chains of 560 to 561 flops
+with 235 lockup latches in release 1.2, 552 to 553 flops with 168 latches in
+releases 1.0 and 1.1), and ``make check-test-pins`` fails if the committed
+*Test pins and scan chains* differs from it. It passed in run rel-1.2-d, and
+it failed on a copy with one chain length changed.
 
 Timing model against flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -781,10 +838,10 @@ uncertainties of ``constraints/func.sdc``, a ``BUFx4`` driver on each input,
 arrive 320 ps and results are due 360 ps from the clock, and the TAP pins
 have 40% of the ``tck`` period against its rising edge. The parent's
 registers are virtual clocks whose latency is the mean register clock
-arrival inside the block, measured by the flat run (in run rel-1.1
-``core_clk`` 267.0 ps at SS and 176.2 ps at FF, ``tck`` 227.0 and 127.4 ps;
-in run rel-1.0 263.0, 177.8, 227.0 and 125.0 ps),
-so the budgets count from that mean as in the block's own constraints.
+arrival inside the block, measured by the flat run (in run rel-1.2-d
+``core_clk`` 266.22 ps at SS and 176.04 ps at FF and ``tck`` 226.05 and
+120.92 ps, and in run rel-1.1 267.0, 176.2, 227.0 and 127.4 ps), so the
+budgets count from that mean as in the block's own constraints.
 Neither run has derates, since the models carry none.
 
 In each corner the flat run reads ``final.odb`` with its SPEF and the model
@@ -809,74 +866,77 @@ the parser less margin than 1.1 did.
    * - SS
      - Request
      - setup / hold
-     - 73.3 / 82.3
-     - 75.4 / 82.2
-     - +2.2 / -1.1
+     - 131.25 / 76.60
+     - 131.53 / 77.63
+     - +2.02 / +1.89
      - 5 / 5
    * - SS
      - Result
      - setup / hold
-     - 186.7 / 74.5
-     - 190.5 / 89.4
-     - +3.9 / +14.9
+     - 117.72 / 104.34
+     - 122.60 / 117.62
+     - +5.03 / +13.99
      - 10 / 25
    * - SS
      - TAP inputs
      - setup / hold
-     - 11,755.3 / 60.9
-     - 11,756.0 / 61.0
-     - +0.7 / +0.4
+     - 11,731.27 / 92.42
+     - 11,731.83 / 92.65
+     - +0.56 / +0.53
      - 5 / 5
    * - SS
      - TAP outputs
      - setup / hold
-     - 1,802.5 / 10,127.2
-     - 1,806.9 / 10,137.6
-     - +4.4 / +10.4
+     - 1,730.43 / 10,195.18
+     - 1,734.88 / 10,205.97
+     - +4.45 / +11.10
      - 10 / 25
    * - FF
      - Request
      - setup / hold
-     - 243.6 / 40.3
-     - 244.5 / 40.2
-     - +1.0 / -0.6
+     - 268.73 / 41.21
+     - 269.01 / 41.44
+     - +1.07 / +0.45
      - 5 / 5
    * - FF
      - Result
      - setup / hold
-     - 306.4 / 29.0
-     - 308.1 / 36.6
-     - +1.7 / +7.6
+     - 260.93 / 46.04
+     - 262.90 / 53.24
+     - +2.12 / +7.89
      - 10 / 25
    * - FF
      - TAP inputs
      - setup / hold
-     - 11,863.6 / 26.2
-     - 11,863.7 / 26.4
-     - +0.1 / +0.2
+     - 11,850.94 / 44.46
+     - 11,851.03 / 44.70
+     - +0.09 / +0.24
      - 5 / 5
    * - FF
      - TAP outputs
      - setup / hold
-     - 1,890.0 / 10,061.7
-     - 1,892.0 / 10,067.5
-     - +2.0 / +5.8
+     - 1,853.05 / 10,097.71
+     - 1,855.07 / 10,103.75
+     - +2.02 / +6.05
      - 10 / 25
 
-The table gives run rel-1.1 (release 1.1). The largest difference is
-+14.86 ps, on ``res_data[8]`` hold at SS against a tolerance of 25 ps::
+The table gives run rel-1.2-d (release 1.2). The largest difference is
++13.99 ps, on ``req_ready`` hold at SS against a tolerance of 25 ps::
 
-    slow    result    hold       74.51      89.35      +14.86  res_data[8]      25.0  ok
+    slow    result    hold      104.34     117.62      +13.99  req_ready        25.0  ok
     CHECK-MODEL PASS: build/checks/model
 
-In release 1.0 (run rel-1.0) it was +15.26 ps on the same pin, and the flat
-run read the request inputs' setup at SS 86.5 ps and at FF 260.1 ps, against
-73.3 and 243.6 ps in release 1.1. The parent's request budget is the same in
-both, so release 1.1 leaves the parser 13.2 ps less of setup margin at SS on
-the worst request pin than release 1.0 did, still 73.3 ps.
+In release 1.1 (run rel-1.1) it was +14.86 ps, on ``res_data[8]``. The flat
+run read the worst request input (``req_data[63]`` in both releases) with
+131.25 ps of setup at SS in release 1.2, against 73.25 ps in release 1.1,
+and the request inputs with 268.73 ps at FF, against 243.6 ps. The parent's
+request budget is the same in both, so release 1.2 leaves the parser 58.0 ps
+more of setup margin at SS on the worst request pin than release 1.1 did.
+On the result side the flat setup at SS fell from 186.7 to 117.72 ps (at
+``res_valid``) under the same 360 ps budget.
 
-The check had passed before on the databases of the second pass (210d729)
-and the fourth pass (d977b10).
+The check had passed before on the databases of the second pass (210d729),
+the fourth pass (d977b10) and release 1.1.
 
 A positive difference means the model is optimistic. Inputs agree within
 about 2 ps because the model keeps separate setup and hold arcs for them. The
@@ -923,21 +983,26 @@ asynchronous and bounded inside the block by ``set_max_delay``.
 Metal-only fixes
 ~~~~~~~~~~~~~~~~
 
-From release 1.2 the slice carries spare cells in its base layers: 67 groups
-of two scan flops, a clock gate and 11 gates, a root clock gate with a small
-tree of its own for the 65 core groups, and clusters of 11 gates beside the
-control registers (45 in run fab-t1, 37 in trial fab-t3). The root gate and
-the group gates are shut in operation, so the spare flops and their tree
-take no clock power until a fix opens them. A functional fix found after tape-out can then be made in
-the metal layers alone. Such a fix keeps the abstract, the pins and the
-interface of the timing models (their ports and clocks), so the parent's
-floorplan, routing and bump connections stay as they are. The models' arcs
-change with a fix and are delivered again, and the parent times the slice
-again with them. A fix that drives an output that is constant today, such as
-``res_data`` bits 29 and 28, adds an arc for it. The spare flops are on the
-scan chains, so release 1.2 changes the chain lengths in *Test pins and scan
-chains*, but a fix does not. The fabric and the making of a fix are
-described in *Host-table lookup slice: specification*, section Spare cells.
+From release 1.2 the slice carries spare cells in its base layers. As built in
+run rel-1.2-d there are 67 groups (65 on ``core_clk`` and 2 on the TAP's
+clock) of two scan flops, a clock gate and 11 gates, and 45 clusters of 11
+gates beside the control registers. With their tie cells they come to 1,657
+cells and 200.3 um2. A root clock gate with a small tree of its own feeds the
+65 core groups. ``make spare-cells`` found every standard cell within 14.28 um
+of a complete group (the limit is 15 um) and every control register within 5
+um of spare gates, the worst of each class at 3.19 to 3.73 um. The root gate
+and the group gates are shut in operation, so the spare flops and their tree
+take no clock power until a fix opens them. A functional fix found after
+tape-out can then be made in the metal layers alone. Such a fix keeps the
+abstract, the pins and the interface of the timing models (their ports and
+clocks), so the parent's floorplan, routing and bump connections stay as they
+are. The models' arcs change with a fix and are delivered again, and the
+parent times the slice again with them. A fix that drives an output that is
+constant today, such as ``res_data`` bits 29 and 28, adds an arc for it. The
+spare flops are on the scan chains, so release 1.2 changes the chain lengths
+in *Test pins and scan chains*, but a fix does not. The fabric and the making
+of a fix are described in *Host-table lookup slice: specification*, section
+Spare cells.
 
 Basis of these notes
 --------------------
@@ -950,17 +1015,30 @@ and the abstract's obstructions and supply pins. Pin positions, strap counts
 and clock-net layers were read from the final database of that pass with a
 short database query, which is not part of the repository.
 
-The clock, latency, power, drop and model check figures were read from the
-reports of run rel-1.1: its ``make insertion-delay`` logs, the figures and
-port-skew items of its sign-off report, the per-instance power table of the
-power check (for the leakage of the macros), the items of the IR check (for
-the worst nodes), and the tables and log of ``make check-model``. Release
-1.0's figures beside them come from the same reports of runs rel-1.0 and
-rel-1.0-window.
+The clock, latency, power, drop, model check, scan chain and spare cell
+figures of release 1.2 were read from the reports of run rel-1.2-d. These were
+the figures and the clock, IR, power, slack and DRC items of its sign-off
+report, the per-instance power table of the power check (for the power and
+leakage of the macros), the node voltages of the IR check (for the worst
+nodes), the ``make insertion-delay``, ``make latency-match`` and ``make
+spare-cells`` logs, the tables and log of ``make check-model``, the chain
+lengths in the log of ``make signoff``, and the ECO's log of its latency trim.
+The pin positions, the M6 to M9 straps and the clock input buffer were read
+from the run's final database with a short database query, and the port
+slacks and wire lengths from its sign-off report. The whole-run and
+insert-heavy power come from two study runs of sign-off's power check alone on
+the same database (rel-1.2-whole and rel-1.2-load). Release 1.1's figures
+beside them are those recorded for runs rel-1.1, rel-1.1-whole and
+rel-1.1-load in *Runs*, Release 1.1, and in these notes as they stood for release 1.1.
+Their reports were not read again.
 
-We did not run timing with the parent's clocks or drivers, and no figure here
-was measured on a mirrored slice. The GDS and the parasitics were not
-opened. The chip's bump map and package are not known here, and neither the
-power of an MBIST run nor that of an idle slice was measured. Sign-off's DRC ran on 52 of the die's 256
-windows and treated the macros as black boxes with their LEF pins, and the kit
-has no LVS deck, so the layout was traced to the cells' pins only.
+No flow stage and no sign-off were run for these notes. We did not run timing
+with the parent's clocks or drivers, and no figure here was measured on a
+mirrored slice. The GDS and the parasitics were not opened. The study runs ran
+the power check only, so the static drop over the whole run was not computed
+for release 1.2. Figures that name the second pass were not measured again on release 1.2. The chip's bump map
+and package are not known here, and neither the power of an MBIST run nor that
+of an idle slice was measured. Sign-off's DRC ran on 52 of the die's 256
+windows in run rel-1.2-d and treated the macros as black boxes with their LEF
+pins, and the kit has no LVS deck, so the layout was traced to the cells' pins
+only.

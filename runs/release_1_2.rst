@@ -150,9 +150,67 @@ check passed``:
 Pictures of the final database: ``runs/release_1_2_units.png`` (cells by
 unit) and ``runs/release_1_2_clock.png`` (the clock network by level).
 
+Run rel-1.2-e: the release run
+------------------------------
+
+``make signoff NUM_CORES=8`` from a clean checkout of 6295497 (the records
+of rel-1.2-d, whose design is that of d61cf48) with an empty ``build/``,
+started at 23:14. Synthesis ended at 23:15, the clock tree at 23:30, the
+detailed route at 00:20 and the ECO at 01:58, and sign-off began at 02:04
+after the GDS and the hand-off views.
+
+The run repeated rel-1.2-d exactly. The synthesis netlist, the database of
+every stage, the ECO's change lists (slew, func, shift, buffers and the last
+slew session, DRT-1231 restarts included) and the final database, DEF,
+netlist, abstract and timing models are byte for byte those of rel-1.2-d.
+The SPEF and SDC files differ only in their date lines, and the GDS only in
+the dates of its library and structure records. The one other difference is
+in ``9_eco_slew.trims``, whose input hashes include the dated SPEF.
+
+Sign-off (``signoff run --record`` inside the run) gave::
+
+    PASS  slack        54 of 54 items passed, 515 s
+    PASS  electrical   19 of 19 items passed, 514 s
+    PASS  clocks       21 of 21 items passed, 709 s
+    PASS  gatesim      24 of 24 items passed, 1044 s
+    PASS  goals        7 of 7 items passed, 0 s
+    figures: ... power_mw=44.63 period_ns=0.8 setup_slack_ns=0.015613 hold_slack_ns=0.005371 ... logic_power_mw=16.414
+    SIGNOFF PASS host_lookup: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every figure of its ``report.json`` equals rel-1.2-d's except the RTL
+simulation's run time (7.48 s against 11.46 s), and the ``runs/signoff.csv``
+that it wrote is the committed file. The figures and tables in this record
+from rel-1.2-d are therefore those of the release database.
+
+The project's checks after sign-off all passed, and the run ended at 02:51
+(3 h 37 min) with ``make signoff: every check passed``. Their logs of
+``make insertion-delay``, ``make slvt-share``, ``make latency-match``, ``make
+spare-cells`` and ``make spare-fixes``, and the tables of ``make
+check-model``, are byte for byte those of rel-1.2-d. ``make reset-sim`` (both
+TAP cases on the RTL and the synthesis netlist), ``make scan-sim`` (16 chains
+and 8 macros over 1,210 shift cycles), ``make chain-lengths``, ``make
+check-floorplan``, ``make check-test-pins``, ``make mutant-proofs`` (4
+mutants) and ``make power-window`` passed with the same lines.
+
 Release verdict
 ---------------
 
+``signoff run signoff/host_lookup.toml -j 4 --release --out DIR`` at commit
+6295497, in a clone beside the project's folder so that the lock is
+compared, with ``build/`` linked to run rel-1.2-e's build folder, started at
+02:19 while the run's own checks went on and ended at 02:54 (34 min 43 s)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  electrical   19 of 19 items passed, 834 s
+    PASS  slack        54 of 54 items passed, 835 s
+    PASS  gatesim      24 of 24 items passed, 1983 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS host_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.2 is therefore commit 6295497 with the database of run rel-1.2-e.
+
+The earlier verdict, at commit d61cf48 on rel-1.2-d's ``build/``:
 ``signoff run signoff/host_lookup.toml -j 4 --release --out DIR`` at commit
 d61cf48 (which holds this run's ``runs/signoff.csv``), in a clone beside the
 project's folder so that the lock is compared, on run rel-1.2-d's
@@ -161,6 +219,35 @@ project's folder so that the lock is compared, on run rel-1.2-d's
     PASS  lock         3 of 3 items passed, 0 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS host_lookup: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The fabric as built
+-------------------
+
+``make spare-cells`` on the final database of rel-1.2-e (the same lines as
+rel-1.2-d's)::
+
+    spare groups: 65 core and 2 TAP of 65 and 2, logic clusters: 45; 67 groups and 45 clusters complete
+    spare cells: 1657, 200.3 um2
+    general reach of 34300 standard cells to 67 complete groups
+      worst 14.28 um at wire7851, limit 15 um
+    dense reach of the engine registers to the gates of 112 complete groups and clusters
+      worst 3.62 um at u_engine.stash_write_index[6]$_SDFFE_PN0P_, limit 5 um
+    func, SS, engine: worst control setup slack 84.3 ps
+    func, SS, decode: worst control setup slack 79.5 ps
+    func, SS, result: worst control setup slack 121.8 ps
+    func, SS, tap: worst control setup slack 622.3 ps
+
+Of the 1,657 spare cells, 1,075 come from synthesis (67 groups of 16 cells,
+and the root gate with its two ties); the flow adds the 45 logic clusters
+and the spare tree. The decode, result and TAP registers lie within 3.56,
+3.73 and 3.19 um of spare gates, and no control endpoint has less than one
+spare stage (54.0 ps) of setup slack at SS, so the list of such endpoints is
+empty.
+
+.. figure:: release_1_2_spares.png
+
+   The final database of rel-1.2-e (``make pictures``): the units paled, the
+   spare groups in black and the logic clusters in dark red.
 
 Setup at SS
 -----------

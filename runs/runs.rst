@@ -113,6 +113,7 @@ rel-1.2-c-eco       75101f3  ECO          +16.2     0        -1.0 (sh.)  n/a    
 rel-1.2-c           75101f3  sign-off     +16.2     0        +5.05 (FF)  n/a       0      52.3%       Release 1.2
 rel-1.2-d-eco       3352183  ECO          +16.2     0        +5.5        n/a       0      n/a         Release 1.2
 rel-1.2-d           dbecc89  sign-off     +15.6     0        +5.37 (FF)  n/a       0      52.3%       Release 1.2
+rel-1.2-e           6295497  sign-off     +15.6     0        +5.37 (FF)  n/a       0      52.3%       Release 1.2
 ==================  =======  ===========  ========  =======  ==========  ========  =====  ==========  =======================
 
 Area is the cell count (c.) after synthesis, or utilization after the scan
@@ -145,6 +146,11 @@ and the shift session's hold before its one hold buffer.
 Run rel-1.2-d took rel-1.2-c's stages through the detailed route by their
 keys and ran the ECO again with its last slew session (3352183); its
 sign-off, from dbecc89's checks and pending list, passed.
+Run rel-1.2-e, the release run, is one clean ``make signoff`` of 6295497.
+Its synthesis netlist, every stage's database, the ECO's change lists and
+the final DEF, netlist, abstract and timing models are byte for byte those of
+rel-1.2-d, so its rows from placement to the ECO would repeat rel-1.2-c's
+and rel-1.2-d's.
 
 The runs named t1 to t9 start from release 1.0's own ``7_scan_stitch.odb``
 and differ from it only in ``flow/cts.tcl`` (and, from t9 on, the stages
