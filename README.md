@@ -160,8 +160,8 @@ Open on main (`signoff/pending` is empty):
 * RTL clock gating for registers that load on every cycle without need was
   tried for 1.1 and held back (record *Power recovery*).
 
-CI (`.ci/run`, empty `HOME`, 3 threads) passed on 3453cfc in 886 s beside
-the release run's checks and `--release`, and on the release 1.2 work at
+CI (`.ci/run`, empty `HOME`, 3 threads) passed on 5b24f6b in 1,078 s, on
+3453cfc in 886 s beside the release run's checks and `--release`, and on the release 1.2 work at
 98e0474, c3e9267 and 75101f3 in 1,141, 923 and 944 s. On the machine before
 this one it passed on 5bd4e35 (release 1.1) in 1,662 s and on cf04719
 (release 1.0's run commit) in 1,332 s. A clone outside the project's folder
